@@ -1,0 +1,25 @@
+// ============================================================================
+// are_sync.sv  Two-flop synchronizer for one level
+// ============================================================================
+
+module are_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  // first stage is not scanned
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      q    <= 1'b0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule

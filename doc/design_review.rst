@@ -1,0 +1,171 @@
+=================================
+Abaco-ARE Design Review Record
+=================================
+
+.. sectnum::
+
+Scope
+=====
+
+The plan of Abaco-ARE was reviewed before design work, from the
+requirements and the plan alone, by reviewers who had no part in it. Each
+fault below was shown with a concrete case worked through the plan. R1 to R7
+come from the first review, and R8 to R13 from a second review of the plan.
+The fixes are carried by the Abaco-ARE Interface and the Abaco-ARE Specification.
+
+A row stays open until the test or run that covers it has passed. Testbench
+runs are named as in the Abaco-ARE Specification (section Verification).
+None of them had run when this record was written.
+
+Findings
+========
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Node 5 of an X ring of 8 uses -X, +X, -X. Its -X port grants all 128
+       slots to step 0 of a 256-flit vector. A step 2 own partial then
+       reaches the head of the -X crossbar input with no slot, and the step 0
+       operands that would free the slots wait behind it. The whole ring
+       hangs.
+     - high
+     - Operands are sent only into slots that their destination has
+       reserved, over the link and the crossbar. Ports reserve in one order
+       shared by all nodes (flit index, then step). A sum that cannot leave
+       is written back into its slot and sent later.
+     - ``model/are_message.m``, runs ``ring8_x5`` and ``ring8_x2``
+   * - R2
+     - Node (1,1,1) of a 4 x 4 x 4 torus in steady state. With G grants in
+       each grant-only flit, data takes G/(G+1) of the link. At G = 1 the
+       block adds 24 flits a cycle, a ratio of 3.0 against the goal of 5.7.
+     - high
+     - Grant counts travel in the meta field of all link flits. A grant-only
+       flit is sent only when no data flit can leave.
+     - run ``workload``
+   * - R3
+     - A crossbar input of one register. Its freed credit reaches the source
+       six cycles after the flit left, so one flit passes in seven cycles.
+     - medium
+     - Each partition has an 8-entry crossbar input queue (a loop of 6
+       cycles) and each source a 4-entry source buffer (a loop of 4 cycles).
+     - runs ``backpressure`` (20-cycle stall of one destination) and
+       ``workload``
+   * - R4
+     - Six adder lanes with lanes 2k and 2k+1 in macro k. Macro 3 has no
+       lane, each flit takes two passes, and the rate falls to 0.5 flit a
+       cycle (a ratio of 4.0).
+     - medium
+     - ``ADDER_LANES`` is 4 or 8. With 4 lanes, lane k serves both elements
+       of macro k over two cycles.
+     - run ``workload`` at the chosen count, synthesis flow run at 4 lanes
+   * - R5
+     - About 10,400 scan flops at 0.3645 um2 take 3,791 um2, more than the
+       3,000 um2 that the first outline gave to all cells. A 124 x 62 um
+       core starts at 61% to 71% instead of 54%.
+     - medium
+     - The partition is sized at 54% with each flop counted as its scan
+       flop, 147 x 73 um. The first synthesis replaces the figures.
+     - floorplan check of the partition's flow run in CI
+   * - R6
+     - The kit's Liberty view of fakeregfile_128x64 states 1.345 pJ a clock
+       edge, 0.013 pJ a pin transition and 128.9 uW of leakage. With only
+       the clock power removed a macro counts about 0.55 mW, and a grid that
+       passes at that power drops about 4.1% at 1.25 times the true peak.
+     - high
+     - Sign-off reads a run-time copy of the view with all power groups and
+       the leakage removed, and ``[power] macro_mw`` adds 3.0 mW to each
+       macro, at the SS corner.
+     - partition sign-off power run, ``power/instances.tsv`` at 3.000 mW a
+       macro and ``macro_power_mw`` at 12.0
+   * - R7
+     - A 110 um spine leaves bands of 35 um beside the keep-out, 638 tracks
+       at half of M4 and M6. The north band needs 686: the two buses of
+       ``zp``, its scan and MBIST wires, and M6 straps at 15%.
+     - medium
+     - The bands are sized from all wires that pass the keep-out, with the
+       spine's M6 straps held at 10%. The ports of the Abaco-ARE Interface
+       give 678 wires, 41 um bands and a 122 um spine.
+     - global route of the top, M4 and M6 usage at most 50% and no overflow
+       at x = 299 to 339 um
+   * - R8
+     - Node 0 of an X ring of 4 serves steps 0 and 1 on +X. Its step 1
+       partner sends flit f first, which is written into the slot. The step
+       0 sum of flit f is then written straight into the same slot and
+       replaces the partner's operand, so the step 1 sum is wrong.
+     - high
+     - A sum whose next step is on the same port goes through the crossbar
+       and returns as an operand, checked against the slot state.
+     - run ``ring4_same_port``, ``model/are_message.m`` with a ring of 4,
+       ``model/are_pipeline.m``
+   * - R9
+     - Node 5 of an X ring of 8 exchanges step 2 with node 1, four hops
+       away, but its link pins reach only the adjacent node. With
+       forwarding, its -X receive queue takes step 0 flits from node 4 and
+       step 2 flits from node 1, each sender holding 8 credits for the same
+       8 entries, and the queue overflows.
+     - high
+     - The link layer forwards each flit by its step. Credits run only
+       between a port and its own link layer.
+     - runs ``ring8_x5`` and ``ring8_x2``
+   * - R10
+     - The -X port of node 5 (ring of 8) serves steps 0 and 2 and reserves
+       flit 0 of step 0, then flit 0 of step 2. Its single count of 2 is
+       read by node 4 as flits 0 and 1 of step 0, and node 4 sends flit 1
+       into a slot that does not exist.
+     - high
+     - Grant counts are kept for each step and counted in flits of that
+       step (``gstep``, ``gcount``). A data flit carries only grants of its
+       own step.
+     - run ``ring8_x5``, ``model/are_message.m``
+   * - R11
+     - Two partners start a step with own partials waiting and no grants
+       received. Each holds the other's grants, but a grant-only flit may
+       not leave while data waits, and the data may not leave without a
+       grant. Both nodes hang.
+     - high
+     - A grant-only flit is sent whenever grants are pending and no data
+       flit can leave, even while data waits. It also goes ahead of data
+       when 8 or more grants of another step are pending.
+     - ``model/are_message.m`` (deadlock under the old rule), runs
+       ``ring8_x5`` and ``workload``
+   * - R12
+     - In the last step, the sum of flit f finds the crossbar source buffer
+       full and is written back. Flit f + 1 leaves a cycle later, so
+       ``m_axis`` gives f + 1 first, and ``tlast`` can come before an
+       earlier flit. Under a steady stream of adds the read that sends f
+       also keeps losing to reads for adds.
+     - high
+     - Sums of each step leave their port in flit order, and a later sum is
+       written back while an earlier one waits. A read to send wins over a
+       read for an add.
+     - run ``backpressure``, ``model/are_pipeline.m``
+   * - R13
+     - ``rst_n`` alone in mid-traffic gives the port 8 transmit credits
+       while its link layer still holds flits of the aborted collective, so
+       the port overruns that queue, or credits are lost and the link runs
+       below rate from then on. Flits of the aborted collective that arrive
+       after the reset are taken as operands of the next one.
+     - high
+     - The link layer shares the core reset. Stale flits are dropped by
+       their collective identifier and return their credit.
+     - run ``resets``
+
+Parts found sound
+=================
+
+The reviews found these parts of the plan sound: the commutativity argument
+for bit-identical sums (canonical NaN, flushed subnormals, BF16 widening),
+the port rule for partners in rings of 2 and 2^k, the stage order and bypass
+for both arrival orders and for a same-cycle write, S1 and S2 timing at SS
+(a 218 ps read with its 10% derate), the 11-cycle completing-flit path
+against the bound of 14, the IR split (3% / 1.25 = 2.4% = 0.6% + 1.8%), the
+macro area, and the pin counts on the partition and die edges.

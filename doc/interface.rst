@@ -235,6 +235,11 @@ APB write to a configuration register while      ignored, ``apb_pslverr`` is 1
 busy
 START while busy or while MBIST runs             ignored, ``STATUS.refused`` is set
 MBIST start (TAP) while a collective runs        refused, ``MBIST_STATUS.refused`` is set
+START and MBIST request reach the core in one    START runs, the MBIST request is refused
+cycle
+MBIST request while the BIST runs                ignored, the running test goes on
+ABORT while idle                                 no effect
+ABORT written with or after START                acts once the START handshake has closed
 flit of a step that the port does not serve, or  dropped, credit returned, ``STATUS.error``
 flit index at or beyond ``LENGTH``
 ================================================ ===============================================
@@ -280,7 +285,10 @@ START copies the configuration to the core and starts the collective. The
 core rejects a configuration with no step, a ring exponent above 4, a
 coordinate outside its ring, a zero length or an odd length in BF16: the
 collective does not start, and ``STATUS.error`` and ``STATUS.done`` are set.
-``done``, ``error`` and ``refused`` clear on the next START.
+``done``, ``error``, ``refused`` and ``dropped`` clear on the next START that
+is accepted. A refused START sets ``refused`` and leaves ``done`` and
+``error`` as they were. While a START handshake is open, ``STATUS`` reads
+``busy`` as 1 and every other field as 0. A read of CTRL returns 0.
 ABORT stops the running collective, frees every slot and sets ``done`` and
 ``error``. Writes to COORD, RING, FORMAT, LENGTH and COLL_ID while busy are
 ignored with ``apb_pslverr``.

@@ -1,0 +1,27 @@
+#!/bin/bash
+# ============================================================================
+# run.sh  Partition bench in Verilator, at 8 lanes and at 4
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/port/run
+mkdir -p $out
+sed 's/ADDER_LANES = 8/ADDER_LANES = 4/' rtl/are_pkg.sv > $out/are_pkg.sv
+
+sources="rtl/are_slot_index.sv rtl/are_link_rx.sv rtl/are_link_tx.sv rtl/are_xbar_port.sv
+  rtl/are_slot_table.sv rtl/are_add_path.sv rtl/are_port.sv rtl/are_fp32_add.sv rtl/are_psum_buffer.sv
+  rtl/are_mbist.sv rtl/are_clock_gate.sv rtl/are_sram_128x64.sv sim/fakeregfile_128x64.sv
+  $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/port/port_tb.sv"
+
+status=0
+for lanes in 8 4; do
+  package=rtl/are_pkg.sv
+  [ $lanes = 4 ] && package=$out/are_pkg.sv
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module port_tb \
+    -Mdir $out/lanes$lanes $package $sources > $out/lanes$lanes.build.log 2>&1
+  $out/lanes$lanes/Vport_tb > $out/lanes$lanes.log 2>&1 || true
+  echo "lanes $lanes: $(grep -E 'BENCH (PASS|FAIL)' $out/lanes$lanes.log | tail -1)"
+  grep -q '^BENCH PASS' $out/lanes$lanes.log || status=1
+done
+exit $status

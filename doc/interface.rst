@@ -133,7 +133,8 @@ link credit, grants are pending, and no data flit can leave in that cycle,
 even if data is waiting for a grant. A grant-only flit also goes ahead of
 data when 8 or more grants of a step other than the data's own are pending.
 A flit carries at most 15 grants of one step; of several pending steps the
-lowest goes first.
+lowest goes first. A grant-only flit carries ``step`` equal to ``gstep`` and
+``index`` 0.
 
 Collective identifier
 ---------------------
@@ -144,7 +145,13 @@ for each collective. While a collective runs, a port drops every flit whose
 flit whose ``id`` equals that of the collective it last finished or aborted,
 and keeps the grants of every other flit for the collective that starts
 next. Granted totals are cleared when a collective finishes or is aborted.
-A dropped flit returns its credit.
+After a core reset no identifier counts as stale until the first collective
+has finished or been aborted. A dropped flit returns its credit.
+
+A node must not start a collective before every node of the torus has
+finished the previous one (a barrier in software). A grant of the next
+collective that reaches a port still running the previous one is dropped,
+and the next collective would then wait for it forever.
 
 Collective operation
 ====================
@@ -240,8 +247,11 @@ cycle
 MBIST request while the BIST runs                ignored, the running test goes on
 ABORT while idle                                 no effect
 ABORT written with or after START                acts once the START handshake has closed
-flit of a step that the port does not serve, or  dropped, credit returned, ``STATUS.error``
-flit index at or beyond ``LENGTH``
+flit of a step that the port does not serve, a   dropped, credit returned, ``STATUS.error``
+flit index at or beyond ``LENGTH``, a BF16 flit
+on a step other than 0 or with FORMAT FP32, an
+FP32 flit on step 0 with FORMAT BF16, or a BF16
+flit with an odd index
 ================================================ ===============================================
 
 Local stream

@@ -277,19 +277,19 @@ the access phase with no wait states. An address that is not listed, or a
 write to a read-only register, gives ``apb_pslverr`` and has no effect. The
 registers are listed below. Offsets are in bytes.
 
-======== ========== ==== ========= ===================================================
-Offset   Name       Type Reset     Fields
-======== ========== ==== ========= ===================================================
+======== ========== ==== ========== ====================================================
+Offset   Name       Type Reset      Fields
+======== ========== ==== ========== ====================================================
 0x000    ID         RO   0x41524501 block identifier
-0x004    CTRL       WO   0         bit 0 START, bit 1 ABORT (write 1 to act)
-0x008    STATUS     RO   0         bit 0 busy, bit 1 done, bit 2 error, bit 3 refused,
-                                   bits 15:8 dropped (saturating count)
-0x00C    COORD      RW   0         bits 3:0 x, 7:4 y, 11:8 z
-0x010    RING       RW   0         bits 2:0 kx, 6:4 ky, 10:8 kz (log2 of ring size)
-0x014    FORMAT     RW   0         bit 0 BF16
-0x018    LENGTH     RW   0         bits 15:0 vector length in FP32 flits
-0x01C    COLL_ID    RW   0         bits 3:0 collective identifier
-======== ========== ==== ========= ===================================================
+0x004    CTRL       WO   0          bit 0 START, bit 1 ABORT (write 1 to act)
+0x008    STATUS     RO   0          bit 0 busy, bit 1 done, bit 2 error, bit 3 refused,
+                                    bits 15:8 dropped (saturating count)
+0x00C    COORD      RW   0          bits 3:0 x, 7:4 y, 11:8 z
+0x010    RING       RW   0          bits 2:0 kx, 6:4 ky, 10:8 kz (log2 of ring size)
+0x014    FORMAT     RW   0          bit 0 BF16
+0x018    LENGTH     RW   0          bits 15:0 vector length in FP32 flits
+0x01C    COLL_ID    RW   0          bits 3:0 collective identifier
+======== ========== ==== ========== ====================================================
 
 START copies the configuration to the core and starts the collective. The
 core rejects a configuration with no step, a ring exponent above 4, a
@@ -314,14 +314,14 @@ TAP and memory BIST
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
 instructions are listed below.
 
-=========== ====== ==== ===========================================================
-Instruction Code   DR   Function
-=========== ====== ==== ===========================================================
-IDCODE      0001   32   0x1ABE0001, selected after TAP reset
-MBIST_CTRL  0010   1    update with 1 requests a march test of all 24 macros
-MBIST_STATUS 0011  26   bit 0 done, bit 1 refused, bits 25:2 fail (macro 4p+k)
-BYPASS      1111   1
-=========== ====== ==== ===========================================================
+============ ====== ==== ===========================================================
+Instruction  Code   DR   Function
+============ ====== ==== ===========================================================
+IDCODE       0001   32   0x1ABE0001, selected after TAP reset
+MBIST_CTRL   0010   1    update with 1 requests a march test of all 24 macros
+MBIST_STATUS 0011   26   bit 0 done, bit 1 refused, bits 25:2 fail (macro 4p+k)
+BYPASS       1111   1
+============ ====== ==== ===========================================================
 
 Other codes select BYPASS. The memory BIST runs a March C- test (10 operations
 a word) with solid and checkerboard backgrounds on the four macros of every
@@ -339,19 +339,19 @@ Each reset is asserted asynchronously and released synchronously to its own
 clock. The minimum lengths and the effect of each reset alone are listed
 below.
 
-========== ================ =====================================================
-Reset      Minimum length   Effect of this reset alone
-========== ================ =====================================================
-``rst_n``  16 clk cycles    aborts the collective and the BIST, clears every
-                            queue, slot, credit and grant, and drops a START or
-                            MBIST request that is pending in the core; the
-                            link layers reset with it
-``presetn`` 4 pclk cycles   returns the registers to their reset values; a
-                            START that has not yet reached the core is dropped
-``trst_n`` 4 tck cycles     resets the TAP to Test-Logic-Reset with IDCODE; a
-                            pending MBIST request is dropped, a running BIST
-                            finishes
-========== ================ =====================================================
+=========== ================ =====================================================
+Reset       Minimum length   Effect of this reset alone
+=========== ================ =====================================================
+``rst_n``   16 clk cycles    aborts the collective and the BIST, clears every
+                             queue, slot, credit and grant, and drops a START or
+                             MBIST request that is pending in the core; the
+                             link layers reset with it
+``presetn`` 4 pclk cycles    returns the registers to their reset values; a
+                             START that has not yet reached the core is dropped
+``trst_n``  4 tck cycles     resets the TAP to Test-Logic-Reset with IDCODE; a
+                             pending MBIST request is dropped, a running BIST
+                             finishes
+=========== ================ =====================================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and every ``rx_credit`` are 0 and no ``tx_valid`` or
@@ -372,7 +372,8 @@ Port                      Dir   Width Function
 ========================= ===== ===== ===================================================
 ``clk``                   in    1     core clock
 ``rst_n``                 in    1     synchronous reset, active low, pipelined by the top
-``link_rx_*``, ``link_tx_*``    as at the top, without the port suffix
+``link_rx_*``              both  -     as at the top, without the port suffix
+``link_tx_*``              both  -     as at the top, without the port suffix
 ``xbar_in_valid``         in    1     own partial from the crossbar
 ``xbar_in_flit``          in    256
 ``xbar_in_tag``           in    21    bit 20 BF16, 19:16 step, 15:0 flit index

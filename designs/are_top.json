@@ -5,6 +5,8 @@
     "rtl/are_clock_gate.sv",
     "rtl/are_sram_128x64.sv",
     "rtl/are_slot_index.sv",
+    "rtl/are_prefix_add.sv",
+    "rtl/are_greater.sv",
     "rtl/are_fp32_add.sv",
     "rtl/are_psum_buffer.sv",
     "rtl/are_mbist.sv",

@@ -39,8 +39,6 @@ module are_add_path
   // --------------------------------------------------------------------------
 
   logic                 s2_valid;
-  logic [1:0]           s2_select_a;
-  logic [1:0]           s2_select_b;
   logic [FLIT_BITS-1:0] link_operand;
   logic [FLIT_BITS-1:0] xbar_operand;
   logic [FLIT_BITS-1:0] write_hold;
@@ -55,8 +53,6 @@ module are_add_path
   end
 
   always_ff @(posedge clk) begin
-    s2_select_a  <= select_a;
-    s2_select_b  <= select_b;
     link_operand <= link_data;
     xbar_operand <= xbar_data;
     write_last   <= write_hold;
@@ -72,20 +68,39 @@ module are_add_path
   logic [FLIT_BITS-1:0] operand_a;
   logic [FLIT_BITS-1:0] operand_b;
 
-  always_comb begin
-    case (s2_select_a)
-      A_READ:  operand_a = read_data;
-      A_WRITE: operand_a = write_last;
-      default: operand_a = link_operand;
-    endcase
-  end
+  // One copy of the selects for each element. The copies are kept apart
+  // because a single register drove all 512 multiplexers through a long
+  // buffer chain.
+  for (genvar e = 0; e < 8; e++) begin : g_select
+    (* fsm_encoding = "none" *) logic [1:0]  select_a_copy;
+    (* fsm_encoding = "none" *) logic [1:0]  select_b_copy;
+    logic [31:0] element_a;
+    logic [31:0] element_b;
 
-  always_comb begin
-    case (s2_select_b)
-      B_LINK:  operand_b = link_operand;
-      B_XBAR:  operand_b = xbar_operand;
-      default: operand_b = {8{NEG_ZERO}};
-    endcase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_a_copy <= select_a;
+      select_b_copy <= select_b;
+    end
+
+    always_comb begin
+      case (select_a_copy)
+        A_READ:  element_a = read_data[32*e +: 32];
+        A_WRITE: element_a = write_last[32*e +: 32];
+        default: element_a = link_operand[32*e +: 32];
+      endcase
+    end
+
+    always_comb begin
+      case (select_b_copy)
+        B_LINK:  element_b = link_operand[32*e +: 32];
+        B_XBAR:  element_b = xbar_operand[32*e +: 32];
+        default: element_b = NEG_ZERO;
+      endcase
+    end
+
+    assign operand_a[32*e +: 32] = element_a;
+    assign operand_b[32*e +: 32] = element_b;
   end
 
   // --------------------------------------------------------------------------

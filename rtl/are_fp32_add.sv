@@ -87,8 +87,22 @@ module are_fp32_add (
 
   // both exponent differences in parallel with the compare
   assign a_larger          = greater[5][0] | equal[5][0];
-  assign a_exponent_excess = operand_a[30:23] - operand_b[30:23];
-  assign b_exponent_excess = operand_b[30:23] - operand_a[30:23];
+
+  are_prefix_add #(.WIDTH(8)) u_a_excess (
+    .a         (operand_a[30:23]),
+    .b         (~operand_b[30:23]),
+    .carry_in  (1'b1),
+    .sum       (a_exponent_excess),
+    .carry_out ()
+  );
+
+  are_prefix_add #(.WIDTH(8)) u_b_excess (
+    .a         (operand_b[30:23]),
+    .b         (~operand_a[30:23]),
+    .carry_in  (1'b1),
+    .sum       (b_exponent_excess),
+    .carry_out ()
+  );
 
   logic        align_sign;
   logic        align_subtract;
@@ -135,7 +149,13 @@ module are_fp32_add (
 
   // the smaller magnitude is subtracted, so the result is never negative
   assign addend          = {1'b0, shifted_small, align_sticky} ^ {28{align_subtract}};
-  assign significand_sum = {1'b0, align_large, 3'd0} + addend + {27'd0, align_subtract};
+  are_prefix_add #(.WIDTH(28)) u_significand_add (
+    .a         ({1'b0, align_large, 3'd0}),
+    .b         (addend),
+    .carry_in  (align_subtract),
+    .sum       (significand_sum),
+    .carry_out ()
+  );
 
   logic        round_sign;
   logic        round_subtract;
@@ -176,7 +196,14 @@ module are_fp32_add (
   assign sticky      = carry_out ? |round_sum[2:0] : no_shift ? |round_sum[1:0] : round_sum[0];
   assign round_up    = guard & (sticky | kept[0]);
   assign round_carry = round_up & (&kept);
-  assign rounded     = kept[22:0] + {22'd0, round_up};
+
+  are_prefix_add #(.WIDTH(23)) u_round_increment (
+    .a         (kept[22:0]),
+    .b         (23'd0),
+    .carry_in  (round_up),
+    .sum       (rounded),
+    .carry_out ()
+  );
 
   // exponent candidates from the register, selected late
   logic [7:0] exponent_down;

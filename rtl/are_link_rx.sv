@@ -113,7 +113,13 @@ module are_link_rx
   assign bf16      = (kind == KIND_BF16);
   assign data_kind = (kind == KIND_FP32) || bf16;
   assign format_ok = (bf16 == (cfg_bf16 && (step == '0))) && !(bf16 && index[0]);
-  assign range_ok  = (index < cfg_length);
+
+  are_greater #(.WIDTH(INDEX_BITS)) u_range (
+    .a       (cfg_length),
+    .b       (index),
+    .greater (range_ok),
+    .equal   ()
+  );
 
   assign accept = s0_valid && running && !abort && id_ok && data_kind && served && range_ok && format_ok;
 
@@ -264,19 +270,20 @@ module are_link_rx
 
   // a dropped flit and a popped flit can free two credits in one cycle
   logic [PTR+1:0] owed;
-  logic [PTR+1:0] owed_total;
+  logic [PTR+1:0] owed_base;
   logic [PTR:0]   flushed;
 
-  assign flushed    = abort ? (tail - head) : '0;
-  assign owed_total = owed + (PTR+2)'(s0_valid && !accept) + (PTR+2)'(pop) + (PTR+2)'(flushed);
+  // the late pop only selects, so the count is formed without it
+  assign flushed   = abort ? (tail - head) : '0;
+  assign owed_base = owed + (PTR+2)'(s0_valid && !accept) + (PTR+2)'(flushed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed           <= '0;
       link_rx_credit <= 1'b0;
     end else begin
-      owed           <= owed_total - (PTR+2)'(owed_total != '0);
-      link_rx_credit <= (owed_total != '0);
+      owed           <= pop ? owed_base : owed_base - (PTR+2)'(owed_base != '0);
+      link_rx_credit <= pop || (owed_base != '0);
     end
   end
 

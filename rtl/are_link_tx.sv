@@ -79,22 +79,55 @@ module are_link_tx
     end
   end
 
-  logic [TOTAL_BITS-1:0] granted_step;
-  logic [TOTAL_BITS-1:0] needed;
-  logic                  data_ready;
+  // Per-entry copies of the totals, loaded at start, keep the step
+  // multiplexer off the send decision.
+  logic [TOTAL_BITS-1:0] entry_granted [PORT_STEPS];
+  logic [TOTAL_BITS-1:0] entry_start   [PORT_STEPS];
+  logic [STEP_BITS-1:0]  entry_step    [PORT_STEPS];
+  logic [PORT_STEPS-1:0] entry_grant;
 
   always_comb begin
-    granted_step = '0;
-    for (int s = 0; s < STEPS; s++) begin
-      if (partial_step == STEP_BITS'(s)) begin
-        granted_step = granted[s];
+    for (int r = 0; r < PORT_STEPS; r++) begin
+      entry_step[r]  = cfg_steps[4*r +: 4];
+      entry_grant[r] = grant_valid && (grant_step == entry_step[r]);
+      entry_start[r] = '0;
+      for (int s = 0; s < STEPS; s++) begin
+        if (entry_step[r] == STEP_BITS'(s)) begin
+          entry_start[r] = granted[s];
+        end
       end
     end
   end
 
-  // a BF16 flit covers flits index and index + 1
-  assign needed     = {1'b0, partial_index} + TOTAL_BITS'(partial_bf16);
-  assign data_ready = partial_valid && (credits != '0) && (granted_step > needed);
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < PORT_STEPS; r++) begin
+      if (!rst_n || clear_granted) begin
+        entry_granted[r] <= '0;
+      end else if (start) begin
+        entry_granted[r] <= entry_start[r] + (entry_grant[r] ? TOTAL_BITS'(grant_count) : '0);
+      end else if (entry_grant[r]) begin
+        entry_granted[r] <= entry_granted[r] + TOTAL_BITS'(grant_count);
+      end
+    end
+  end
+
+  // a BF16 flit has an even index and covers index + 1 as well
+  logic [TOTAL_BITS-1:0] needed;
+  logic [PORT_STEPS-1:0] entry_ready;
+  logic                  data_ready;
+
+  assign needed = {1'b0, partial_index[INDEX_BITS-1:1], partial_index[0] | partial_bf16};
+
+  for (genvar r = 0; r < PORT_STEPS; r++) begin : g_ready
+    are_greater #(.WIDTH(TOTAL_BITS)) u_compare (
+      .a       (entry_granted[r]),
+      .b       (needed),
+      .greater (entry_ready[r]),
+      .equal   ()
+    );
+  end
+
+  assign data_ready = partial_valid && (credits != '0) && entry_ready[partial_entry];
 
   // --------------------------------------------------------------------------
   // Pending grants by entry

@@ -31,16 +31,18 @@ module are_mbist (
   logic [6:0] address;
 
   logic       is_write;
-  logic       value;
+  logic       data_value;
   logic       descending;
+  logic       word_end;
   logic       element_end;
   logic       last_operation;
 
   // the second operation of an element is always its write
   assign is_write       = (element == 3'd0) | second_operation;
-  assign value          = is_write ? element[0] : (element == 3'd2) | (element == 3'd4);
+  assign data_value     = is_write ? element[0] : (element == 3'd2) | (element == 3'd4);
   assign descending     = (element == 3'd3) | (element == 3'd4);
-  assign element_end    = (is_write | (element == LAST_ELEMENT)) & (address == (descending ? 7'd0 : 7'd127));
+  assign word_end       = is_write | (element == LAST_ELEMENT);
+  assign element_end    = word_end & (address == (descending ? 7'd0 : 7'd127));
   assign last_operation = element_end & (element == LAST_ELEMENT) & checkerboard;
 
   always_ff @(posedge clk) begin
@@ -62,19 +64,16 @@ module are_mbist (
       end
 
       // read, then write the same word
-      if (!is_write && element != LAST_ELEMENT) begin
-        second_operation <= 1'b1;
-      end else begin
-        second_operation <= 1'b0;
-      end
+      second_operation <= ~word_end;
 
+      // the two descending elements start at the top word
       if (element_end) begin
         element <= (element == LAST_ELEMENT) ? 3'd0 : element + 3'd1;
         address <= (element == 3'd2 || element == 3'd3) ? 7'd127 : 7'd0;
         if (element == LAST_ELEMENT) begin
           checkerboard <= 1'b1;
         end
-      end else if (is_write || element == LAST_ELEMENT) begin
+      end else if (word_end) begin
         address <= descending ? address - 7'd1 : address + 7'd1;
       end
     end
@@ -88,8 +87,8 @@ module are_mbist (
   logic even_bit;
   logic odd_bit;
 
-  assign even_bit = checkerboard ? (value ^ ~address[0]) : value;
-  assign odd_bit  = checkerboard ? ~even_bit : value;
+  assign even_bit = checkerboard ? (data_value ^ ~address[0]) : data_value;
+  assign odd_bit  = checkerboard ? ~even_bit : data_value;
 
   assign read_enable   = issuing & ~is_write;
   assign read_address  = address;

@@ -161,10 +161,8 @@ module are_slot_table
 
   logic                 mark_reserved;
   logic [SLOT_BITS-1:0] reserve_slot;
-  logic                 mark_full;
-  logic [SLOT_BITS-1:0] full_slot;
-  logic                 mark_busy;
-  logic [SLOT_BITS-1:0] busy_slot;
+  logic [SLOTS-1:0]     full_hit;
+  logic [SLOTS-1:0]     busy_hit;
   logic                 mark_result;
   logic [SLOT_BITS-1:0] result_slot;
   logic                 result_done;
@@ -176,9 +174,9 @@ module are_slot_table
         state[i] <= FREE;
       end else if (mark_reserved && (reserve_slot == SLOT_BITS'(i))) begin
         state[i] <= RESERVED;
-      end else if (mark_full && (full_slot == SLOT_BITS'(i))) begin
+      end else if (full_hit[i]) begin
         state[i] <= FULL;
-      end else if (mark_busy && (busy_slot == SLOT_BITS'(i))) begin
+      end else if (busy_hit[i]) begin
         state[i] <= BUSY;
       end else if (mark_result && (result_slot == SLOT_BITS'(i))) begin
         state[i] <= result_done ? DONE : FREE;
@@ -494,12 +492,27 @@ module are_slot_table
   assign write_load      = write_free;
   assign write_from_link = link_write;
 
-  assign mark_full = link_write || xbar_write;
-  assign full_slot = link_write ? link_slot : xbar_slot;
+  // Slot decodes run beside the state lookup, and the late take decisions
+  // only gate them.
+  logic [SLOTS-1:0] link_hit;
+  logic [SLOTS-1:0] xbar_hit;
+  logic [SLOTS-1:0] send_hit;
+  logic             link_issue;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      link_hit[i] = (link_slot == SLOT_BITS'(i));
+      xbar_hit[i] = (xbar_slot == SLOT_BITS'(i));
+      send_hit[i] = (send_slot[send_entry] == SLOT_BITS'(i));
+    end
+  end
+
+  assign link_issue = pair || link_add;
+  assign full_hit   = ({SLOTS{link_write}} & link_hit) | ({SLOTS{xbar_write}} & xbar_hit);
+  assign busy_hit   = ({SLOTS{link_issue}} & link_hit) | ({SLOTS{xbar_add}} & xbar_hit) | ({SLOTS{send_go}} & send_hit);
 
   // lane operation
   assign issue     = send_go || pair || link_add || xbar_add;
-  assign mark_busy = issue;
 
   always_comb begin
     if (send_go) begin
@@ -533,7 +546,6 @@ module are_slot_table
     end
   end
 
-  assign busy_slot = issue_slot;
 
   // with 4 lanes a flit holds the lanes for two cycles
   always_ff @(posedge clk) begin
@@ -549,7 +561,7 @@ module are_slot_table
   // --------------------------------------------------------------------------
 
   assign read_enable  = send_go || (link_add && !link_bypass) || (xbar_add && !xbar_bypass);
-  assign read_slot    = issue_slot;
+  assign read_slot    = send_go ? send_slot[send_entry] : (link_valid && (link_state == FULL)) ? link_slot : xbar_slot;
   assign write_enable = result_writeback || write_valid;
   assign write_slot   = result_writeback ? result_slot : write_pending_slot;
   assign write_result = result_writeback;

@@ -90,6 +90,7 @@ module are_xbar_port
   logic [INDEX_BITS-1:0] index;
   logic [3:0]            match;
   logic [1:0]            entry;
+  logic                  range_ok;
   logic                  accept;
 
   assign bf16  = in_tag[TAG_BF16_BIT];
@@ -111,7 +112,14 @@ module are_xbar_port
     end
   end
 
-  assign accept = in_valid && running && !abort && (|match) && (index < cfg_length)
+  are_greater #(.WIDTH(INDEX_BITS)) u_range (
+    .a       (cfg_length),
+    .b       (index),
+    .greater (range_ok),
+    .equal   ()
+  );
+
+  assign accept = in_valid && running && !abort && (|match) && range_ok
                && (bf16 == (cfg_bf16 && (step == '0))) && !(bf16 && index[0]);
 
   assign error = in_valid && running && !abort && !accept;

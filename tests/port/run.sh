@@ -9,7 +9,7 @@ out=build/port/run
 mkdir -p $out
 sed 's/ADDER_LANES = 8/ADDER_LANES = 4/' rtl/are_pkg.sv > $out/are_pkg.sv
 
-sources="rtl/are_slot_index.sv rtl/are_link_rx.sv rtl/are_link_tx.sv rtl/are_xbar_port.sv
+sources="rtl/are_prefix_add.sv rtl/are_greater.sv rtl/are_slot_index.sv rtl/are_link_rx.sv rtl/are_link_tx.sv rtl/are_xbar_port.sv
   rtl/are_slot_table.sv rtl/are_add_path.sv rtl/are_port.sv rtl/are_fp32_add.sv rtl/are_psum_buffer.sv
   rtl/are_mbist.sv rtl/are_clock_gate.sv rtl/are_sram_128x64.sv sim/fakeregfile_128x64.sv
   $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/port/port_tb.sv"

@@ -26,16 +26,20 @@ partition   ``are_port`` ``u_port_xp``, ``u_port_xn``,  23,000 each    4 each
 top         ``are_top``  one                            18,000 own     none
 =========== ============ ============================== ============== ========
 
-Each partition serves one link port and adds one FP32 flit (eight elements)
-a cycle, so the block adds 48 elements a cycle when all six ports are busy. A
-BF16 flit holds 16 elements and takes two cycles, which keeps the element
-rate. The number of adder lanes in a partition is the package constant
-``ADDER_LANES``. It is 8 as planned, and may be set to 4 once after the
-first synthesis to bring the partition nearest its estimate, with the flit
-rate scaling as lanes/8. No other count is allowed, because lanes 2k and
-2k+1 serve the two elements of macro k, and any other count leaves a macro
-without a lane. With 4 lanes, lane k serves both elements of macro k over two
-cycles. ``are_port`` is instantiated with no parameter override, and each copy
+The number of adder lanes in a partition is the package constant
+``ADDER_LANES``. It was planned at 8 and is set to 4. The first synthesis
+mapped the partition to 46,662 cells at 8 lanes and 44,172 at 4 (after the
+first timing fixes, 49,276 and 44,172), against the estimate of 23,000, so 4
+is the count nearest the estimate. Both counts are about twice the
+estimate: the flops (about 9,100, as planned) come with far more logic than
+the plan allowed for. With 4 lanes, lane k serves both elements of macro k
+over two cycles, so a partition adds one FP32 flit every two cycles, four
+elements a cycle, and the block adds 24 elements a cycle when all six ports
+are busy. The flit rate scales as lanes/8. No count other than 4 or 8 is
+allowed, because lanes 2k and 2k+1 serve the two elements of macro k and any
+other count leaves a macro without a lane. A BF16 flit holds 16 elements
+and covers two FP32 flits, so it takes four cycles in the lanes.
+``are_port`` is instantiated with no parameter override, and each copy
 learns its port number and steps from its configuration inputs.
 
 The ports, link protocol, registers, TAP instructions and reset effects are

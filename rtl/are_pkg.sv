@@ -5,7 +5,7 @@
 package are_pkg;
 
   // adder lanes per partition: 4 or 8
-  localparam int ADDER_LANES = 8;
+  localparam int ADDER_LANES = 4;
 
   // flit and header
   localparam int FLIT_BITS  = 256;

@@ -163,7 +163,6 @@ module are_link_rx
   logic [SLOT_BITS-1:0]    queue_slot_low  [DEPTH];
   logic [SLOT_BITS-1:0]    queue_slot_high [DEPTH];
 
-  // every accepted flit is written, also when S1 takes it from S0 at once
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     are_clock_gate u_gate (
       .clk         (clk),
@@ -198,35 +197,19 @@ module are_link_rx
 
   assign empty = (head == tail);
 
-  // head of queue, or S0 when the queue is empty
+  // S1 takes operands only from the queue, because the step match and slot
+  // number of a flit in S0 do not fit in front of the slot lookup
   logic [FLIT_BITS-1:0]  head_flit;
   logic [INDEX_BITS-1:0] head_index;
   logic                  head_bf16;
-  logic [SLOT_BITS-1:0]  head_slot_low;
-  logic [SLOT_BITS-1:0]  head_slot_high;
 
-  always_comb begin
-    if (empty) begin
-      operand_valid  = accept;
-      operand_entry  = entry;
-      head_flit      = s0_flit;
-      head_index     = index;
-      head_bf16      = bf16;
-      head_slot_low  = slot_low;
-      head_slot_high = slot_high;
-    end else begin
-      operand_valid  = 1'b1;
-      operand_entry  = queue_entry[head[PTR-1:0]];
-      head_flit      = queue_flit[head[PTR-1:0]];
-      head_index     = queue_index[head[PTR-1:0]];
-      head_bf16      = queue_bf16[head[PTR-1:0]];
-      head_slot_low  = queue_slot_low[head[PTR-1:0]];
-      head_slot_high = queue_slot_high[head[PTR-1:0]];
-    end
-  end
+  assign operand_valid  = !empty;
+  assign operand_entry  = queue_entry[head[PTR-1:0]];
+  assign head_flit      = queue_flit[head[PTR-1:0]];
+  assign head_index     = queue_index[head[PTR-1:0]];
+  assign head_bf16      = queue_bf16[head[PTR-1:0]];
 
   assign operand_index = head_index | {15'd0, half};
-  assign operand_slot  = half ? head_slot_high : head_slot_low;
 
   // BF16 widening, elements 0-7 then 8-15
   always_comb begin
@@ -242,6 +225,33 @@ module are_link_rx
   end
 
   assign pop = operand_take && (!head_bf16 || half);
+
+  // The slot of the next S1 operand is selected a cycle ahead and held in
+  // a register, so that the slot lookup starts at a flop. The late take
+  // decision only picks between the staying and the following entry.
+  logic [PTR:0]         head_after;
+  logic                 stay_from_s0;
+  logic                 after_from_s0;
+  logic [SLOT_BITS-1:0] stay_low;
+  logic [SLOT_BITS-1:0] stay_high;
+  logic [SLOT_BITS-1:0] after_low;
+
+  assign head_after    = head + 1'b1;
+  assign stay_from_s0  = accept && (tail == head);
+  assign after_from_s0 = accept && (tail == head_after);
+  assign stay_low      = stay_from_s0 ? slot_low : queue_slot_low[head[PTR-1:0]];
+  assign stay_high     = stay_from_s0 ? slot_high : queue_slot_high[head[PTR-1:0]];
+  assign after_low     = after_from_s0 ? slot_low : queue_slot_low[head_after[PTR-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      operand_slot <= after_low;
+    end else if (operand_take || half) begin
+      operand_slot <= stay_high;
+    end else begin
+      operand_slot <= stay_low;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

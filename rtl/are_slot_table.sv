@@ -294,46 +294,59 @@ module are_slot_table
   end
 
   // --------------------------------------------------------------------------
-  // S5 send or write-back
+  // S4 send decision, S5 write-back
   // --------------------------------------------------------------------------
 
+  // The decision is taken one stage ahead of the result register, which
+  // then drives the crossbar pins directly. This returns the cycle that the
+  // receive queue adds in front of S1.
+  localparam int DECIDE_STAGE = RESULT_STAGE - 1;
+
+  logic                   decide_valid;
+  logic                   decide_pass;
+  logic [1:0]             decide_entry;
+  logic [INDEX_BITS-1:0]  decide_index;
+  logic                   decide_direct;
   logic                   result_valid;
-  logic                   result_pass;
-  logic [1:0]             result_entry;
-  logic [INDEX_BITS-1:0]  result_index;
+  logic                   result_writeback;
   logic [INDEX_BITS-1:0]  send_out  [PORT_STEPS];
   logic [INDEX_BITS-1:0]  send_next [PORT_STEPS];
   logic [SLOT_BITS-1:0]   send_slot [PORT_STEPS];
   logic [CREDIT_BITS-1:0] credits;
-  logic                   result_direct;
-  logic                   result_writeback;
 
-  assign result_valid = stage_valid[RESULT_STAGE];
-  assign result_pass  = stage_pass[RESULT_STAGE];
-  assign result_entry = stage_entry[RESULT_STAGE];
-  assign result_index = stage_index[RESULT_STAGE];
-  assign result_slot  = stage_slot[RESULT_STAGE];
+  assign decide_valid = stage_valid[DECIDE_STAGE];
+  assign decide_pass  = stage_pass[DECIDE_STAGE];
+  assign decide_entry = stage_entry[DECIDE_STAGE];
+  assign decide_index = stage_index[DECIDE_STAGE];
 
   // a sum leaves at once only when it is next in order, its slot at the
   // destination is reserved and the crossbar source buffer has room
-  assign result_direct = result_valid && !result_pass
-                      && (result_index == send_out[result_entry])
-                      && (local_dest[result_entry] || (dest_count[result_entry] > result_index))
+  assign decide_direct = decide_valid && !decide_pass
+                      && (decide_index == send_out[decide_entry])
+                      && (local_dest[decide_entry] || (dest_count[decide_entry] > decide_index))
                       && (credits != '0);
 
-  assign result_writeback = result_valid && !result_pass && !result_direct;
-
-  assign mark_result = result_valid;
-  assign result_done = result_writeback;
-
-  assign send_valid = result_valid && (result_pass || result_direct);
-  assign send_dest  = entry_next[result_entry];
+  assign send_valid = decide_valid && (decide_pass || decide_direct);
+  assign send_dest  = entry_next[decide_entry];
 
   always_comb begin
     send_tag                               = '0;
-    send_tag[TAG_STEP_LSB +: STEP_BITS]   = entry_step[result_entry] + 1'b1;
-    send_tag[TAG_INDEX_LSB +: INDEX_BITS] = result_index;
+    send_tag[TAG_STEP_LSB +: STEP_BITS]   = entry_step[decide_entry] + 1'b1;
+    send_tag[TAG_INDEX_LSB +: INDEX_BITS] = decide_index;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      result_writeback <= 1'b0;
+    end else begin
+      result_writeback <= decide_valid && !decide_pass && !decide_direct;
+    end
+  end
+
+  assign result_valid = stage_valid[RESULT_STAGE];
+  assign result_slot  = stage_slot[RESULT_STAGE];
+  assign mark_result  = result_valid;
+  assign result_done  = result_writeback;
 
   // --------------------------------------------------------------------------
   // Written-back sums, sent in order by a buffer read
@@ -347,12 +360,61 @@ module are_slot_table
   logic [1:0]            send_entry;
   logic [1:0]            send_turn;
 
+  // The DONE flag of each entry's next slot is kept in a register beside the
+  // slot states, so that the send choice does not wait for four lookups.
+  // A DONE slot changes only when it is sent, so only the send of this cycle
+  // and the write-back at S5 need to be followed.
+  logic [SLOTS-1:0]      done_slots;
+  logic [SLOT_BITS-1:0]  send_slot_after [PORT_STEPS];
+  logic [PORT_STEPS-1:0] send_done;
+  logic [PORT_STEPS-1:0] send_advance;
+  logic [PORT_STEPS-1:0] stay_done;
+  logic [PORT_STEPS-1:0] after_done;
+  logic [PORT_STEPS-1:0] stay_taken;
+  logic [PORT_STEPS-1:0] after_taken;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      done_slots[i] = (state[i] == DONE);
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < PORT_STEPS; r++) begin
+      send_slot_after[r] = send_slot[r] + SLOT_BITS'(cfg_nsteps);
+      send_advance[r]    = (send_go && (send_entry == 2'(r))) || (decide_direct && (decide_entry == 2'(r)));
+      stay_done[r]       = send_done[r] || (result_done && mark_result && (result_slot == send_slot[r]));
+      after_done[r]      = done_slots[send_slot_after[r]]
+                        || (result_done && mark_result && (result_slot == send_slot_after[r]));
+      stay_taken[r]      = 1'b0;
+      after_taken[r]     = 1'b0;
+      for (int k = 0; k < PORT_STEPS; k++) begin
+        if (send_go && (send_entry == 2'(k))) begin
+          stay_taken[r]  = stay_taken[r] || (send_slot[k] == send_slot[r]);
+          after_taken[r] = after_taken[r] || (send_slot[k] == send_slot_after[r]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < PORT_STEPS; r++) begin
+      if (!rst_n || abort || start_go) begin
+        send_done[r] <= 1'b0;
+      end else if (send_advance[r]) begin
+        send_done[r] <= after_done[r] && !after_taken[r];
+      end else begin
+        send_done[r] <= stay_done[r] && !stay_taken[r];
+      end
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < PORT_STEPS; r++) begin
       send_ready[r] = active[r]
                    && ((send_next[r] < resv_index)
                        || ((send_next[r] == resv_index) && (2'(r) < resv_next_entry)))
-                   && (state[send_slot[r]] == DONE)
+                   && send_done[r]
                    && (local_dest[r] || (dest_count[r] > send_next[r]));
     end
   end
@@ -367,8 +429,8 @@ module are_slot_table
     end
   end
 
-  // a credit is held back for the sum now in S5
-  assign credit_free = (credits > CREDIT_BITS'(result_valid && !result_pass));
+  // a credit is held back for the sum now in S4
+  assign credit_free = (credits > CREDIT_BITS'(decide_valid && !decide_pass));
   assign lane_free   = !lane_busy;
   assign send_go     = running && !abort && lane_free && credit_free && (|send_ready);
 
@@ -376,7 +438,7 @@ module are_slot_table
     if (!rst_n) begin
       credits <= CREDIT_BITS'(XBAR_SOURCE_DEPTH);
     end else begin
-      credits <= credits + CREDIT_BITS'(send_credit) - CREDIT_BITS'(send_go) - CREDIT_BITS'(result_direct);
+      credits <= credits + CREDIT_BITS'(send_credit) - CREDIT_BITS'(send_go) - CREDIT_BITS'(decide_direct);
     end
   end
 
@@ -396,11 +458,11 @@ module are_slot_table
         send_out[r]  <= '0;
         send_slot[r] <= SLOT_BITS'(r);
       end else begin
-        if ((send_go && (send_entry == 2'(r))) || (result_direct && (result_entry == 2'(r)))) begin
+        if ((send_go && (send_entry == 2'(r))) || (decide_direct && (decide_entry == 2'(r)))) begin
           send_next[r] <= send_next[r] + 1'b1;
           send_slot[r] <= send_slot[r] + SLOT_BITS'(cfg_nsteps);
         end
-        if (send_valid && (result_entry == 2'(r))) begin
+        if (send_valid && (decide_entry == 2'(r))) begin
           send_out[r] <= send_out[r] + 1'b1;
         end
       end

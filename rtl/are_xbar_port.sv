@@ -207,7 +207,6 @@ module are_xbar_port
   assign operand_valid = (pipe_ptr != write_ptr);
   assign operand_entry = queue_entry[pipe_ptr[PTR-1:0]];
   assign operand_index = queue_index[pipe_ptr[PTR-1:0]] | {15'd0, half};
-  assign operand_slot  = half ? queue_slot_high[pipe_ptr[PTR-1:0]] : queue_slot_low[pipe_ptr[PTR-1:0]];
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
@@ -222,6 +221,31 @@ module are_xbar_port
   end
 
   assign pipe_pop = operand_take && (!pipe_bf16 || half);
+
+  // slot of the next S1 operand, selected a cycle ahead as in the receiver
+  logic [PTR:0]         pipe_after;
+  logic                 stay_from_input;
+  logic                 after_from_input;
+  logic [SLOT_BITS-1:0] stay_low;
+  logic [SLOT_BITS-1:0] stay_high;
+  logic [SLOT_BITS-1:0] after_low;
+
+  assign pipe_after       = pipe_ptr + 1'b1;
+  assign stay_from_input  = accept && (write_ptr == pipe_ptr);
+  assign after_from_input = accept && (write_ptr == pipe_after);
+  assign stay_low         = stay_from_input ? slot_low : queue_slot_low[pipe_ptr[PTR-1:0]];
+  assign stay_high        = stay_from_input ? slot_high : queue_slot_high[pipe_ptr[PTR-1:0]];
+  assign after_low        = after_from_input ? slot_low : queue_slot_low[pipe_after[PTR-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (pipe_pop) begin
+      operand_slot <= after_low;
+    end else if (operand_take || half) begin
+      operand_slot <= stay_high;
+    end else begin
+      operand_slot <= stay_low;
+    end
+  end
 
   // transmitter side, straight from the input register when it has caught up
   always_comb begin
@@ -318,10 +342,7 @@ module are_xbar_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_valid) begin
-      xbar_out_flit <= send_data;
-    end
-  end
+  // the sum comes straight from the adders' result register
+  assign xbar_out_flit = send_data;
 
 endmodule

@@ -504,9 +504,9 @@ module port_tb;
         1: xbar_ok = xbar_ok && (link_sent[r] > xbar_sent[r]) && (cycle - link_time[r][xbar_sent[r]] > 10);
         2: link_ok = link_ok && (xbar_sent[r] > link_sent[r]) && (cycle - xbar_time[r][link_sent[r]] > 10);
         3: begin
-          // crossbar one cycle ahead, so both reach S1 together
+          // both inputs take two cycles from the pins to S1
           xbar_ok = xbar_ok && link_ok && (xbar_sent[r] == link_sent[r]);
-          link_ok = link_ok && (xbar_sent[r] == link_sent[r] + width);
+          link_ok = xbar_ok;
         end
         default: ;
       endcase
@@ -576,6 +576,18 @@ module port_tb;
   int seen_write_blocked;
   int seen_two_first;
   int seen_two_second;
+
+  // the DONE flags of the send choice must follow the slot states
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int r = 0; r < ENTRIES; r++) begin
+        if (dut.u_slot_table.send_done[r]
+            !== (dut.u_slot_table.state[dut.u_slot_table.send_slot[r]] == 3'd4)) begin
+          fail($sformatf("send DONE flag of entry %0d differs from the slot state", r));
+        end
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (dut.u_slot_table.pair) seen_pair++;

@@ -7,7 +7,10 @@ cd "$(dirname "$0")/../.."
 
 out=build/port/run
 mkdir -p $out
-sed 's/ADDER_LANES = 8/ADDER_LANES = 4/' rtl/are_pkg.sv > $out/are_pkg.sv
+for lanes in 8 4; do
+  sed -E "s/ADDER_LANES = [0-9]+/ADDER_LANES = $lanes/" rtl/are_pkg.sv > $out/are_pkg_lanes$lanes.sv
+  grep -q "ADDER_LANES = $lanes;" $out/are_pkg_lanes$lanes.sv
+done
 
 sources="rtl/are_prefix_add.sv rtl/are_greater.sv rtl/are_slot_index.sv rtl/are_link_rx.sv rtl/are_link_tx.sv rtl/are_xbar_port.sv
   rtl/are_slot_table.sv rtl/are_add_path.sv rtl/are_port.sv rtl/are_fp32_add.sv rtl/are_psum_buffer.sv
@@ -16,8 +19,7 @@ sources="rtl/are_prefix_add.sv rtl/are_greater.sv rtl/are_slot_index.sv rtl/are_
 
 status=0
 for lanes in 8 4; do
-  package=rtl/are_pkg.sv
-  [ $lanes = 4 ] && package=$out/are_pkg.sv
+  package=$out/are_pkg_lanes$lanes.sv
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module port_tb \
     -Mdir $out/lanes$lanes $package $sources > $out/lanes$lanes.build.log 2>&1
   $out/lanes$lanes/Vport_tb > $out/lanes$lanes.log 2>&1 || true

@@ -18,6 +18,38 @@ sdc = ["constraints/are_port.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# port budgets: link pins reach the top's pins by channel wire only, so
+# they get the top's 400 ps and 40 ps for the wire and the top's port
+# buffer; every other pin faces a top register and keeps 400 ps of the period
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["clk", "rst_n", "xbar_*", "cfg_*", "ctl_*", "mbist_*", "test_mode", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the top's test_mode pin for a uniform test interface; its clock gates take scan_en"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,23 @@
+======
+Runs
+======
+
+Each run that decided something is listed below, newest last, with the
+commit of the RTL and of the flow that made it. Slack is at the SS corner
+in mode ``func`` with 5% OCV and 30 ps setup uncertainty, on estimated
+parasitics before routing. A dash means the stage did not produce the
+figure.
+
+==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
+Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) DRC   Area (um2)   Record
+==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
+01   are_port   f0fc79e     uncommitted  synthesis n/a        n/a      n/a      n/a   7,333        01_first_synthesis.rst
+02   are_port   f0fc79e     uncommitted  placement -220.1     -177,520 16.5     n/a   n/a          02_port_placement.rst
+03   are_port   28f1bcb     453d64a      placement 7.9        0        7.4      n/a   7,530        02_port_placement.rst
+04   are_port   28f1bcb     453d64a      clock     1.0        0        4.7      n/a   8,404        02_port_placement.rst
+==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
+
+Global-route overflow is not yet measured at either level. Area is the
+standard-cell area that OpenROAD reports (``Design area``), macros
+excluded; run 01 gives Yosys's area of the mapped netlist, macros
+included.

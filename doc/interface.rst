@@ -236,6 +236,8 @@ two second operands in one cycle                 the link input goes first
 write-back and first-operand write in one cycle  the write-back goes first
 read for an add and read to send a written-back  the read to send goes first
 sum in one cycle
+add while a sum being written back is its step's the add waits at most two cycles, so that the
+next to send and could leave                     send read goes ahead of later sums
 two crossbar sources for one destination         round robin, no source waits more than six
                                                  cycles while the destination holds credit
 APB write to a configuration register while      ignored, ``apb_pslverr`` is 1

@@ -146,6 +146,7 @@ module are_apb_regs (
   // Access decode
   // ==========================================================================
 
+  logic        ready;
   logic        access_end;
   logic        sample;
   logic        write_enable;
@@ -220,17 +221,21 @@ module are_apb_regs (
   // read data and error are taken in the setup phase and held to the end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pready  <= 1'b0;
+      ready   <= 1'b0;
       prdata  <= 32'h0;
       pslverr <= 1'b0;
     end else begin
-      pready <= 1'b1;
+      ready <= 1'b1;
       if (sample) begin
         prdata  <= read_value;
         pslverr <= access_error;
       end
     end
   end
+
+  // rst_n comes straight from the reset synchronizer and falls with presetn,
+  // one pclk edge before the ready register does
+  assign pready = ready & rst_n;
 
   // ==========================================================================
   // Configuration registers

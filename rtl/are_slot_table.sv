@@ -306,7 +306,10 @@ module are_slot_table
   logic                   decide_pass;
   logic [1:0]             decide_entry;
   logic [INDEX_BITS-1:0]  decide_index;
+  logic                   decide_reserved;
   logic                   decide_direct;
+  logic                   resend_decide;
+  logic                   resend_result;
   logic                   result_valid;
   logic                   result_writeback;
   logic [INDEX_BITS-1:0]  send_out  [PORT_STEPS];
@@ -321,9 +324,21 @@ module are_slot_table
 
   // a sum leaves at once only when it is next in order, its slot at the
   // destination is reserved and the crossbar source buffer has room
-  assign decide_direct = decide_valid && !decide_pass
-                      && (decide_index == send_out[decide_entry])
-                      && (local_dest[decide_entry] || (dest_count[decide_entry] > decide_index))
+  assign decide_reserved = local_dest[decide_entry] || (dest_count[decide_entry] > decide_index);
+  assign decide_direct   = decide_valid && !decide_pass
+                        && (decide_index == send_out[decide_entry])
+                        && decide_reserved
+                        && (credits != '0);
+
+  // A sum written back only because the read of an earlier sum is still
+  // behind it in the lanes is the next one to send. Adds wait while it is in
+  // S4 and S5, so that its own read enters the lanes ahead of later sums.
+  // Without the wait every later sum is written back in turn, and the port
+  // never returns to direct sends after a stall.
+  assign resend_decide = decide_valid && !decide_pass
+                      && (decide_index == send_next[decide_entry])
+                      && (decide_index != send_out[decide_entry])
+                      && decide_reserved
                       && (credits != '0);
 
   assign send_valid = decide_valid && (decide_pass || decide_direct);
@@ -338,8 +353,10 @@ module are_slot_table
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       result_writeback <= 1'b0;
+      resend_result    <= 1'b0;
     end else begin
       result_writeback <= decide_valid && !decide_pass && !decide_direct;
+      resend_result    <= resend_decide;
     end
   end
 
@@ -521,7 +538,7 @@ module are_slot_table
   // write-back wins the write port over a first operand
   assign write_free = !write_valid || !result_writeback;
   // a read to send wins the read port and the lanes over an add
-  assign lane_ok    = lane_free && !send_go;
+  assign lane_ok    = lane_free && !send_go && !resend_decide && !resend_result;
 
   assign pair        = same_slot && link_first && lane_ok;
   assign link_write  = link_first && !pair && write_free;

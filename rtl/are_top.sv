@@ -225,6 +225,12 @@ module are_top (
   logic        bist_refused;
   logic [23:0] bist_fail;
 
+  // handshake outputs before the reset gate
+  logic [5:0] port_rx_credit;
+  logic [5:0] port_tx_valid;
+  logic       local_tready;
+  logic       local_tvalid;
+
   // local endpoint to sequencer
   logic local_results_done;
   logic local_error;
@@ -240,8 +246,8 @@ module are_top (
     .link_rx_valid   (link_xp_rx_valid),
     .link_rx_flit    (link_xp_rx_flit),
     .link_rx_meta    (link_xp_rx_meta),
-    .link_rx_credit  (link_xp_rx_credit),
-    .link_tx_valid   (link_xp_tx_valid),
+    .link_rx_credit  (port_rx_credit[0]),
+    .link_tx_valid   (port_tx_valid[0]),
     .link_tx_flit    (link_xp_tx_flit),
     .link_tx_meta    (link_xp_tx_meta),
     .link_tx_credit  (link_xp_tx_credit),
@@ -283,8 +289,8 @@ module are_top (
     .link_rx_valid   (link_xn_rx_valid),
     .link_rx_flit    (link_xn_rx_flit),
     .link_rx_meta    (link_xn_rx_meta),
-    .link_rx_credit  (link_xn_rx_credit),
-    .link_tx_valid   (link_xn_tx_valid),
+    .link_rx_credit  (port_rx_credit[1]),
+    .link_tx_valid   (port_tx_valid[1]),
     .link_tx_flit    (link_xn_tx_flit),
     .link_tx_meta    (link_xn_tx_meta),
     .link_tx_credit  (link_xn_tx_credit),
@@ -326,8 +332,8 @@ module are_top (
     .link_rx_valid   (link_yp_rx_valid),
     .link_rx_flit    (link_yp_rx_flit),
     .link_rx_meta    (link_yp_rx_meta),
-    .link_rx_credit  (link_yp_rx_credit),
-    .link_tx_valid   (link_yp_tx_valid),
+    .link_rx_credit  (port_rx_credit[2]),
+    .link_tx_valid   (port_tx_valid[2]),
     .link_tx_flit    (link_yp_tx_flit),
     .link_tx_meta    (link_yp_tx_meta),
     .link_tx_credit  (link_yp_tx_credit),
@@ -369,8 +375,8 @@ module are_top (
     .link_rx_valid   (link_yn_rx_valid),
     .link_rx_flit    (link_yn_rx_flit),
     .link_rx_meta    (link_yn_rx_meta),
-    .link_rx_credit  (link_yn_rx_credit),
-    .link_tx_valid   (link_yn_tx_valid),
+    .link_rx_credit  (port_rx_credit[3]),
+    .link_tx_valid   (port_tx_valid[3]),
     .link_tx_flit    (link_yn_tx_flit),
     .link_tx_meta    (link_yn_tx_meta),
     .link_tx_credit  (link_yn_tx_credit),
@@ -412,8 +418,8 @@ module are_top (
     .link_rx_valid   (link_zp_rx_valid),
     .link_rx_flit    (link_zp_rx_flit),
     .link_rx_meta    (link_zp_rx_meta),
-    .link_rx_credit  (link_zp_rx_credit),
-    .link_tx_valid   (link_zp_tx_valid),
+    .link_rx_credit  (port_rx_credit[4]),
+    .link_tx_valid   (port_tx_valid[4]),
     .link_tx_flit    (link_zp_tx_flit),
     .link_tx_meta    (link_zp_tx_meta),
     .link_tx_credit  (link_zp_tx_credit),
@@ -455,8 +461,8 @@ module are_top (
     .link_rx_valid   (link_zn_rx_valid),
     .link_rx_flit    (link_zn_rx_flit),
     .link_rx_meta    (link_zn_rx_meta),
-    .link_rx_credit  (link_zn_rx_credit),
-    .link_tx_valid   (link_zn_tx_valid),
+    .link_rx_credit  (port_rx_credit[5]),
+    .link_tx_valid   (port_tx_valid[5]),
     .link_tx_flit    (link_zn_tx_flit),
     .link_tx_meta    (link_zn_tx_meta),
     .link_tx_credit  (link_zn_tx_credit),
@@ -494,6 +500,30 @@ module are_top (
 
   // top chains are stitched after placement
   assign scan_out[51:48] = 4'h0;
+
+  // ==========================================================================
+  // Handshake outputs in reset
+  // ==========================================================================
+
+  // The partitions and the local endpoint see rst_n only through the reset
+  // pipeline, two or three cycles late. Their handshake outputs are gated
+  // with the synchronizer output, which falls as soon as rst_n does.
+  assign link_xp_rx_credit = port_rx_credit[0] & core_reset_sync_n;
+  assign link_xn_rx_credit = port_rx_credit[1] & core_reset_sync_n;
+  assign link_yp_rx_credit = port_rx_credit[2] & core_reset_sync_n;
+  assign link_yn_rx_credit = port_rx_credit[3] & core_reset_sync_n;
+  assign link_zp_rx_credit = port_rx_credit[4] & core_reset_sync_n;
+  assign link_zn_rx_credit = port_rx_credit[5] & core_reset_sync_n;
+
+  assign link_xp_tx_valid = port_tx_valid[0] & core_reset_sync_n;
+  assign link_xn_tx_valid = port_tx_valid[1] & core_reset_sync_n;
+  assign link_yp_tx_valid = port_tx_valid[2] & core_reset_sync_n;
+  assign link_yn_tx_valid = port_tx_valid[3] & core_reset_sync_n;
+  assign link_zp_tx_valid = port_tx_valid[4] & core_reset_sync_n;
+  assign link_zn_tx_valid = port_tx_valid[5] & core_reset_sync_n;
+
+  assign s_axis_tready = local_tready & core_reset_sync_n;
+  assign m_axis_tvalid = local_tvalid & core_reset_sync_n;
 
   // ==========================================================================
   // Reservation broadcast
@@ -539,11 +569,11 @@ module are_top (
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
+    .s_axis_tready (local_tready),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tuser  (s_axis_tuser),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (local_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),

@@ -218,6 +218,8 @@ module port_tb;
   int  tx_credit_delay;
   int  grant_gap;       // random gap between partner reservations
   int  abort_at;        // cycle of an abort after start, 0 for none
+  int  stall_after;     // sums out before crossbar credits are withheld, -1 for none
+  int  stall_cycles;
   bit  running;
   int  cycle;
 
@@ -260,6 +262,8 @@ module port_tb;
   int xbar_time       [ENTRIES][MAX_FLITS];
   int first_sum_time;
   int last_sum_time;
+  int sum_time        [MAX_FLITS];
+  int stall_end;
   int link_wait;
   int xbar_wait;
   int dest_wait;
@@ -314,8 +318,13 @@ module port_tb;
         fail("ctl_error set");
       end
 
+      // crossbar stall
+      if (stall_after >= 0 && total_sums >= stall_after && stall_end < 0) begin
+        stall_end = cycle + stall_cycles;
+      end
+
       // credit returns
-      if (credit_return_time.size() > 0 && credit_return_time[0] <= cycle) begin
+      if (credit_return_time.size() > 0 && credit_return_time[0] <= cycle && !(stall_end >= cycle)) begin
         void'(credit_return_time.pop_front());
         xbar_out_credit <= 1'b1;
         xbar_out_outstanding--;
@@ -426,6 +435,9 @@ module port_tb;
       first_sum_time = cycle;
     end
     last_sum_time = cycle;
+    if (nsteps == 1) begin
+      sum_time[index] = cycle;
+    end
     total_sums++;
     sums_seen[r]++;
   endtask
@@ -647,6 +659,7 @@ module port_tb;
     latency_max        = 0;
     tx_latency_min     = -1;
     total_sums         = 0;
+    stall_end          = -1;
 
     @(negedge clk);
     cfg_id     <= cfg_id + 1'b1;
@@ -702,6 +715,18 @@ module port_tb;
     repeat (40) @(negedge clk);
   endtask
 
+  // the last sums of a one-step run leave at one flit a cycle per 8 lanes
+  task automatic check_rate(input string name, input int count);
+    int span;
+    int allowed;
+    span    = sum_time[length - 1] - sum_time[length - 1 - count];
+    allowed = count * 8 / ADDER_LANES + 4;
+    $display("%-14s last %0d sums took %0d cycles, %0d allowed", name, count, span, allowed);
+    if (span > allowed) begin
+      fail($sformatf("%s: %0d sums took %0d cycles, more than %0d", name, count, span, allowed));
+    end
+  endtask
+
   task automatic defaults();
     length          = 24;
     nsteps          = 1;
@@ -717,6 +742,8 @@ module port_tb;
     tx_credit_delay = 0;
     grant_gap       = 0;
     abort_at        = 0;
+    stall_after     = -1;
+    stall_cycles    = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -759,6 +786,17 @@ module port_tb;
     length       = 200;
     next_port[0] = LOCAL_PORT;
     run_collective("back to back", 4000);
+
+    // after a crossbar stall the sums return to the lanes' rate; the short
+    // credit delay lets adds slip in between the reads that drain the stall
+    defaults();
+    length       = 200;
+    next_port[0] = LOCAL_PORT;
+    stall_after  = 40;
+    stall_cycles = 20;
+    credit_delay = 2;
+    run_collective("stall", 4000);
+    check_rate("stall", 64);
 
     defaults();
     length       = 40;

@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/port/run
+out=${PORT_RUN_DIR:-build/port/run}
 mkdir -p $out
 for lanes in 8 4; do
   sed -E "s/ADDER_LANES = [0-9]+/ADDER_LANES = $lanes/" rtl/are_pkg.sv > $out/are_pkg_lanes$lanes.sv

@@ -1,0 +1,21 @@
+# ============================================================================
+# model.mk  Murphi model runs of the slot protocol
+# ============================================================================
+
+MODEL_RUN = sh model/run_model.sh
+
+.PHONY: model model-tools
+
+model-tools:
+	@command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+
+# each run prints its own verdict, so every run goes ahead before make fails
+model: model-tools
+	@status=0; \
+	$(MODEL_RUN) message_ring8 model/are_message.m pass || status=1; \
+	$(MODEL_RUN) message_ring8_old_xbar model/are_message.m deadlock OLD_XBAR_RULE=1 || status=1; \
+	$(MODEL_RUN) message_ring4 model/are_message.m pass RING=4 PAIR=1 || status=1; \
+	$(MODEL_RUN) message_ring4_old_grant model/are_message.m deadlock RING=4 PAIR=1 OLD_GRANT_RULE=1 || status=1; \
+	$(MODEL_RUN) pipeline model/are_pipeline.m pass || status=1; \
+	$(MODEL_RUN) pipeline_stale_write model/are_pipeline.m "not of its slot's two operands" KEEP_STALE_WRITE=1 || status=1; \
+	exit $$status

@@ -123,3 +123,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks tck]  -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks tck]
+
+# In this mode a scan output shows the last core flop of its chain and
+# carries no data. It keeps a bound of one tck period less the outside
+# delay, because the one-cycle bound from clk to tck above leaves it none.
+set_max_delay 6000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {scan_out[*]}]

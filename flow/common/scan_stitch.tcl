@@ -97,6 +97,10 @@ foreach order $chains {
       odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net ne "NULL" && [$tie_net getName] eq [$out_bterm getName]} {
+    # a tie net still shared by other outputs must not keep this port's name,
+    # or the written netlist drives the port from the tie cell as well
+    $tie_net rename "scan_tie_$port_index"
   }
 
   # the chain file gives netlist names, without the database's escapes

@@ -14,8 +14,13 @@ come from the first review, and R8 to R13 from a second review of the plan.
 The fixes are carried by the Abaco-ARE Interface and the Abaco-ARE Specification.
 
 A row stays open until the test or run that covers it has passed. Testbench
-runs are named as in the Abaco-ARE Specification (section Verification).
-None of them had run when this record was written.
+runs are named as in the Abaco-ARE Specification (section Verification),
+and model variants as in its section Protocol models. The last column gives
+the state of the covering runs at commit 9c66c48: the eleven testbench runs
+and the partition floorplan check were run at that commit, and the model
+results are those of the last ``make model`` run on the models of that
+commit. P1 and G1 were found later, by the protocol models, and W1 by the
+partition development bench.
 
 Findings
 ========
@@ -24,13 +29,14 @@ The findings are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 7 33 18
+   :widths: 5 33 7 29 14 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - Node 5 of an X ring of 8 uses -X, +X, -X. Its -X port grants all 128
        slots to step 0 of a 256-flit vector. A step 2 own partial then
@@ -43,6 +49,7 @@ The findings are listed in the table below.
        shared by all nodes (flit index, then step). A sum that cannot leave
        is written back into its slot and sent later.
      - ``model/are_message.m``, runs ``ring8_x5`` and ``ring8_x2``
+     - models as expected, both runs pass
    * - R2
      - Node (1,1,1) of a 4 x 4 x 4 torus in steady state. With G grants in
        each grant-only flit, data takes G/(G+1) of the link. At G = 1 the
@@ -51,30 +58,36 @@ The findings are listed in the table below.
      - Grant counts travel in the meta field of all link flits. A grant-only
        flit is sent only when no data flit can leave.
      - run ``workload``
+     - pass, 24.0 adds a cycle, 6.0 a lane
    * - R3
      - A crossbar input of one register. Its freed credit reaches the source
        six cycles after the flit left, so one flit passes in seven cycles.
      - medium
-     - Each partition has an 8-entry crossbar input queue (a loop of 6
-       cycles) and each source a 4-entry source buffer (a loop of 4 cycles).
+     - Each partition has an 8-entry crossbar input queue (a loop of 7
+       cycles in the RTL) and each source a 4-entry source buffer (a loop
+       of 5 cycles, 3 entries used at 4 lanes).
      - runs ``backpressure`` (20-cycle stall of one destination) and
        ``workload``
+     - both runs pass
    * - R4
      - Six adder lanes with lanes 2k and 2k+1 in macro k. Macro 3 has no
        lane, each flit takes two passes, and the rate falls to 0.5 flit a
        cycle (a ratio of 4.0).
      - medium
      - ``ADDER_LANES`` is 4 or 8. With 4 lanes, lane k serves both elements
-       of macro k over two cycles.
-     - run ``workload`` at the chosen count, synthesis flow run at 4 lanes
+       of macro k over two cycles, and any other count stops elaboration.
+     - run ``workload`` at the chosen count, run 01 (first synthesis)
+     - pass at 4 lanes
    * - R5
      - About 10,400 scan flops at 0.3645 um2 take 3,791 um2, more than the
        3,000 um2 that the first outline gave to all cells. A 124 x 62 um
        core starts at 61% to 71% instead of 54%.
      - medium
      - The partition is sized at 54% with each flop counted as its scan
-       flop, 147 x 73 um. The first synthesis replaces the figures.
+       flop, from the synthesized netlist. The build of commit 9c66c48
+       gives 166.374 x 83.700 um.
      - floorplan check of the partition's flow run in CI
+     - pass, 54.01%
    * - R6
      - The kit's Liberty view of fakeregfile_128x64 states 1.345 pJ a clock
        edge, 0.013 pJ a pin transition and 128.9 uW of leakage. With only
@@ -86,16 +99,18 @@ The findings are listed in the table below.
        macro, at the SS corner.
      - partition sign-off power run, ``power/instances.tsv`` at 3.000 mW a
        macro and ``macro_power_mw`` at 12.0
+     - not run
    * - R7
      - A 110 um spine leaves bands of 35 um beside the keep-out, 638 tracks
        at half of M4 and M6. The north band needs 686: the two buses of
        ``zp``, its scan and MBIST wires, and M6 straps at 15%.
      - medium
      - The bands are sized from all wires that pass the keep-out, with the
-       spine's M6 straps held at 10%. The ports of the Abaco-ARE Interface
-       give 678 wires, 41 um bands and a 122 um spine.
+       spine's M6 straps held at 10%. The partition's inner edge gives 676
+       wires, 41 um bands and a 122 um spine.
      - global route of the top, M4 and M6 usage at most 50% and no overflow
        at x = 299 to 339 um
+     - not run, top flow pending
    * - R8
      - Node 0 of an X ring of 4 serves steps 0 and 1 on +X. Its step 1
        partner sends flit f first, which is written into the slot. The step
@@ -106,6 +121,7 @@ The findings are listed in the table below.
        and returns as an operand, checked against the slot state.
      - run ``ring4_same_port``, ``model/are_message.m`` with a ring of 4,
        ``model/are_pipeline.m``
+     - run passes, models as expected
    * - R9
      - Node 5 of an X ring of 8 exchanges step 2 with node 1, four hops
        away, but its link pins reach only the adjacent node. With
@@ -116,6 +132,7 @@ The findings are listed in the table below.
      - The link layer forwards each flit by its step. Credits run only
        between a port and its own link layer.
      - runs ``ring8_x5`` and ``ring8_x2``
+     - both runs pass
    * - R10
      - The -X port of node 5 (ring of 8) serves steps 0 and 2 and reserves
        flit 0 of step 0, then flit 0 of step 2. Its single count of 2 is
@@ -126,6 +143,7 @@ The findings are listed in the table below.
        step (``gstep``, ``gcount``). A data flit carries only grants of its
        own step.
      - run ``ring8_x5``, ``model/are_message.m``
+     - run passes, model as expected
    * - R11
      - Two partners start a step with own partials waiting and no grants
        received. Each holds the other's grants, but a grant-only flit may
@@ -137,6 +155,7 @@ The findings are listed in the table below.
        when 8 or more grants of another step are pending.
      - ``model/are_message.m`` (deadlock under the old rule), runs
        ``ring8_x5`` and ``workload``
+     - models as expected, runs pass
    * - R12
      - In the last step, the sum of flit f finds the crossbar source buffer
        full and is written back. Flit f + 1 leaves a cycle later, so
@@ -148,6 +167,7 @@ The findings are listed in the table below.
        written back while an earlier one waits. A read to send wins over a
        read for an add.
      - run ``backpressure``, ``model/are_pipeline.m``
+     - run passes, model as expected
    * - R13
      - ``rst_n`` alone in mid-traffic gives the port 8 transmit credits
        while its link layer still holds flits of the aborted collective, so
@@ -158,6 +178,43 @@ The findings are listed in the table below.
      - The link layer shares the core reset. Stale flits are dropped by
        their collective identifier and return their credit.
      - run ``resets``
+     - run passes
+   * - P1
+     - Found by the pipeline model. The crossbar output is not ready for
+       seven cycles while link and crossbar operands arrive one flit apart.
+       The first-operand write of flit 4 waits in W behind five
+       write-backs, its second operand takes W's data through the bypass,
+       and the held write then lands on slot 4 after its sum has been
+       written back. The first operand leaves in place of the sum.
+     - high
+     - A second operand that takes the bypass from a write held in W
+       cancels that write (decision D2).
+     - model ``pipeline_stale_write`` (must fail) and ``pipeline``, run
+       ``slot_protocol`` (held first-operand writes)
+     - models as expected, run not yet among the eleven, not run
+   * - G1
+     - Found by the message model. Under the plan's first grant-only rule,
+       nodes 0 and 1 of a ring of 4 each hold an own partial of step 0
+       that waits for the other's grant. Both hold pending grants but data
+       waits, so neither sends them. Both receive queues are empty, so the
+       deadlock occurs with credits left.
+     - high
+     - A grant-only flit is sent whenever grants are pending and no data
+       flit can leave (as R11).
+     - model ``message_ring4_old_grant`` (must deadlock) and
+       ``message_ring4``, run ``slot_protocol`` (partner starts late)
+     - models as expected, run not yet among the eleven, not run
+   * - W1
+     - Partition development bench at 8 lanes, a 20-cycle crossbar stall
+       in a 200-flit run. The last 64 sums take 125 cycles against 68,
+       because the source buffer loop of 5 cycles needs 5 credits at one
+       flit a cycle and has 4, and reads that send written-back sums hold
+       them.
+     - low
+     - None. The design builds 4 lanes, which need 3 of the 4 entries. A
+       change to 8 lanes needs a fifth source buffer entry.
+     - partition development bench at both lane counts
+     - 4 lanes pass, 8 lanes fail
 
 Parts found sound
 =================

@@ -53,7 +53,8 @@ Port                           Dir   Width   Clock  Function
 ``trst_n``                     in    1       async  TAP reset, active low
 ``tms``                        in    1       tck
 ``tdi``                        in    1       tck
-``tdo``                        out   1       tck    changes on the falling edge of tck
+``tdo``                        out   1       tck    changes on the falling edge of tck, 0
+                                                    outside Shift-IR and Shift-DR
 ``test_mode``                  in    1       static 1 selects tck for every clock tree
 ``scan_en``                    in    1       static 1 shifts the scan chains
 ``scan_in``                    in    52      tck    chain inputs (8 per partition, 4 top)
@@ -212,8 +213,8 @@ presented at the link input pins. The budget is split as follows.
 =========================================== ==========
 Segment                                     Cycles
 =========================================== ==========
-link input pins to ``xbar_out`` pins        6
-crossbar, ``xbar_out`` to ``xbar_in`` pins  3
+link input pins to ``xbar_out`` pins        7
+crossbar, ``xbar_out`` to ``xbar_in`` pins  2
 ``xbar_in`` pins to link output pins        2
 spare for retiming                          3
 =========================================== ==========

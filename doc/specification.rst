@@ -28,19 +28,24 @@ top         ``are_top``  one                            18,000 own     none
 
 The number of adder lanes in a partition is the package constant
 ``ADDER_LANES``. It was planned at 8 and is set to 4. The first synthesis
-mapped the partition to 46,662 cells at 8 lanes and 44,172 at 4 (after the
-first timing fixes, 49,276 and 44,172), against the estimate of 23,000, so 4
-is the count nearest the estimate. Both counts are about twice the
-estimate: the flops (about 9,100, as planned) come with far more logic than
-the plan allowed for. With 4 lanes, lane k serves both elements of macro k
-over two cycles, so a partition adds one FP32 flit every two cycles, four
-elements a cycle, and the block adds 24 elements a cycle when all six ports
-are busy. The flit rate scales as lanes/8. No count other than 4 or 8 is
-allowed, because lanes 2k and 2k+1 serve the two elements of macro k and any
-other count leaves a macro without a lane. A BF16 flit holds 16 elements
-and covers two FP32 flits, so it takes four cycles in the lanes.
-``are_port`` is instantiated with no parameter override, and each copy
-learns its port number and steps from its configuration inputs.
+(run 01) mapped the partition to 46,539 cells at 8 lanes, and after the
+first timing fixes to 49,276 at 8 lanes and 44,172 at 4, against the
+estimate of 23,000. The flops (about 9,100) are as planned, but the logic
+around them is far larger than the plan allowed for, and the lane count
+moves the total by only about 5,000 cells. Four is the count nearest the
+estimate.
+
+With 4 lanes, lane k serves both elements of macro k over two cycles, so a
+partition adds one FP32 flit every two cycles and the block adds 24
+elements a cycle when all six ports are busy. The sustained workload run
+measured 24.0 adds a cycle, or 6.0 for each lane against the goal of 5.7
+(testbench at commit 9c66c48). No count other than 4 or 8 is allowed,
+because lanes 2k and 2k+1 serve the two elements of macro k and any other
+count leaves a macro without a lane, and the RTL stops elaboration on any
+other value. A BF16 flit holds 16 elements and covers two FP32 flits, so
+it takes four cycles in the lanes. ``are_port`` is instantiated with no
+parameter override, and each copy learns its port number and steps from
+its configuration inputs.
 
 The ports, link protocol, registers, TAP instructions and reset effects are
 specified in the Abaco-ARE Interface, which this document does not repeat.
@@ -87,9 +92,11 @@ Resets
 
 Each clock domain has its own active-low reset (``rst_n``, ``presetn`` and
 ``trst_n``). Each is asserted asynchronously and released through an
-``are_reset_sync`` in its own domain, two cycles after the pin rises. The
-synchronized core reset reaches the partitions as a synchronous reset through
-a register pipeline in the top, so that it meets timing across the die.
+``are_reset_sync`` in its own domain, two cycles after the pin rises. Every
+other flop, the TAP's included, takes its domain's reset synchronously from
+the synchronizer output. The synchronized core reset passes one register in
+the top and one at the input of each partition, so the partitions and the
+local endpoint leave reset two ``clk`` cycles after the synchronizer.
 Only control flops are reset. Datapath registers and the macros hold
 unknown values until they are written, and each is qualified by a valid
 bit or a slot state that is reset.
@@ -106,9 +113,12 @@ Interface (section Resets). The design carries them out as follows.
   sequencer. The link layers reset with the core, so both ends of each
   credit loop start again with 8 credits and no flit is in flight. Flits of
   the aborted collective that are still in the network are dropped later by
-  their collective identifier. The core side of the START and MBIST request
-  handshakes returns to idle and drops a request that was pending. The APB
-  side sees ``busy`` fall through the status synchronizers.
+  their collective identifier. The synchronizers of the START, ABORT and
+  MBIST requests on the core side are not reset, and the receiver acts only
+  on a request that it has seen low since the reset. A request that is held
+  across a core reset is therefore acknowledged without acting, and the
+  sending side closes its handshake normally. The APB side sees ``busy``
+  fall through the status synchronizers.
 * ``presetn`` alone returns the registers to their reset values. A running
   collective continues with the configuration that it copied at START, and
   ``STATUS`` shows the core's state again within four ``pclk`` cycles. A
@@ -119,11 +129,14 @@ Interface (section Resets). The design carries them out as follows.
   A pending MBIST request is withdrawn, and a running BIST finishes in the
   core domain.
 
-No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready``, all ``rx_credit``, all ``tx_valid`` and
-``m_axis_tvalid`` are held at 0 by the reset pipeline until the partitions
-and the local endpoint are out of reset. An access in the first cycle after
-a reset ends is served normally.
+No port accepts a transfer while the logic behind it is in reset. All
+``rx_credit``, all ``tx_valid``, ``s_axis_tready`` and ``m_axis_tvalid``
+are gated with the output of the core reset synchronizer, which falls with
+``rst_n`` at once, and the registers that drive them are held at 0 by the
+reset pipeline until the partitions and the local endpoint leave reset.
+``apb_pready`` is gated with the output of the ``presetn`` synchronizer in
+the same way, and ``tdo`` is 0 while the TAP is in reset. An access in the
+first cycle after a reset ends is served normally.
 
 Clock domain crossings
 ----------------------
@@ -134,12 +147,14 @@ below. ``are_sync`` is the only two-flop synchronizer.
 =============================== ============ =======================================================
 Signals                         Direction    Scheme
 =============================== ============ =======================================================
-START, ABORT request            pclk to clk  four-phase request and acknowledge through ``are_sync``
+START, ABORT request            pclk to clk  four-phase request and acknowledge through ``are_sync``,
+                                             receiving synchronizer not reset
 configuration registers         pclk to clk  held stable while ``busy``, copied by the core after the
                                              request is synchronized
 ``STATUS`` flags                clk to pclk  ``are_sync`` on each of busy, done, error and refused
 ``STATUS.dropped``              clk to pclk  Gray-coded saturating count, ``are_sync`` on each bit
-MBIST request                   tck to clk   four-phase request and acknowledge through ``are_sync``
+MBIST request                   tck to clk   four-phase request and acknowledge through ``are_sync``,
+                                             receiving synchronizer not reset
 MBIST done, refused             clk to tck   ``are_sync``
 MBIST fail flags                clk to tck   held stable once done, read after done is synchronized
 =============================== ============ =======================================================
@@ -191,12 +206,24 @@ within one flit index by step. Because all nodes follow the same order,
 the oldest flit in flight always holds the slots that it still needs, and
 no queue holds a flit that cannot drain.
 
+A port's reservations are numbered in that order, so reservation n is flit
+n / m of entry n mod m, where m is the number of steps on the port, and it
+takes slot n mod 128. The slot of flit f of entry r is therefore
+(f x m + r) mod 128, which both the receiver and the crossbar port compute
+as the operand enters its queue. A slot is reserved in the cycle that it
+becomes free.
+
 Reservations reach the link partner as grant counts. Each link flit carries
 the count of new reservations for one step (``gstep``, ``gcount``), and
 counts are kept separately for each step in flits of that step, so two
 partners that serve different sets of steps agree on each slot. The
 receiving port adds each count to its granted total for the step and sends
 the own partial of flit f once that total exceeds f (f + 1 for a BF16 flit).
+The transmitter keeps 12 granted totals, one for each step number, so that
+grants of the next collective that arrive while the port is idle are kept.
+At START it copies the totals of its own steps into one counter for each
+entry, which the send decision compares, and both sets are cleared when the
+collective finishes or is aborted.
 
 Reservations reach the other partitions and the local endpoint through the
 top. Each partition reports one reservation a cycle on ``ctl_resv_valid``
@@ -220,58 +247,86 @@ Transmitter
 -----------
 
 The transmitter sends a data flit when it holds a link credit and its
-oldest waiting own partial is granted. A data flit carries grants of its own
-step only, because the link layer delivers it to the partner of that step.
-Grants of other steps travel in grant-only flits. A grant-only flit is sent
-whenever grants are pending and no data flit can leave in that cycle, even
-while data waits for a grant. Without that rule two partners that each wait
-for the other's grant would both hold their grants back. A grant-only flit
-also goes ahead of data when 8 or more grants of another step are pending,
-to bound the wait of that step's partner. Of several pending steps the
-lowest goes first, with at most 15 grants in one flit.
+oldest waiting own partial is granted. It reads the own partials from the
+crossbar input queue through a pointer of its own, and an entry of that
+queue is freed only when both S1 and the transmitter have taken it. A data
+flit carries up to 15 pending grants of its own step only, because the
+link layer delivers it to the partner of that step. Grants of other steps
+travel in grant-only flits.
+
+A grant-only flit is sent whenever grants are pending and no data flit can
+leave in that cycle, even while data waits for a grant. Without that rule
+two partners that each wait for the other's grant would both hold their
+grants back (counterexample G1 in section Protocol models). A grant-only
+flit also goes ahead of data when 8 or more grants of another step are
+pending, to bound the wait of that step's partner. It then carries the
+lowest such step. Otherwise a grant-only flit carries the lowest step with
+pending grants, with at most 15 grants in one flit.
 
 Sums that cannot leave
 ----------------------
 
-The lanes never stall on the crossbar. A sum that cannot leave at once is
-written back into its own slot and sent from there later. This happens when
-the slot of the next step is not yet reserved, when the crossbar source
-buffer is full, or when an earlier flit of the same step has not yet left.
-The last condition keeps the sums of each step leaving their port in flit
-order, so the result stream on ``m_axis`` is in flit order with ``tlast`` on
-flit ``LENGTH - 1``. A read that sends a written-back sum wins over a read
-for an add, so that written-back sums cannot be starved by a steady stream of
-second operands.
+The lanes never stall on the crossbar. The send decision is made in S4
+for the sum in the lanes. A sum leaves at once only when it is the next
+flit of its step to leave, the slot of the next step is reserved and the
+crossbar source buffer has a free entry. Otherwise it is written back into
+its own slot in S5 and sent from there later. The order condition keeps
+the sums of each step leaving their port in flit order, so the result
+stream on ``m_axis`` is in flit order with ``tlast`` on flit
+``LENGTH - 1``.
+
+A written-back sum is sent by a buffer read that passes the lanes as
+x + (-0), which returns every stored value unchanged, and leaves through
+the same S4 decision. The read is issued from the cycle after the
+write-back, in order, once the next slot is reserved and a source buffer
+credit is held for it. It wins the read port and the lanes over a read for
+an add, so that written-back sums cannot be starved by a steady stream of
+second operands. While a sum that is being written back in S4 or S5 is its
+step's next to send and could leave, adds wait, at most two cycles, so that
+the read that sends it enters the lanes ahead of later sums. Without that
+wait each later sum is written back in turn after a stall, and the port
+stays at one flit every four cycles.
 
 Collective identifier and abort
 -------------------------------
 
 Software writes the same collective identifier on all nodes and a new one
 for each collective. A port drops a link flit whose identifier does not
-belong to the running collective, returns its credit and, where the
-Abaco-ARE Interface says so, sets ``STATUS.error``. While the port is idle,
-grants carried by flits of the next collective are kept, so a node that
-starts later than its partner loses no grants. ABORT and ``rst_n`` free all
-slots and clear the granted totals.
+belong to the running collective and returns its credit, without setting
+``ctl_error``. While the port is idle, only flits with the identifier of
+the collective that it last finished or aborted are stale, and grants
+carried by other flits are kept, so a node that starts later than its
+partner loses no grants. After a core reset no identifier is stale until
+the first collective has finished or been aborted.
 
-Protocol models
----------------
+A data flit of the running collective that is malformed in one of the ways
+listed in the Abaco-ARE Interface (section Crossing and resource conflicts)
+is dropped with its credit returned, its grant count is discarded and
+``ctl_error`` is set. A link flit of the reserved kind is dropped in the
+same way. A crossbar operand that fails the same checks is dropped, its
+credit returned and ``ctl_error`` set, and so is an operand that finds its
+slot neither reserved nor holding a first operand.
 
-The slot protocol is checked by two Murphi models before the RTL. The
-message model (``model/are_message.m``) holds two neighbouring nodes, each
-with the two ports of one dimension and the crossbar between them, and
-stands in for the partners of the other steps with abstract senders. It runs
-at the smallest size at which requests collide: two slots, two link
-credits, a two-entry transmit wait queue and a three-flit vector, with
-either nodes 5 and 4 of an X ring of 8 or nodes 0 and 1 of a ring of 4.
-It reports an error for any message that a state does not expect, and
-checks the operands of each sum, one slot for each flit of a step, an
-empty engine after the last result and that each run completes. Switches
-restore the plan's first crossbar rule and grant-only rule, under which the
-model must find the deadlocks of the design review record. The pipeline model (``model/are_pipeline.m``) holds one
-partition's S1 to S5 with the slot table and the buffer ports, cycle by
-cycle, with only the stalls and bypasses of section Partition. ``make model``
-runs both outside CI.
+Each partition follows ``ctl_start`` and ``ctl_abort`` as listed below.
+The sequencer sends ``ctl_abort`` only to a running collective, and ignores
+partition done and error for seven cycles after it raises ``ctl_start``,
+because the levels of the previous collective can still be high for a few
+cycles.
+
+======================================== ======================================================
+Event at the partition                   Outcome
+======================================== ======================================================
+``ctl_start`` while idle                 the collective starts, ``ctl_done`` and ``ctl_error``
+                                         clear
+``ctl_start`` while running              ignored
+``ctl_start`` and ``ctl_abort`` together the abort acts and the start is ignored
+``ctl_abort``                            acts whether running or idle: frees every slot, empties
+                                         the queues with their credits returned, clears the
+                                         granted totals and sets ``ctl_done``
+every sum of every step has left and     the collective finishes, ``ctl_done`` is set and the
+the transmitter holds no own partial     granted totals clear
+``rst_n``                                ``ctl_done`` and ``ctl_error`` are 0
+======================================== ======================================================
 
 Partition
 =========
@@ -289,14 +344,17 @@ link receiver            ``are_link_rx``       input register at the pins, 8-ent
                                                credit return, meta decode, unpack, BF16 widening,
                                                drop of stale and unexpected flits
 slot reservation table   ``are_slot_table``    128 slot states, reservation in the shared order,
-                                               grant counts, first or second operand, hazard check
+                                               S1 control, hazard check, send decision and order,
+                                               reads that send written-back sums
 partial-sum buffer       ``are_psum_buffer``   four ``are_sram_128x64``, elements 2k and 2k+1 in
                                                macro k, one slot a word
-adder lanes              ``are_fp32_add``      ``ADDER_LANES`` three-stage FP32 adders
+adder lanes              ``are_add_path``,     write register W, operand select, ``ADDER_LANES``
+                         ``are_fp32_add``      three-stage FP32 adders
 transmitter              ``are_link_tx``       data and grant-only flits, link credit counter,
                                                granted totals, output register at the pins
-crossbar port            ``are_xbar_port``     input register and 8-entry input queue, source
-                                               buffer credits, registered output
+crossbar port            ``are_xbar_port``     input register, 8-entry input queue read by S1 and
+                                               by the transmitter, output valid, tag and
+                                               destination registers
 memory BIST              ``are_mbist``         March C- of the four macros at core speed
 ======================== ===================== ===================================================
 
@@ -305,64 +363,176 @@ Pipeline
 
 Operands enter the pipeline from two inputs, the link receiver and the
 crossbar port. The stages of an operand that arrives second are listed
-below, with the cycle counted from the link input pins.
+below for the 4 lanes that the design builds, with cycle 1 the cycle in
+which the flit is at the link input pins.
 
 ======= ====== ==================================================================
 Stage   Cycle  Work
 ======= ====== ==================================================================
 S0      1      link input register (crossbar input register on the other input)
-S1      2      queue output, unpack, slot state lookup, hazard check and bypass
-               select, buffer read address
-S2      3      buffer read data (218 ps from the macro clock), operand select,
-               classify, exponent compare and swap
-S3      4      alignment shift with sticky bit, significand add
-S4      5      normalize, round, flush, result register
-S5      6      crossbar output register, or write-back into the buffer
+Q       2      header decode, step match, slot number, write into the receive
+               or crossbar input queue, S1 slot register
+S1      3      slot state lookup, first or second operand, hazard check and
+               bypass select, port and lane arbitration, buffer read address,
+               write register W loaded with a first operand
+S2      4      buffer read data (218 ps from the macro clock), operand select,
+               classify, exponent compare and swap, W written into the buffer
+S3      5      alignment shift with sticky bit, significand add
+S3b     6      second element of each lane in S3, first in normalize and round
+S4      7      normalize, round and flush, result register, send decision that
+               loads the crossbar output valid, tag and destination registers
+S5      8      result register drives ``xbar_out_flit``, or write-back into the
+               buffer when the sum cannot leave
 ======= ====== ==================================================================
 
-The receive queue and the crossbar input queue sit between S0 and S1, and a
-flit passes an empty queue without delay. The hazard check and bypass select
-take one cycle (S1), as the architecture fixes. A first operand updates its
-slot state in S1 and is written into the buffer from S2. S2 to S5 never stall.
+Every flit spends one cycle in its queue, even an empty one, because the
+step match and the slot number of a flit in S0 do not fit in front of the
+128-way slot lookup. S1 therefore starts from a registered slot number. The
+send decision is made in S4, one stage ahead of the result register, so
+that the result register drives the crossbar pins and the queue cycle is
+returned. With 4 lanes, lane k adds element 2k in the cycle after S1 and
+element 2k+1 one cycle later, so S3b is added and an issue holds the lanes
+for two cycles. With 8 lanes S3b is absent, and S4 and S5 are cycles 6 and
+7. The link input pins to the ``xbar_out`` pins take 7 cycles with 4 lanes.
+The hazard check and bypass select take one cycle (S1), as the
+architecture fixes, and S2 to S5 never stall.
 
 Buffer ports, stalls and bypass
 -------------------------------
 
 The buffer has one read and one write port, shared by both inputs and the
-sending of written-back sums. Conflicts are resolved in S1, and the input
-that loses holds its operand in S1 for the cycle while its queue absorbs the
-flits behind it. The outcomes are those of the Abaco-ARE Interface (section
+sending of written-back sums, and the lanes take one issue every two
+cycles. Conflicts are resolved in S1, and an operand that loses stays at
+the head of its queue while the queue absorbs the flits behind it. The
+outcomes seen at the ports are those of the Abaco-ARE Interface (section
 Crossing and resource conflicts). The users of each port, in order of
 priority, are listed below.
 
 =========== =============================================================================
 Port        Users, highest priority first
 =========== =============================================================================
-write       write-back of a sum from S5, first operand from the link, first operand
-            from the crossbar
-read        read to send a written-back sum, second operand from the link, second
+write       write-back of a sum from S5, write register W (a first operand)
+W           first operand from the link, first operand from the crossbar
+read, lanes read to send a written-back sum, second operand from the link, second
             operand from the crossbar
 =========== =============================================================================
 
-A first operand on one input and a second operand on the other use
-different ports and proceed together. Two operands of the same slot in the
-same cycle take the link operand as the first and the crossbar operand as
-the second, and the sum is formed from the two inputs without a buffer read
-or write.
+A first operand is loaded into W in S1 and written into the buffer from W
+in the next cycle. When a write-back takes the write port in that cycle,
+W keeps its data and first operands at S1 wait. A first operand on one
+input and a second operand on the other use different ports and proceed
+together. The stalls and bypasses that the RTL implements are listed below.
+No other condition stalls S1.
 
-The hazard check compares each input's slot with the other input's slot and
-with the writes still in flight, from S1 to S5. A second operand whose
-first operand is written in the same or a later cycle than its own read
-takes the write data through the bypass instead of the read data. Because
-same-port sums return through the crossbar, a first operand always comes from
-an input register and its data exists when the second operand reaches S1,
-so the bypass never stalls. A read to send takes a written-back sum from
-the S5 write register in the same way when the write-back is still in
-flight.
+================================== ==================================================================
+Case in S1                         Action
+================================== ==================================================================
+first operands on both inputs      the link operand is loaded into W, the crossbar operand waits
+                                   one cycle
+second operands on both inputs     the link operand is added, the crossbar operand waits while the
+                                   lanes are busy
+lanes busy (4 lanes)               no add or send read in the cycle after an issue
+send read issued                   no add in that cycle
+next sum of its step being         no add while that sum is in S4 or S5 (at most two cycles), so
+written back and able to leave     that the read that sends it goes ahead of later sums
+write-back in S5 while W holds a   W is held, first operands wait
+first operand
+link and crossbar operands of one  added together without a buffer read and without writing the
+reserved slot, lanes free          first operand (pair)
+second operand whose slot is the   takes W's data through the bypass instead of the read data, and
+slot of W                          a write held in W is cancelled
+================================== ==================================================================
 
-A read to send is issued only when the next slot is reserved, a crossbar
-source buffer credit is held for the sum, and no earlier flit of its step
-waits. It moves down S2 to S5 beside the lanes and leaves in S5.
+A written-back slot changes only when it is sent, so a read to send needs
+no bypass. It is issued from the cycle after the write-back, which the slot
+table follows in a register of the written-back flag of each entry's next
+slot. Because same-port sums return through the crossbar, a first operand
+always comes from an input register and its data exists when its second
+operand reaches S1, so the bypass never stalls.
+
+The cancelled write closes a fault that the pipeline model found (P1 in
+section Protocol models). Without it, a first-operand write that several
+write-backs hold in W lands on its slot after the sum of that slot has
+been written back, and the first operand leaves in place of the sum.
+
+Protocol models
+===============
+
+The slot protocol and the pipeline were checked by two Murphi models before
+the RTL, as described in the Abaco-ARE Protocol Models. The message model
+(``model/are_message.m``) holds the partitions of node 5 of an X ring of 8,
+or of nodes 0 and 1 of a ring of 4, with the crossbar and the local
+endpoint, and treats any message that a state does not expect as an error.
+The pipeline model (``model/are_pipeline.m``) holds S1 to S5 of one
+partition with its slot table, cycle by cycle. Both check ownership, data,
+order and deadlock. ``make model`` runs the six variants below outside CI.
+The figures are those of its last run, on the models of commit 9c66c48,
+and every variant gave its expected outcome.
+
+=========================== ======================================= ========== ======== ========
+Variant                     Rules                                   Outcome    States   Time
+=========================== ======================================= ========== ======== ========
+``message_ring8``           as specified                            no error   24,553   2 s
+``message_ring8_old_xbar``  plan's first crossbar rule              deadlock   17,534   below 1 s
+``message_ring4``           as specified                            no error   362,279  52 s
+``message_ring4_old_grant`` plan's first grant-only rule            deadlock   3,107    below 1 s
+``pipeline``                as specified                            no error   58,042   5 s
+``pipeline_stale_write``    held first-operand write not cancelled  wrong sum  37,143   1 s
+=========================== ======================================= ========== ======== ========
+
+The counterexamples of the failing variants are listed below. Each is a
+case of the design review record.
+
+=== ======================================================================================
+ID  Counterexample
+=== ======================================================================================
+R1  Under the plan's first crossbar rule an own partial of step 0 with no slot blocks the
+    -X crossbar input of node 5, whose slots wait for own partials of step 2, while the
+    step 1 sum waits in the S5 of +X for that input. No event can occur.
+G1  Under the plan's first grant-only rule both nodes of a ring of 4 hold own data that
+    waits for a grant, and neither sends its pending grants because data waits. The
+    deadlock needs no credit to run out.
+P1  A first-operand write held in W by five write-backs in a row lands on its slot after
+    the slot's sum has been written back, and the first operand leaves as the sum.
+=== ======================================================================================
+
+The documents left the points below open. The models use the rule given,
+and the RTL implements it as stated.
+
+=== ========================================================== ===================================================
+ID  Decision                                                   In the RTL
+=== ========================================================== ===================================================
+D1  A first operand is written into the buffer in the cycle    W is loaded in S1 and written in the next cycle,
+    after S1. A write-back takes the port first, and the       held while a write-back takes the port
+    first-operand write then waits, with first operands at S1
+    behind it.
+D2  A second operand that takes the bypass from a waiting      the bypass select also clears W's valid flag
+    first-operand write cancels that write (P1).
+D3  Link and crossbar operands of one slot that meet in S1     the pair is issued with both inputs as operands
+    are added without a buffer read, and the first operand
+    is not written.
+D4  A written-back sum can be read for sending from the cycle  the read is issued only with a source buffer
+    after its write-back, only while a crossbar credit is      credit held for it, and the sum passes the lanes
+    held for it.                                               as x + (-0) to the S4 decision
+D5  The transmitter sends own partials in arrival order, the   the transmitter reads the 8-entry crossbar input
+    oldest once granted, and the crossbar input does not       queue through its own pointer, and an entry is
+    release an own partial that the transmitter cannot hold.   freed when S1 and the transmitter have both
+                                                               taken it
+D6  A data flit carries every pending grant of its own step,   as stated
+    at most 15.
+D7  A port reserves a slot in the cycle that the slot becomes  as stated
+    free, always in the shared order.
+=== ========================================================== ===================================================
+
+The models leave out the following: BF16 flits, the 4-lane mode,
+collective identifiers, stale flits, abort and reset, the rule that sends a
+grant-only flit ahead of data when 8 or more grants of another step are
+pending, crossbar latency and arbiter fairness, the crossbar input queue
+and its credit loop in the pipeline model, several steps on one port in the
+pipeline model, and a link between two modelled nodes in the ring of 8,
+where every partner is an abstract sender that grants and sends freely. A
+wait that closes through nodes outside the model is therefore not seen.
+These are covered by the testbench alone.
 
 Number formats
 ==============
@@ -415,17 +585,38 @@ TAP and MBIST control  ``are_tap``         IEEE 1149.1 TAP with IDCODE, BYPASS, 
 
 The crossbar sources are the six partitions and the local input stream, and
 its destinations are the six partitions and the local output stream. A flit
-takes three registers from a partition's ``xbar_out`` pins to another's
-``xbar_in`` pins: the source buffer at the source partition's edge of the
-spine, the registered 7:1 multiplexer of the destination, and an edge
-register at the destination partition. Each arbiter serves its sources in
-round-robin order, so no source waits more than six cycles while the
+takes two registers from a partition's ``xbar_out`` pins to another's
+``xbar_in`` pins: the spine register of its source and the output register
+of the destination's 7:1 multiplexer, so it takes two cycles without
+contention. The spine register is the first entry of the source's 4-entry
+buffer, and its flit goes straight to arbitration when the three entries
+behind it are empty. Each destination holds 8 credits for the input queue
+of its partition or the local output queue. Each arbiter serves its sources
+in round-robin order, so no source waits more than six cycles while the
 destination holds a credit.
 
 The local endpoint sends the flits of ``s_axis`` to the port of step 0, each
 once that port has reserved its slot, and drops flits whose ``tuser``
-differs from ``COLL_ID``. It passes the sums of the last step to ``m_axis``
-through its output queue, which returns crossbar credits like a partition.
+differs from ``COLL_ID``. Its ``s_axis_tready`` is registered, so the last
+flits of a vector can see a one-cycle bubble. It passes the sums of the
+last step to ``m_axis`` through its 8-flit output queue, which returns
+crossbar credits like a partition, and discards with their credit any
+results that arrive while no collective runs.
+
+The sequencer and the clock-domain logic make the choices below, which the
+Abaco-ARE Interface leaves to the design or states only at the pins.
+
+* START and an MBIST request that reach the core in one cycle: START runs
+  and the MBIST request is refused.
+* ABORT acts only while a collective is being checked, planned or run. A
+  START that has not yet reached the partitions is withdrawn, and only a
+  running collective sends ``ctl_abort`` to them.
+* Partition done, error and ``mbist_done`` are ignored for seven cycles
+  after a start, because the levels of the previous run can still be high.
+* ``STATUS.dropped`` crosses to ``pclk`` as an 8-bit Gray code, one
+  synchronizer for each bit, and saturates at 255.
+* ``tdo`` is launched on the falling edge of ``tck`` and is 0 outside the
+  Shift-IR and Shift-DR states.
 
 Test
 ====
@@ -437,19 +628,20 @@ Every functional flop is scanned, except the TAP, the first stage of each
 synchronizer and the reset synchronizers. Flops use synchronous reset,
 since no ASAP7 scan flop has an asynchronous one. Scan flops replace the
 flops after the floorplan, and the chains are stitched by placement after
-global placement. The chain counts and estimated lengths are listed below.
+global placement. The chain counts and lengths are listed below, for the
+partition from its floorplan check at commit 9c66c48.
 
 =========== ======= ============= ============== ======================
 Level       Chains  Flops         Flops a chain  Load at 100 MHz
 =========== ======= ============= ============== ======================
-partition   8       about 10,000  about 1,250    12.5 us
-top         4       about 14,000  about 3,500    35 us
+partition   8       8,805         1,100, 1,101   11.0 us
+top         4       about 14,000  about 3,500    35 us (estimate)
 =========== ======= ============= ============== ======================
 
 The top's estimate counts its crossbar registers. The seven source buffers
 of 4 flits of 281 bits (flit, tag, destination and valid) take about 7,900
-flops, and the multiplexer registers, the edge registers and the 8-flit
-output queue of the local endpoint about 5,700. The top's chains therefore
+flops, and the multiplexer output registers and the queues of the local
+endpoint most of the rest. The top's chains therefore
 set the load time. With the multiplexers and the buffers of the spine's long
 wires, the top is likely to exceed its estimate of 18,000 instances, and the
 first synthesis will show by how much. Each chain begins and ends at its own ``scan_in`` and
@@ -484,48 +676,60 @@ Partition
 
 The partition is a 2:1 rectangle at 54% starting utilization, counted as
 cells and macros over the core at the floorplan, with every flop already
-taken as its scan flop (SDFHx1_ASAP7_75t_R, 0.3645 um2). The derivation is
-shown below. The first synthesis replaces the cell figures, and the outline
-follows from them by the same steps.
+taken as its scan flop (SDFHx1_ASAP7_75t_L, 0.3645 um2). The plan sized it
+at 147 x 73 um from 10,000 flops and 13,000 other cells. The floorplan
+derives the outline from the synthesized netlist instead, by the steps
+below, which give the figures of the partition build of the RTL at commit
+9c66c48.
 
-============================================ ===========================
+============================================ ====================================
 Item                                         Value
-============================================ ===========================
-flops (queues, pipeline, slot table)         10,000 x 0.3645 = 3,645 um2
-other cells, 0.080 um2 average               13,000, 1,045 um2
-cells                                        4,690 um2
-macros, 8.36 x 33.6 um each                  4 x 280.9 = 1,124 um2
-cells and macros                             5,814 um2
-core at 54%                                  10,767 um2
-2:1 outline                                  147 x 73 um (54.2%)
-============================================ ===========================
+============================================ ====================================
+flops, each counted as its scan flop         8,805
+cells                                        6,397.1 um2
+macros, 8.36 x 33.6 um each                  4 x 280.9 = 1,123.6 um2
+cells and macros                             7,520.7 um2
+core at 54%                                  13,927 um2
+rows, the even count nearest 2:1             310 x 0.270 um = 83.700 um
+width                                        3,081 sites x 0.054 um = 166.374 um
+core                                         166.374 x 83.700 um (1.99:1, 54.01%)
+die, 1.08 um margin                          168.534 x 85.860 um
+============================================ ====================================
+
+The even row count puts the core's horizontal centre line on a rail, so the
+M6 straps can be mirrored about it. The flow's floorplan check passes on
+this database (utilization 54.01%, aspect 1.988:1, 8 chains of 1,100 or
+1,101 flops).
 
 Data flows from the outer long edge (link) to the inner long edge
-(crossbar). The four macros stand in one row across the middle of the
-partition, one in each quarter of its width and centred in its height, each
-with its pin edge facing its two adder lanes. The lanes of each quarter
-form a column from the receiver at the outer edge to the crossbar port at
-the inner edge, and the transmitter sits at the outer edge beside the
-receiver. Each macro keeps a 2 um halo for the hold buffers on its
-pins.
+(crossbar). The four macros stand in one row on the core's horizontal
+centre line (y = 26.208 to 59.808 um), one at the west end of each quarter
+of the width (x = 1.080, 42.660, 84.294 and 125.874 um). Each is mirrored
+(MY), so that its pin edge faces east toward its two adder lanes in the
+rest of the quarter. Each macro keeps a 2 um halo, and a soft blockage of
+3 um beside its pin edge keeps logic clear for the hold buffers on its
+pins. The lanes of each quarter form a column from the receiver at the
+outer edge to the crossbar port at the inner edge, and the transmitter
+sits at the outer edge beside the receiver.
 
-The pins are placed on M5 on both long edges. Flit bits 64k+63 to 64k of
-the link and crossbar buses are placed in quarter k, above or below the
-macro that holds them. The partition's pins are listed below by edge.
+The pins are placed on M5 at a pitch of four tracks on both long edges.
+Flit bits 64k+63 to 64k of the link and crossbar buses face quarter k,
+which holds the macro of those elements. The narrow buses and control pins
+are gathered at the middle of each edge, and each scan chain's pins sit
+under that chain's stripe of the placement. The partition's pins are listed
+below by edge.
 
 ============ ==================================================================== ======
 Edge         Ports                                                                Pins
 ============ ==================================================================== ======
-outer long   ``link_rx_*``, ``link_tx_*``                                         584
-inner long   ``clk``, ``rst_n``, ``xbar_in_*``, ``xbar_out_*``, ``cfg_*``,        678
-             ``ctl_*``, ``mbist_*``, ``test_mode``, ``scan_en``, ``scan_in``,
-             ``scan_out``
+outer long   ``clk``, ``rst_n``, ``link_rx_*``, ``link_tx_*``                     586
+inner long   ``xbar_in_*``, ``xbar_out_*``, ``cfg_*``, ``ctl_*``, ``mbist_*``,    676
+             ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 ============ ==================================================================== ======
 
-The inner pins stay within the first 132 um of the edge from the partition's
-west end. In the middle column the last 15 um lie over the keep-out, and
-pins there would add wires to the bands beside it. ``clk`` and ``rst_n`` sit
-at the middle of the inner edge, since both come from the spine.
+``clk`` and ``rst_n`` sit at the middle of the outer edge, beside the link
+control pins. The plan had them on the inner edge, and the top's clock and
+reset routing must follow this placement.
 
 Top
 ---
@@ -538,8 +742,9 @@ across the spine. The plain channels between partitions and from a
 partition to the die edge are 10 um, within the limit of 12 um. The spine
 between the rows holds the top's logic, with the local endpoint, register
 file, TAP and clock multiplexers at its west end. The crossbar's
-multiplexers are centred near x = 207 um, the mean position of the seven
-ports that they serve (the six partition centres and the local endpoint).
+multiplexers are placed near the mean position of the seven ports that
+they serve (the six partition centres and the local endpoint), which is
+x = 207 um on the planned outline.
 
 The 40 x 40 um keep-out for the thermal sensor and process monitor sits
 east of the crossbar, across the channel between the middle and east
@@ -558,18 +763,21 @@ Item                                                Value
 ``ctl_*``                                           39
 ``mbist_*``, ``test_mode``, ``scan_en``             8
 ``scan_in``, ``scan_out``                           16
-``clk``, ``rst_n``                                  2
-wires through one band                              678
+wires through one band                              676
 M4 and M6 tracks (20.83 + 15.63)                    36.46 per um
 half of them, less M6 straps at 10% (1.56)          16.67 per um
-band height, 678 / 16.67 = 40.7 um                  41 um
+band height, 676 / 16.67 = 40.6 um                  41 um
 spine (band, keep-out, band)                        41 + 40 + 41 = 122 um
 =================================================== =============================
 
-The die follows from the partitions, the channels and the spine. Its width
-is 3 x 147 + 4 x 10 = 481 um and its height 2 x 73 + 2 x 10 + 122 = 288 um.
-The first outline is listed below, with the origin at the die's south-west
-corner.
+The die follows from the partitions, the channels and the spine. The top's
+outline is pending the top flow, and the figures of this section are
+planned. With the plan's partition of 147 x 73 um the die is
+3 x 147 + 4 x 10 = 481 um wide and 2 x 73 + 2 x 10 + 122 = 288 um high,
+and that first outline is listed below, with the origin at the die's
+south-west corner. The same steps with the partition as built
+(168.534 x 85.860 um) give about 546 x 314 um, and every x position
+below, the crossbar centre and the keep-out move with it.
 
 ============================================= ============= ======= ===============
 Item                                          x (um)        y (um)  Size (um)
@@ -609,6 +817,11 @@ partition's timing model. The registers on the two sides of each
 crossbar and control path, the partition's pin registers and the top's edge
 registers, then see the same clock arrival within the port skew that sign-off
 allows. Clock wires are routed on M5 and M6 for their lower resistance.
+
+The partition's tree was built and repaired in run 04, which reported a
+setup WNS of 1.0 ps and a hold WNS of 4.7 ps before routing. The hold
+repair inserted 5,016 delay cells, mostly on scan hops, and raised the
+utilization from 54% to 61%.
 
 The macro clock pins are on the partition's register tree and balanced with
 the flops of S1 and S2, since the read path of 218 ps leaves little margin
@@ -716,15 +929,31 @@ spine                                    10%       10%       20%
 over the partitions (top)                                    20%
 ======================================== ========= ========= =========
 
+The partition's grid as built is listed below. Each strap is one VDD and
+VSS pair in every pitch, and the macro grid replaces the core straps over
+each macro and its halo.
+
+=================== ========== ========== ======================================================
+Straps              Width      Pitch      Tracks taken (floorplan check, commit 9c66c48)
+=================== ========== ========== ======================================================
+M5, core            0.120 um   5.40 um    9.8% over the core
+M6, core            0.288 um   6.48 um    11.5% over the core, 12.6% over each macro
+M5, over the macros 0.216 um   4.18 um    13.7% to 13.8% over each macro
+=================== ========== ========== ======================================================
+
 The partition's M6 straps are symmetric about its horizontal centre line,
-so that the mirrored copies in the south row present the same pins to the
-top's grid. Supply enters on M9 from a bump array at a 50 um pitch over the
+with a VDD strap on it (13 VDD and 12 VSS straps), so that the mirrored
+copies in the south row present the same pins to the top's grid. Supply enters on M9 from a bump array at a 50 um pitch over the
 whole outline, 10 x 6 sites on 481 x 288 um with VDD and VSS alternating, so
 each rail has 30 bumps (14.6 mA each at 1.25 times the estimate). Sign-off
 models each bump as source points on the M9 straps under its 16 um pad.
 
 Sizes and margins
 =================
+
+The figures of this section are derived from the RTL at commit 9c66c48 by
+reading it, for the 4 lanes that it builds, except the completing-flit
+latency, which the testbench measures.
 
 Partial-sum buffer
 ------------------
@@ -739,63 +968,76 @@ Segment                                                    Cycles
 reservation to grant at the link output pins               2
 link layers and network, out and back                      R
 partner, grant at its input pins to own partial out        3
-operand at the link input pins to the sum in S5            6
-loop                                                       11 + R
+operand at the link input pins to its slot freed in S5     8
+loop                                                       13 + R
 ========================================================== ============
 
-With 128 slots a port sustains one flit a cycle while 11 + R stays within
-128 cycles, so R may reach about 115 cycles. The difference in progress
-between two partners also holds slots, and counts against the same 115
-cycles. A longer loop lowers the flit rate to 128 / (11 + R).
+With 4 lanes a port needs a new slot every two cycles, so 128 slots keep
+the rate while 13 + R stays within 256 cycles, and R may reach about 240
+cycles. With 8 lanes the loop is 12 + R against 128 cycles, and R may reach
+about 115. The difference in progress between two partners also holds
+slots and counts against the same cycles. A longer loop lowers the flit
+rate in proportion.
 
 Credit loops
 ------------
 
 Each credited queue must cover the cycles from spending a credit to being
-able to spend it again. The loops are listed below.
+able to spend it again. The loops are listed below, where T is the time
+that the link layer takes from a credit at its pins to the next flit at
+the port's pins, or from a flit to its credit.
 
-=============================== ======== ====================================== ==========
-Loop                            Entries  Length                                 Margin
-=============================== ======== ====================================== ==========
-link receive queue              8        2 in the port, T in the link layer     T up to 6
-link layer queue (transmit)     8        2 in the port, T in the link layer     T up to 6
-partition to source buffer      4        4                                      0
-crossbar to partition input     8        6                                      2
-=============================== ======== ====================================== ==========
+=============================== ======== ====================================== ==========================
+Loop                            Entries  Length (cycles)                        Margin
+=============================== ======== ====================================== ==========================
+link receive queue              8        3 in the port, T in the link layer     T up to 5
+link layer queue (transmit)     8        3 in the port, T in the link layer     T up to 5
+partition to source buffer      4        5                                      1 entry at one flit every
+                                                                                two cycles
+crossbar to partition input     8        7                                      1 entry
+=============================== ======== ====================================== ==========================
 
-For the source buffer, a flit that enters the ``xbar_out`` register in
-cycle 6 is in the source buffer in cycle 7 and in the multiplexer register
-in cycle 8. The freed entry is returned by a top register in cycle 8 and
-registered by the partition in cycle 9, and the next flit that uses it
-enters ``xbar_out`` in cycle 10. This loop has no spare cycle, so no
-register may be added to it. For the crossbar input, the arbiter spends a
-credit in cycle 7 and gets it back in cycle 13, after the multiplexer and
-edge registers (8, 9), the partition's input register (10), the partition's
-credit register (11) and two top registers on the way back (12, 13).
+For the source buffer, a sum that the S4 decision sends in cycle c is at
+the ``xbar_out`` pins in c + 1 and in the spine register in c + 2, where it
+can be granted at once. The source returns the entry in c + 3, the
+partition registers it in c + 4, and the credit can be spent again in
+c + 5. With 4 lanes the partition sends at most one flit every two cycles
+and needs 3 of the 4 entries. With 8 lanes it would need 5, which is why
+the partition development bench fails its stall check at 8 lanes, where
+the reads that send written-back sums run out of source credits.
+
+For the crossbar input, the arbiter spends a credit in cycle g. The flit is
+at the ``xbar_in`` pins in g + 1, in the partition's input register in
+g + 2 and at S1 in g + 3. The entry is freed in g + 4 once S1 and the
+transmitter have both taken it, the credit reaches the pins in g + 5 and
+the arbiter's register in g + 6, and it can be spent again in g + 7. An
+own partial that waits for a grant keeps its entry, so the wait for grants
+adds to this loop.
 
 Completing-flit latency
 -----------------------
 
 A completing flit enters one partition's link input pins as a second
 operand, and its sum leaves another partition's link output pins as the
-own partial of the next step. The bound is 14 cycles without contention, and
-the design uses 11, as shown below.
+own partial of the next step. The bound is 14 cycles without contention.
+The design takes 11, as listed below, and the ``latency`` run measured 11
+at commit 9c66c48.
 
 ======== =========================================================================
 Cycle    Where
 ======== =========================================================================
-1 to 5   S0 to S4 in the source partition
-6        S5, ``xbar_out`` register
-7        source buffer at the source partition's edge of the spine
-8        multiplexer register of the destination
-9        edge register at the destination partition
-10       crossbar input register of the destination, slot already reserved,
-         copy to the transmitter
-11       link output register
+1        flit at the link input pins, S0
+2 to 7   Q, S1, S2, S3, S3b and S4 in the source partition, send decision
+8        sum at the ``xbar_out`` pins (S5), spine register loads
+9        arbitration, the destination's multiplexer output register loads
+10       flit at the ``xbar_in`` pins, the partition's input register loads
+11       transmitter send decision from the input register, slot already
+         granted, link output register loads
+12       flit at the link output pins
 ======== =========================================================================
 
-The three spare cycles are kept for retiming found at placement. The
-testbench measures this latency in run ``latency`` and prints it.
+The three spare cycles are kept for retiming found at placement. With 8
+lanes the path takes 10 cycles.
 
 Verification
 ============
@@ -823,8 +1065,27 @@ resets              each reset alone and together at its minimum length, in mid-
                     in the first cycle after each reset
 mbist               March C- of all 24 macros through the TAP, done, fail flags, refusal
 apb                 all registers, ``apb_pslverr`` cases, refused START and MBIST requests
+slot_protocol       grant-only flits while own data waits, with the partner started late
+                    (G1), and first-operand writes held by write-backs (P1)
 =================== ===========================================================================
 
 The workload run must show all ``link_<p>_tx_valid`` high in each cycle
 after fill and a ratio of ``adds_per_cycle`` to ``adder_lanes`` of at least
 5.7, which is 95% of six adds for each lane and cycle.
+
+The results at commit 9c66c48 are listed below. The eleven runs were run
+through ``signoff run signoff/are_top.toml --only design,bench``, and the
+partition development bench through its own script at both lane counts.
+
+=================================== ============================================================
+Run                                 Result
+=================================== ============================================================
+eleven testbench runs               all pass
+``slot_protocol``                   added after commit 9c66c48, not run
+workload                            24.0 adds a cycle at 4 lanes, 6.0 a lane (goal 5.7)
+latency                             11 cycles (bound 14)
+partition bench, 4 lanes            pass
+partition bench, 8 lanes            fails its stall check (64 sums took 125 cycles after a
+                                    20-cycle crossbar stall, 68 allowed), see section Credit loops
+``make model``                      six variants as expected (section Protocol models)
+=================================== ============================================================

@@ -86,6 +86,7 @@
       "+test=bf16",
       "+test=fp32_special",
       "+test=ring4_same_port",
+      "+test=slot_protocol",
       "+test=backpressure",
       "+test=latency",
       "+test=resets",

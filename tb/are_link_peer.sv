@@ -43,7 +43,9 @@ module are_link_peer
   int           grants_given [MAX_STEPS];
   int           sent [MAX_STEPS];
   int           received [MAX_STEPS];
+  int           captured [MAX_STEPS];
   longint       ready_at [MAX_STEPS];
+  int           last_step;
   longint       grant_hold_until;
   int           turn;
   logic [31:0]  noise;
@@ -70,8 +72,10 @@ module are_link_peer
       grants_given[step] = 0;
       sent[step] = 0;
       received[step] = 0;
+      captured[step] = 0;
       ready_at[step] = 0;
     end
+    last_step = -1;
     heard = 0;
     injected = 0;
     grant_hold_until = 0;
@@ -95,6 +99,9 @@ module are_link_peer
   function automatic int pending_grants(input int unsigned step);
     int target;
     if (!granting() || cycle < grant_hold_until) return 0;
+    if (grant_wait_count > 0 && dut_granted[step] < ((grant_wait_count < int'(cfg_length)) ? grant_wait_count : int'(cfg_length))) begin
+      return 0;
+    end
     target = int'(slot_of(step, received[step])) + grant_window;
     if (target > int'(cfg_length)) target = cfg_length;
     return (target > grants_given[step]) ? target - grants_given[step] : 0;
@@ -129,8 +136,8 @@ module are_link_peer
               {4'(count), 4'(step), cfg_id, 16'(slot_of(step, position)), 4'(step), kind});
     grants_given[step] += count;
     sent[step]++;
-    ready_at[step] = cycle + 1;
-    if (roll(100) < delay_percent) ready_at[step] += roll(delay_max + 1);
+    ready_at[step] = cycle + 1 + step_lag[step];
+    if (!step_prompt[step] && roll(100) < delay_percent) ready_at[step] += roll(delay_max + 1);
   endfunction
 
   function automatic void send_grant(input int unsigned step);
@@ -168,6 +175,25 @@ module are_link_peer
     injected = 1;
   endfunction
 
+  // A flit of an aborted collective, still on its way after a core reset.
+  // Grants ride along only while a collective runs, since an idle port may
+  // keep the grants of a flit whose identifier it does not know as stale.
+  function automatic void send_stale();
+    int unsigned step;
+    logic [1:0]  kind;
+    logic [3:0]  count;
+    step = 0;
+    for (int unsigned candidate = nsteps; candidate > 0; candidate--) begin
+      if (serves(port, candidate - 1)) step = candidate - 1;
+    end
+    kind = (roll(3) == 0) ? 2'd0 : ((cfg_bf16 && step == 0) ? 2'd2 : 2'd1);
+    count = running() ? 4'(1 + roll(15)) : 4'd0;
+    if (kind == 0 && count == 0) kind = 2'd1;
+    push_down({8{noise}}, {count, 4'(step), stale_id, (kind == 0) ? 16'd0 : 16'(roll(cfg_length) & ~32'd1),
+                          4'(step), kind});
+    stale_flits[port]--;
+  endfunction
+
   function automatic int taken();
     int total;
     total = 0;
@@ -181,7 +207,12 @@ module are_link_peer
     int          grant_step;
     int          urgent_step;
 
-    if (!running() || nsteps == 0 || down_flit.size() >= LINK_QUEUE) return;
+    if (down_flit.size() >= LINK_QUEUE) return;
+    if (stale_flits[port] > 0) begin
+      send_stale();
+      return;
+    end
+    if (!running() || nsteps == 0) return;
 
     if (inject_kind[port] != 0 && !injected && taken() > 2) begin
       send_unexpected();
@@ -243,6 +274,26 @@ module are_link_peer
       end
       if (position < link_flits(step) && own_seen[at(step, position)] < 0) begin
         own_seen[at(step, position)] = cycle;
+      end
+      captured[step]++;
+    end
+    if (kind == 0) note_grant_while_waiting();
+  endfunction
+
+  // A grant-only flit sent while the oldest own partial of one of the
+  // port's steps has waited at the port for a grant that it does not have.
+  function automatic void note_grant_while_waiting();
+    longint available;
+    int     position;
+    for (int unsigned step = 0; step < nsteps; step++) begin
+      position = captured[step];
+      if (serves(port, step) && position < int'(link_flits(step))) begin
+        available = own_available(step, position);
+        if (available >= 0 && cycle - available > 32
+            && grants_given[step] <= int'(slot_of(step, position) + ((cfg_bf16 && step == 0) ? 1 : 0))) begin
+          grants_while_waiting[port]++;
+          return;
+        end
       end
     end
   endfunction
@@ -411,6 +462,8 @@ module are_link_peer
         down_credits--;
         if (meta[1:0] != 0 && meta[25:22] == cfg_id && serves(port, meta[5:2]) && meta[21:6] < cfg_length) begin
           partner_shown[at(meta[5:2], (cfg_bf16 && meta[5:2] == 0) ? meta[21:6] / 2 : meta[21:6])] = cycle;
+          if (last_step >= 0 && last_step != int'(meta[5:2])) step_switches[port]++;
+          last_step = meta[5:2];
         end
       end
     end

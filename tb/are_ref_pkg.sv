@@ -348,16 +348,24 @@ package are_ref_pkg;
   int     rx_gap_percent;
   int     tx_gap_percent;
   int     grant_hold_percent;
+  int     grant_wait_count;
   longint tx_hold_until;
+  int     step_lag [MAX_STEPS];
+  bit     step_prompt [MAX_STEPS];
+  int     stale_flits [PORTS];
+  logic [3:0] stale_id;
   longint release_at [];
   int     inject_kind [PORTS];
   bit     peer_done [PORTS];
+  int     grants_while_waiting [PORTS];
+  int     step_switches [PORTS];
   int     peer_credits [PORTS];
   int     peer_backlog [PORTS];
 
   // cycles at the pins, by step and position
   longint own_seen [];
   longint partner_shown [];
+  longint own_entered [];
 
   function automatic void clear_controls();
     partners_go = 0;
@@ -369,8 +377,17 @@ package are_ref_pkg;
     rx_gap_percent = 0;
     tx_gap_percent = 0;
     grant_hold_percent = 0;
+    grant_wait_count = 0;
     tx_hold_until = 0;
-    for (int port = 0; port < PORTS; port++) inject_kind[port] = 0;
+    stale_id = 4'd0;
+    for (int step = 0; step < MAX_STEPS; step++) begin
+      step_lag[step] = 0;
+      step_prompt[step] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      inject_kind[port] = 0;
+      stale_flits[port] = 0;
+    end
   endfunction
 
   function automatic void new_epoch();
@@ -378,16 +395,39 @@ package are_ref_pkg;
     own_seen = new[(nsteps + 1) * cfg_length];
     partner_shown = new[(nsteps + 1) * cfg_length];
     release_at = new[cfg_length];
+    own_entered = new[cfg_length];
     for (int unsigned index = 0; index < own_seen.size(); index++) begin
       own_seen[index] = -1;
       partner_shown[index] = -1;
     end
-    for (int unsigned index = 0; index < cfg_length; index++) release_at[index] = 0;
-    for (int port = 0; port < PORTS; port++) peer_done[port] = 0;
+    for (int unsigned index = 0; index < cfg_length; index++) begin
+      release_at[index] = 0;
+      own_entered[index] = -1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      peer_done[port] = 0;
+      grants_while_waiting[port] = 0;
+      step_switches[port] = 0;
+    end
   endfunction
 
   function automatic bit serves(input int port, input int unsigned step);
     return step < nsteps && step_port[step] == port;
+  endfunction
+
+  // First cycle in which the own partial of a step can be at its port: the
+  // s_axis beat for step 0, else the later of the two operands of the step
+  // before it. Returns -1 while it cannot exist yet.
+  function automatic longint own_available(input int unsigned step, input int unsigned position);
+    longint own;
+    longint other;
+    int unsigned earlier;
+    if (step == 0) return own_entered[position];
+    earlier = (cfg_bf16 && step == 1) ? position / 2 : position;
+    own = own_seen[at(step - 1, earlier)];
+    other = partner_shown[at(step - 1, earlier)];
+    if (own < 0 || other < 0) return -1;
+    return (own > other) ? own : other;
   endfunction
 
 endpackage

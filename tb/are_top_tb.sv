@@ -291,6 +291,9 @@ module are_top_tb;
   longint      result_cycle [];
   int          ready_drop_percent;
   int          ready_drop_from;
+  int          ready_period;
+  int          ready_low_cycles;
+  longint      ready_phase;
   int          stall_after;
   int          stall_cycles;
   longint      stall_until;
@@ -324,6 +327,7 @@ module are_top_tb;
           host_stray_now = 0;
         end else begin
           host_taken[host_next] = cycle;
+          own_entered[host_next] = cycle;
           host_next++;
         end
         progress();
@@ -412,6 +416,9 @@ module are_top_tb;
         stall_until = cycle + 1 + stall_cycles;
       end
       if (stall_until >= 0 && cycle + 1 < stall_until) begin
+        m_axis_tready <= 1'b0;
+      end else if (ready_period > 0 && cycle + 1 >= ready_phase
+                   && (cycle + 1 - ready_phase) % ready_period < ready_low_cycles) begin
         m_axis_tready <= 1'b0;
       end else begin
         if (stall_until >= 0 && stall_release < 0) stall_release = cycle + 1;
@@ -573,6 +580,7 @@ module are_top_tb;
     stall_release = -1;
     ready_drop_percent = 0;
     ready_drop_from = 0;
+    ready_period = 0;
     tolerate_stale = 0;
   endtask
 
@@ -840,18 +848,49 @@ module are_top_tb;
     end
   endtask
 
+  // Steps 0 and 2 share one port. The step 2 partner answers at once and
+  // the step 0 partner slowly, so step 2 operands take their slots long
+  // before the step 0 operands of the same flits arrive.
+  localparam int RING8_HELD_MIN = 48;
+
   task automatic run_ring8(input int unsigned x);
+    int held;
+    int most_held;
+    int stalled;
+
     setup(3, 0, 0, x, 0, 0, 0, 256, 4'd9);
     grant_window = 40;
     delay_percent = 30;
     delay_max = 12;
     rx_gap_percent = 5;
     tx_gap_percent = 5;
+    step_lag[0] = 3;
+    step_prompt[2] = 1;
     program_registers();
     prepare();
     host_gap_percent = 10;
     launch();
     finish();
+
+    // step 2 operands in reserved slots whose step 0 operand has not arrived
+    most_held = 0;
+    stalled = 0;
+    for (int unsigned flit = 0; flit < cfg_length; flit++) begin
+      held = 0;
+      for (int unsigned later = flit; later < cfg_length; later++) begin
+        if (partner_shown[at(2, later)] >= 0 && partner_shown[at(2, later)] < partner_shown[at(0, flit)]) held++;
+      end
+      if (held > most_held) most_held = held;
+      if (held >= RING8_HELD_MIN) stalled++;
+    end
+    $display("ring of 8 at x = %0d: up to %0d step 2 operands held ahead of a step 0 operand (%0d flits at %0d or more)",
+             x, most_held, stalled, RING8_HELD_MIN);
+    if (most_held < RING8_HELD_MIN) begin
+      fail($sformatf("step 2 operands held at most %0d slots ahead of step 0, fewer than %0d", most_held,
+                     RING8_HELD_MIN));
+    end
+    step_lag[0] = 0;
+    step_prompt[2] = 0;
   endtask
 
   task automatic load_pairs(input bit bf16);
@@ -961,11 +1000,31 @@ module are_top_tb;
     special_percent = 0;
   endtask
 
+  localparam int SAME_PORT_EARLY_MIN = 32;
+
   task automatic run_ring4_same_port();
+    int early;
+
     grant_window = 48;
     delay_percent = 20;
     delay_max = 6;
+    step_lag[0] = 3;
+    step_prompt[1] = 1;
     collective(2, 0, 0, 0, 0, 0, 0, 200, 4'd11);
+    step_lag[0] = 0;
+    step_prompt[1] = 0;
+
+    // step 1 operands that reached +X before the step 0 operand of their flit
+    early = 0;
+    for (int unsigned flit = 0; flit < cfg_length; flit++) begin
+      if (partner_shown[at(1, flit)] >= 0 && partner_shown[at(1, flit)] < partner_shown[at(0, flit)]) early++;
+    end
+    $display("ring of 4: %0d step 1 operands ahead of their step 0 operand, %0d step changes on the +X link",
+             early, step_switches[0]);
+    if (early < SAME_PORT_EARLY_MIN || step_switches[0] < SAME_PORT_EARLY_MIN) begin
+      fail($sformatf("same-port case not reached: %0d early step 1 operands, %0d step changes", early,
+                     step_switches[0]));
+    end
 
     // every step of a ring of 16 on +X, of a ring of 8 on -X
     collective(4, 0, 0, 0, 0, 0, 0, 96, 4'd12);
@@ -1019,6 +1078,12 @@ module are_top_tb;
     tx_hold_until = cycle + 300;
     launch();
     finish();
+    begin
+      int total;
+      total = 0;
+      for (int port = 0; port < PORTS; port++) total += grants_while_waiting[port];
+      $display("grant-only flits sent while own data waited for a grant: %0d", total);
+    end
   endtask
 
   // Flits from HELD on are released one at a time, each once the sum before
@@ -1069,6 +1134,82 @@ module are_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // slot protocol: grants at the start of a step, held first-operand writes
+  // --------------------------------------------------------------------------
+
+  // The partner grants nothing until the port has granted it a full window,
+  // and the port's first grant-only flits are held in the link layer while
+  // its own partials reach the transmitter. The port must then send its
+  // remaining grants as grant-only flits while its data waits.
+  task automatic grants_before_data(input int unsigned kx, input int unsigned x, input int unsigned length,
+                                    input int window, input int gaps, input logic [3:0] id);
+    int total;
+    setup(kx, 0, 0, x, 0, 0, 0, length, id);
+    program_registers();
+    prepare();
+    partners_wait_for_dut = 1;
+    grant_wait_count = window;
+    tx_hold_until = cycle + 300;
+    rx_gap_percent = gaps;
+    tx_gap_percent = gaps;
+    launch();
+    finish();
+    total = 0;
+    for (int port = 0; port < PORTS; port++) total += grants_while_waiting[port];
+    $display("ring of %0d at x = %0d: %0d grant-only flits sent while own data waited for a grant", 1 << kx, x,
+             total);
+    if (total == 0) fail("no grant-only flit left while own data waited for a grant");
+    partners_wait_for_dut = 0;
+    grant_wait_count = 0;
+    tx_hold_until = 0;
+    rx_gap_percent = 0;
+    tx_gap_percent = 0;
+  endtask
+
+  // Each block of 48 flits meets a long m_axis stall, so that once the
+  // local path is full every sum is written back while operands of later
+  // flits keep arriving. The two operands of a flit reach the port at a
+  // distance set for each block, and the gaps between flits vary from 2 to
+  // 5 cycles so that write-backs fall in every phase of the adds.
+  task automatic held_first_writes(input logic [3:0] id);
+    localparam int BLOCK   = 48;
+    localparam int SPACING = 340;
+    localparam int BLOCKS  = 10;
+    int     distances [BLOCKS];
+    longint base;
+    longint start;
+    int     block;
+    int     distance;
+
+    distances = '{4, 6, 5, 3, 7, 4, 6, 2, 8, 5};
+    setup(1, 0, 0, 0, 0, 0, 0, BLOCK * BLOCKS, id);
+    program_registers();
+    prepare();
+    base = cycle + 400;
+    start = base;
+    for (int flit = 0; flit < int'(cfg_length); flit++) begin
+      block = flit / BLOCK;
+      if (flit % BLOCK == 0) start = base + SPACING * block;
+      else start += 2 + mix32(cfg_seed ^ 32'(flit)) % 4;
+      distance = distances[block];
+      host_at[flit] = start + ((distance < 0) ? -distance : 0);
+      release_at[flit] = start + ((distance > 0) ? distance : 0);
+    end
+    ready_period = SPACING;
+    ready_low_cycles = 200;
+    ready_phase = base - 8;
+    launch();
+    finish();
+  endtask
+
+  task automatic run_slot_protocol();
+    grants_before_data(1, 0, 256, 128, 0, 4'd1);
+    grants_before_data(2, 0, 128, 64, 10, 4'd2);
+    grants_before_data(2, 1, 128, 64, 10, 4'd3);
+    held_first_writes(4'd4);
+  endtask
+
+  // --------------------------------------------------------------------------
   // resets
   // --------------------------------------------------------------------------
 
@@ -1107,6 +1248,44 @@ module are_top_tb;
     apb_write(REG_COLL_ID, {28'd0, cfg_id});
     launch();
     finish();
+  endtask
+
+  // Partners of a collective that a core reset aborted still send flits of
+  // its id, while the port is idle and after the next collective starts.
+  // With at_once set, the first of them reaches every link input in the
+  // first cycles after rst_n rises, where the link layer already holds its
+  // 8 credits again.
+  task automatic reset_core_stale_flits(input bit at_once);
+    logic [3:0] aborted_id;
+    $display("core reset with flits of the aborted collective %s", at_once ? "at once" : "after the reset");
+    small_collective_setup(48);
+    program_registers();
+    prepare();
+    launch();
+    await_result_count(12);
+    aborted_id = cfg_id;
+    forget_collective();
+    stale_id = aborted_id;
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      if (at_once) begin
+        for (int port = 0; port < PORTS; port++) stale_flits[port] = 4;
+      end
+    join
+    await_idle();
+    tolerate_stale = 0;
+    if (!at_once) begin
+      for (int port = 0; port < PORTS; port++) stale_flits[port] = 4;
+    end
+    small_collective_setup(48);
+    program_registers();
+    prepare();
+    launch();
+    for (int port = 0; port < PORTS; port++) stale_flits[port] = 6;
+    finish();
+    for (int port = 0; port < PORTS; port++) begin
+      if (stale_flits[port] != 0) fail($sformatf("port %0d: %0d stale flits were never sent", port, stale_flits[port]));
+    end
   endtask
 
   task automatic reset_apb_mid_traffic();
@@ -1260,6 +1439,8 @@ module are_top_tb;
     for (int offset = 0; offset < 60; offset++) reset_during_mbist(0, offset);
     for (int offset = 0; offset < 7; offset++) reset_during_mbist(1, offset);
     for (int offset = 0; offset < 2; offset++) reset_during_mbist(2, offset);
+    reset_core_stale_flits(0);
+    reset_core_stale_flits(1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1552,6 +1733,7 @@ module are_top_tb;
     stall_until = -1;
     ready_drop_percent = 0;
     ready_drop_from = 0;
+    ready_period = 0;
     special_percent = 0;
     exp_low = 118;
     exp_high = 136;
@@ -1582,6 +1764,7 @@ module are_top_tb;
       "bf16":             run_bf16();
       "fp32_special":     run_fp32_special();
       "ring4_same_port":  run_ring4_same_port();
+      "slot_protocol":    run_slot_protocol();
       "backpressure":     run_backpressure();
       "latency":          run_latency();
       "resets":           run_resets();

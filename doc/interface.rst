@@ -99,8 +99,10 @@ to the partner node. The link layer forwards each flit to the partner by the
 routing of the torus, and credits run only between the port and its link
 layer. The link layer shares the core reset ``rst_n``.
 
-* Receive side. The port has an 8-entry receive queue. The link layer holds 8
-  credits after reset and may present a flit only while it holds a credit.
+* Receive side. The port has an 8-entry receive queue. The link layer holds
+  no credit after reset. Once the port's logic has left reset, the port
+  returns its 8 credits by pulsing ``link_<p>_rx_credit`` in 8 cycles, and
+  the link layer may present a flit only while it holds a credit.
   The port pulses ``link_<p>_rx_credit`` for one cycle for each flit that
   leaves the queue, and for each flit that it drops or consumes at the input
   register (grant-only flits, stale flits).
@@ -150,7 +152,10 @@ After a core reset no identifier counts as stale until the first collective
 has finished or been aborted. A dropped flit returns its credit.
 
 A node must not start a collective before every node of the torus has
-finished the previous one (a barrier in software). A grant of the next
+finished the previous one (a barrier in software). After a core reset of
+any node, software aborts the collective on every node and starts the next
+one only when no flit of the aborted collective remains in the network,
+because a port that has just left reset knows no stale identifier. A grant of the next
 collective that reaches a port still running the previous one is dropped,
 and the next collective would then wait for it forever.
 

@@ -110,10 +110,11 @@ A reset of one domain alone has the effects stated in the Abaco-ARE
 Interface (section Resets). The design carries them out as follows.
 
 * ``rst_n`` alone clears the queues, slots, credits, grant counts and the
-  sequencer. The link layers reset with the core, so both ends of each
-  credit loop start again with 8 credits and no flit is in flight. Flits of
-  the aborted collective that are still in the network are dropped later by
-  their collective identifier. The synchronizers of the START, ABORT and
+  sequencer. The link layers reset with the core and hold no credit
+  toward the port until the port, once out of reset, returns its 8 credits,
+  so no flit reaches a port whose reset pipeline has not yet released it.
+  Software then waits until no flit of the aborted collective remains in the
+  network before it starts the next collective. The synchronizers of the START, ABORT and
   MBIST requests on the core side are not reset, and the receiver acts only
   on a request that it has seen low since the reset. A request that is held
   across a core reset is therefore acknowledged without acting, and the

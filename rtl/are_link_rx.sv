@@ -287,9 +287,11 @@ module are_link_rx
   assign flushed   = abort ? (tail - head) : '0;
   assign owed_base = owed + (PTR+2)'(s0_valid && !accept) + (PTR+2)'(flushed);
 
+  // The link layer holds no credit after reset, so the whole queue is owed
+  // and returned one credit a cycle once the reset ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed           <= '0;
+      owed           <= (PTR+2)'(DEPTH);
       link_rx_credit <= 1'b0;
     end else begin
       owed           <= pop ? owed_base : owed_base - (PTR+2)'(owed_base != '0);

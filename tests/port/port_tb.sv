@@ -754,11 +754,17 @@ module port_tb;
     errors       = 0;
     cycle        = 0;
     running      = 1'b0;
-    rx_credits   = LINK_CREDITS;
+    rx_credits   = 0;
     xbar_credits = XBAR_QUEUE_DEPTH;
     xbar_out_outstanding = 0;
     tx_outstanding       = 0;
-    repeat (20) @(negedge clk);
+    repeat (2) @(negedge clk);
+    repeat (18) begin
+      @(negedge clk);
+      if (link_rx_credit || xbar_in_credit || link_tx_valid || xbar_out_valid) begin
+        fail("outputs active during reset");
+      end
+    end
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
     if ($isunknown({link_rx_credit, xbar_in_credit, link_tx_valid, link_tx_meta, xbar_out_valid,
@@ -766,9 +772,16 @@ module port_tb;
                     mbist_done, mbist_fail, scan_out})) begin
       fail("control output unknown after reset");
     end
-    if (link_rx_credit || xbar_in_credit || link_tx_valid || xbar_out_valid || ctl_done) begin
+    if (xbar_in_credit || link_tx_valid || xbar_out_valid || ctl_done) begin
       fail("outputs active after reset");
     end
+
+    // link credits start at 0 and come back one a cycle after reset
+    repeat (8) @(negedge clk);
+    if (rx_credits != LINK_CREDITS) begin
+      fail($sformatf("%0d link credits returned after reset, %0d expected", rx_credits, LINK_CREDITS));
+    end
+    $display("link credits after reset: %0d", rx_credits);
 
     defaults();
     order_mode = 1;

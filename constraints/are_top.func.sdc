@@ -128,3 +128,7 @@ set_false_path -hold -from [get_clocks clk]  -to [get_clocks tck]
 # carries no data. It keeps a bound of one tck period less the outside
 # delay, because the one-cycle bound from clk to tck above leaves it none.
 set_max_delay 6000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+
+# Likewise a scan input reaches only scan flops, whose scan enable is held
+# low here, but a partition's timing view keeps the arc to its core clock.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk]

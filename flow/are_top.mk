@@ -1,0 +1,164 @@
+# ============================================================================
+# are_top.mk  Top-level flow rules through placement
+# ============================================================================
+
+FLOW_DIR   ?= $(CURDIR)/flow
+BUILD_ROOT ?= $(CURDIR)/build
+YOSYS      ?= yosys
+OPENROAD   ?= openroad
+SIGNOFF    ?= signoff
+
+# Same content stamp as the partition's rules, for a standalone run.
+ifndef write_stamp
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+FORCE:
+.PHONY: FORCE
+endif
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+ARE_TOP_BUILD   := $(BUILD_ROOT)/are_top
+ARE_TOP_THREADS := 4
+ARE_TOP_RTL     := $(addprefix rtl/,are_pkg.sv are_top.sv are_xbar.sv are_xbar_source.sv are_xbar_dest.sv \
+                     are_local_port.sv are_sequencer.sv are_apb_regs.sv are_tap.sv are_request_send.sv \
+                     are_request_receive.sv are_clock_mux.sv are_reset_sync.sv are_sync.sv are_clock_gate.sv)
+ARE_TOP_SDC     := constraints/are_top.func.sdc
+
+# Partition views, written from the partition's placed database
+ARE_PORT_VIEW_DB ?= $(BUILD_ROOT)/are_port/3_place.odb
+ARE_PORT_SDC_IN  ?= constraints/are_port.func.sdc
+ARE_PORT_LEF     ?= $(ARE_TOP_BUILD)/views/are_port.lef
+ARE_PORT_LIB     ?= $(ARE_TOP_BUILD)/views/are_port_ss.lib
+ARE_PORT_LIB_TT  ?= $(ARE_TOP_BUILD)/views/are_port_tt.lib
+ARE_PORT_LIB_FF  ?= $(ARE_TOP_BUILD)/views/are_port_ff.lib
+
+ARE_TOP_ENV := DESIGN=are_top BUILD_DIR=$(ARE_TOP_BUILD) SDC_FILE=$(CURDIR)/$(ARE_TOP_SDC) \
+               THREADS=$(ARE_TOP_THREADS) FLOW_DIR=$(FLOW_DIR) \
+               PORT_LEF=$(abspath $(ARE_PORT_LEF)) PORT_LIB=$(abspath $(ARE_PORT_LIB))
+ARE_TOP_SETUP := flow/common/kit.tcl flow/common/setup.tcl flow/are_top/setup.tcl \
+                 $(ARE_PORT_LEF) $(ARE_PORT_LIB)
+
+define run_top
+	@mkdir -p $(ARE_TOP_BUILD)/logs
+	$(ARE_TOP_ENV) $(2) $(OPENROAD) -no_init -no_splash -threads $(ARE_TOP_THREADS) -exit \
+	  $(1) > $(ARE_TOP_BUILD)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(ARE_TOP_BUILD)/logs/$(3).log; exit 1; }
+	@grep -E '^(OUTLINE|KEEPOUT|LINK|GRID|LOAD|BUMPS|CONGESTION|CHECK|scan|place|placed|stitch|3_place)[a-zA-Z_ ]*:? ' \
+	  $(ARE_TOP_BUILD)/logs/$(3).log || true
+endef
+
+.PHONY: views-are_port synth-are_top floorplan-are_top place-are_top ir-are_top \
+        congestion-are_top bumps-are_top image-are_top check-are_top early-are_top
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+views-are_port: $(ARE_PORT_LEF) $(ARE_PORT_LIB) $(ARE_PORT_LIB_TT) $(ARE_PORT_LIB_FF)
+
+$(ARE_TOP_BUILD)/views/are_port.sdc: $(ARE_PORT_SDC_IN)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(ARE_PORT_LEF) $(ARE_PORT_LIB) &: $(ARE_PORT_VIEW_DB) $(ARE_TOP_BUILD)/views/are_port.sdc flow/are_top/views.tcl
+	VIEW_CORNER=SS VIEW_DB=$(ARE_PORT_VIEW_DB) VIEW_SDC=$(ARE_TOP_BUILD)/views/are_port.sdc \
+	  VIEW_LIB=$(ARE_PORT_LIB) VIEW_LEF=$(ARE_PORT_LEF) FLOW_DIR=$(FLOW_DIR) THREADS=$(ARE_TOP_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/are_top/views.tcl > $(ARE_TOP_BUILD)/views/views_ss.log 2>&1 \
+	  || { tail -20 $(ARE_TOP_BUILD)/views/views_ss.log; exit 1; }
+
+# The typical and fast views, each in a session of its own
+$(ARE_PORT_LIB_TT): VIEW_CORNER := TT
+$(ARE_PORT_LIB_FF): VIEW_CORNER := FF
+$(ARE_PORT_LIB_TT) $(ARE_PORT_LIB_FF): $(ARE_PORT_VIEW_DB) $(ARE_TOP_BUILD)/views/are_port.sdc flow/are_top/views.tcl
+	VIEW_CORNER=$(VIEW_CORNER) VIEW_DB=$(ARE_PORT_VIEW_DB) VIEW_SDC=$(ARE_TOP_BUILD)/views/are_port.sdc \
+	  VIEW_LIB=$@ FLOW_DIR=$(FLOW_DIR) THREADS=$(ARE_TOP_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/are_top/views.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth-are_top: $(ARE_TOP_BUILD)/1_synth.v
+
+$(ARE_TOP_BUILD)/1_synth.stamp: $(ARE_TOP_RTL) $(ARE_PORT_LIB) flow/synth.tcl flow/are_top_synth.tcl \
+    flow/common/kit.tcl FORCE
+	$(call write_stamp,$(ARE_TOP_RTL))
+
+$(ARE_TOP_BUILD)/1_synth.v: $(ARE_TOP_BUILD)/1_synth.stamp
+	@mkdir -p $(ARE_TOP_BUILD)/logs
+	DESIGN=are_top OUT_DIR=$(ARE_TOP_BUILD) CLOCK_PS=1111 RTL_FILES="$(ARE_TOP_RTL)" \
+	  FLOW_DIR=$(FLOW_DIR) PORT_LIB=$(abspath $(ARE_PORT_LIB)) \
+	  $(YOSYS) -c flow/are_top_synth.tcl > $(ARE_TOP_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ARE_TOP_BUILD)/logs/1_synth.log; exit 1; }
+	@grep 'Chip area' $(ARE_TOP_BUILD)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and grid
+# ----------------------------------------------------------------------------
+
+floorplan-are_top: $(ARE_TOP_BUILD)/2_floorplan.odb
+
+$(ARE_TOP_BUILD)/2_floorplan.stamp: $(ARE_TOP_BUILD)/1_synth.v $(ARE_TOP_SETUP) flow/common/scan_swap.tcl \
+    flow/are_top/floorplan.tcl flow/are_top/grid.tcl flow/are_top/bumps.tcl FORCE
+	$(call write_stamp,floorplan)
+
+$(ARE_TOP_BUILD)/2_floorplan.odb: $(ARE_TOP_BUILD)/2_floorplan.stamp
+	$(call run_top,flow/are_top/floorplan.tcl,,2_floorplan)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place-are_top: $(ARE_TOP_BUILD)/3_place.odb
+
+$(ARE_TOP_BUILD)/3_place.stamp: $(ARE_TOP_BUILD)/2_floorplan.odb $(ARE_TOP_SDC) $(ARE_TOP_SETUP) \
+    flow/common/scan_stitch.tcl flow/are_top/place.tcl FORCE
+	$(call write_stamp,place)
+
+$(ARE_TOP_BUILD)/3_place.odb: $(ARE_TOP_BUILD)/3_place.stamp
+	$(call run_top,flow/are_top/place.tcl,,3_place)
+
+# ----------------------------------------------------------------------------
+# Grid, congestion and floorplan reports of the placed top
+# ----------------------------------------------------------------------------
+
+# The workload's power at SS: 220 mW for the block, 30 mW for each partition.
+ARE_TOP_POWER_MW ?= 220
+ARE_PORT_POWER_MW ?= 30
+
+bumps-are_top: $(ARE_TOP_BUILD)/bump_sources.toml
+$(ARE_TOP_BUILD)/bump_sources.toml: $(ARE_TOP_BUILD)/3_place.odb scripts/bump_sources.tcl flow/are_top/bumps.tcl
+	TOP_ODB=$< BUMP_TOML=$@ $(OPENROAD) -no_init -no_splash -exit scripts/bump_sources.tcl \
+	  > $(ARE_TOP_BUILD)/logs/bumps.log 2>&1 || { tail -20 $(ARE_TOP_BUILD)/logs/bumps.log; exit 1; }
+	@grep '^BUMPS' $(ARE_TOP_BUILD)/logs/bumps.log
+
+ir-are_top: $(ARE_TOP_BUILD)/3_place.odb
+	$(call run_top,flow/are_top/ir.tcl,IR_ODB=$< IR_NETS="VDD VSS" IR_BLOCK_MW=$(ARE_TOP_POWER_MW) \
+	  IR_PORT_MW=$(ARE_PORT_POWER_MW),ir)
+	@grep -E 'Net  |Worstcase IR|Percentage' $(ARE_TOP_BUILD)/logs/ir.log
+
+congestion-are_top: $(ARE_TOP_BUILD)/3_place.odb
+	$(call run_top,flow/are_top/congestion.tcl,,congestion)
+
+image-are_top: $(ARE_TOP_BUILD)/3_place.png
+$(ARE_TOP_BUILD)/3_place.png: $(ARE_TOP_BUILD)/3_place.odb flow/are_top/image.tcl flow/are_top/image.py
+	$(call run_top,flow/are_top/image.tcl,IMAGE_DB=$< IMAGE_DEF=$(ARE_TOP_BUILD)/3_place.def,image)
+	IMAGE_DEF=$(ARE_TOP_BUILD)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(abspath $(ARE_PORT_LEF))" \
+	  klayout -z -r flow/are_top/image.py > $(ARE_TOP_BUILD)/logs/image_klayout.log 2>&1
+	@test -s $@
+
+check-are_top: $(ARE_TOP_BUILD)/3_place.odb
+	$(call run_top,flow/check_top.tcl,CHECK_DB=$<,check_top)
+
+early-are_top: $(ARE_TOP_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/are_top.toml --early $<

@@ -1,0 +1,128 @@
+# ============================================================================
+# place.tcl  Top placement, scan stitch and placed timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/are_top/setup.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_sdc $sdc_file
+load_parasitics
+set_wire_rc -clock -layer M5
+apply_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+set block [ord::get_db_block]
+set started [clock seconds]
+proc elapsed {} {
+  global started
+  format "%.1f min" [expr {([clock seconds] - $started) / 60.0}]
+}
+
+# The scan enable and test mode stay free in the flow, so that their nets are
+# buffered and shift paths are timed. Sign-off holds them by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The link ports meet the partitions' link pins by wire alone.
+set_dont_touch [get_nets link_*]
+
+# Synthesis buffers go, so that the resizer buffers from placed wires.
+remove_buffers
+
+# ----------------------------------------------------------------------------
+# Reset feeds to the partitions' outer edges
+# ----------------------------------------------------------------------------
+
+# Each partition takes its reset at its outer edge, across the partition from
+# the spine. A buffer of its own at the spine's edge, straight under or over
+# that pin, drives the crossing, since no cell can stand on the way.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_cell} continue
+  set name  [string range [$inst getName] end-1 end]
+  set iterm [$inst findITerm rst_n]
+  set pin_x [lindex [$iterm getAvgXY] 1]
+  set box   [$inst getBBox]
+  set edge  [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+
+  # the spine row next to the partition, and the site under the pin
+  set row [lindex [lsort -command [list apply {{edge a b} {
+    expr {abs([[$a getBBox] yMin] + [[$a getBBox] yMax] - 2 * $edge) - abs([[$b getBBox] yMin] + [[$b getBBox] yMax] - 2 * $edge)}
+  }} $edge] [$block getRows]] 0]
+  set site_w [[$row getSite] getWidth]
+  set row_x  [lindex [$row getOrigin] 0]
+  set x      [expr {$row_x + (($pin_x - $row_x) / $site_w) * $site_w}]
+
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$inst getName]/rst_n] \
+    -buffer_name reset_feed_$name -net_name reset_feed_$name
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+    }
+  }
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [lindex [$row getOrigin] 1]
+  $buffer setPlacementStatus FIRM
+  set_dont_touch [get_nets [[$iterm getNet] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The west pins are placed again once the cells they serve have a place.
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $west_pin_layer -ver_layers $link_pin_layer -min_distance 0.096
+# Timing-driven placement is left off: its resizer stops with RSZ-2008 on
+# nets whose wires run over the partitions, where no buffer can stand.
+global_placement -density $place_density
+puts "place: global placement done after [elapsed]"
+
+# The feeds may now shift by a site or two when the rows are legalized.
+foreach inst [$block getInsts] {
+  if {[string match reset_feed_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
+# Configuration and control nets fan out to all six partitions across the
+# spine. A bound on wire length buffers them, since the partitions' pins
+# state no transition limit that would.
+repair_design -max_wire_length 150
+detailed_placement
+puts "place: repair_design and legalization done after [elapsed]"
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 3_place_before_repair
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: repair_timing and legalization done after [elapsed]"
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+
+# Buffers and scan flops added since the grid was made get their supplies.
+global_connect
+
+estimate_parasitics -placement
+report_stage 3_place
+write_db $build_dir/3_place.odb
+puts "placed: [llength [$block getInsts]] instances after [elapsed]"

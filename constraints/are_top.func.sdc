@@ -99,11 +99,11 @@ set_output_delay {*}$tap_outside -min 0    [get_ports tdo]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
+set reset_ports [get_ports {rst_n presetn trst_n}]
+
 # Each reset is asserted asynchronously and released through a reset
 # synchronizer of its own domain. The bound keeps the assertion within one
 # core cycle, and hold is not checked on a signal that no clock launches.
-set reset_ports [get_ports {rst_n presetn trst_n}]
-
 set_max_delay 1111 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

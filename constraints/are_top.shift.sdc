@@ -55,11 +55,12 @@ set_output_delay {*}$tap_outside -max 4000 $shift_outputs
 set_output_delay {*}$tap_outside -min 0    $shift_outputs
 
 # ----------------------------------------------------------------------------
-# TAP reset
+# Resets
 # ----------------------------------------------------------------------------
 
-# trst_n is asserted asynchronously and released through the TAP's own
-# synchronizer. The bound keeps it within one shift cycle, and hold is not
-# checked on a signal that no clock launches.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n]
+# Each reset is asserted asynchronously; in this mode the synchronizers hold
+# the core and APB resets released, so only the TAP's reset acts. The bound
+# keeps every reset within one shift cycle, and hold is not checked on a
+# signal that no clock launches.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
+set_false_path -hold -from [get_ports {rst_n presetn trst_n}]

@@ -219,9 +219,9 @@ presented at the link input pins. The budget is split as follows.
 Segment                                     Cycles
 =========================================== ==========
 link input pins to ``xbar_out`` pins        7
-crossbar, ``xbar_out`` to ``xbar_in`` pins  2
+crossbar, ``xbar_out`` to ``xbar_in`` pins  3
 ``xbar_in`` pins to link output pins        2
-spare for retiming                          3
+spare for retiming                          2
 =========================================== ==========
 
 Crossing and resource conflicts

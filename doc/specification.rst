@@ -586,12 +586,14 @@ TAP and MBIST control  ``are_tap``         IEEE 1149.1 TAP with IDCODE, BYPASS, 
 
 The crossbar sources are the six partitions and the local input stream, and
 its destinations are the six partitions and the local output stream. A flit
-takes two registers from a partition's ``xbar_out`` pins to another's
-``xbar_in`` pins: the spine register of its source and the output register
-of the destination's 7:1 multiplexer, so it takes two cycles without
-contention. The spine register is the first entry of the source's 4-entry
-buffer, and its flit goes straight to arbitration when the three entries
-behind it are empty. Each destination holds 8 credits for the input queue
+takes three registers from a partition's ``xbar_out`` pins to another's
+``xbar_in`` pins: the spine register of its source, a buffer entry, and the
+output register of the destination's 7:1 multiplexer, so it takes three
+cycles without contention. The spine register is the first entry of the
+source's 4-entry buffer. Each destination arbitrates one cycle ahead on the
+heads that its sources will hold and registers the grant with the buffer
+entry to read, so the wide multiplexer is driven by registers alone.
+Each destination holds 8 credits for the input queue
 of its partition or the local output queue. Each arbiter serves its sources
 in round-robin order, so no source waits more than six cycles while the
 destination holds a credit.
@@ -993,17 +995,17 @@ Loop                            Entries  Length (cycles)                        
 =============================== ======== ====================================== ==========================
 link receive queue              8        3 in the port, T in the link layer     T up to 5
 link layer queue (transmit)     8        3 in the port, T in the link layer     T up to 5
-partition to source buffer      4        5                                      1 entry at one flit every
+partition to source buffer      4        6                                      1 entry at one flit every
                                                                                 two cycles
-crossbar to partition input     8        7                                      1 entry
+crossbar to partition input     8        8                                      none
 =============================== ======== ====================================== ==========================
 
 For the source buffer, a sum that the S4 decision sends in cycle c is at
-the ``xbar_out`` pins in c + 1 and in the spine register in c + 2, where it
-can be granted at once. The source returns the entry in c + 3, the
-partition registers it in c + 4, and the credit can be spent again in
-c + 5. With 4 lanes the partition sends at most one flit every two cycles
-and needs 3 of the 4 entries. With 8 lanes it would need 5, which is why
+the ``xbar_out`` pins in c + 1 and in the spine register in c + 2. It moves
+to a buffer entry and is granted in c + 3, the credit pulse is at the pins
+in c + 4, the partition registers it in c + 5, and it can be spent again in
+c + 6. With 4 lanes the partition sends at most one flit every two cycles
+and needs 3 of the 4 entries. With 8 lanes it would need 6, which is why
 the partition development bench fails its stall check at 8 lanes, where
 the reads that send written-back sums run out of source credits.
 
@@ -1011,7 +1013,8 @@ For the crossbar input, the arbiter spends a credit in cycle g. The flit is
 at the ``xbar_in`` pins in g + 1, in the partition's input register in
 g + 2 and at S1 in g + 3. The entry is freed in g + 4 once S1 and the
 transmitter have both taken it, the credit reaches the pins in g + 5 and
-the arbiter's register in g + 6, and it can be spent again in g + 7. An
+the arbiter's register in g + 6, and it can be spent again in g + 7, with
+one cycle more because the grant is registered a cycle before the transfer. An
 own partial that waits for a grant keeps its entry, so the wait for grants
 adds to this loop.
 
@@ -1021,8 +1024,8 @@ Completing-flit latency
 A completing flit enters one partition's link input pins as a second
 operand, and its sum leaves another partition's link output pins as the
 own partial of the next step. The bound is 14 cycles without contention.
-The design takes 11, as listed below, and the ``latency`` run measured 11
-at commit 9c66c48.
+The design takes 12, as listed below, and the ``latency`` run measured 12
+with the registered crossbar grant (11 before it).
 
 ======== =========================================================================
 Cycle    Where
@@ -1030,15 +1033,16 @@ Cycle    Where
 1        flit at the link input pins, S0
 2 to 7   Q, S1, S2, S3, S3b and S4 in the source partition, send decision
 8        sum at the ``xbar_out`` pins (S5), spine register loads
-9        arbitration, the destination's multiplexer output register loads
-10       flit at the ``xbar_in`` pins, the partition's input register loads
-11       transmitter send decision from the input register, slot already
+9        buffer entry loads, the destination's grant is registered
+10       the destination's multiplexer output register loads
+11       flit at the ``xbar_in`` pins, the partition's input register loads
+12       transmitter send decision from the input register, slot already
          granted, link output register loads
-12       flit at the link output pins
+13       flit at the link output pins
 ======== =========================================================================
 
-The three spare cycles are kept for retiming found at placement. With 8
-lanes the path takes 10 cycles.
+The two spare cycles are kept for retiming found at placement. With 8
+lanes the path takes 11 cycles.
 
 Verification
 ============

@@ -23,12 +23,15 @@ module are_xbar
   input  logic [6:0]                dest_credit
 );
 
-  logic [6:0][6:0]           head_request;
-  logic [6:0][FLIT_BITS-1:0] head_flit;
-  logic [6:0][TAG_BITS-1:0]  head_tag;
-  logic [6:0][6:0]           request;
-  logic [6:0][6:0]           grant;
-  logic [6:0]                pop;
+  localparam int ENTRIES = XBAR_SOURCE_DEPTH - 1;
+
+  logic [6:0][6:0]                          next_request;
+  logic [6:0][ENTRIES-1:0]                  next_read;
+  logic [6:0][ENTRIES-1:0][FLIT_BITS-1:0]   entry_flit;
+  logic [6:0][ENTRIES-1:0][TAG_BITS-1:0]    entry_tag;
+  logic [6:0][6:0]                          request;
+  logic [6:0][6:0]                          granted;
+  logic [6:0]                               pop;
 
   // ==========================================================================
   // Source buffers
@@ -44,9 +47,10 @@ module are_xbar
       .in_tag       (source_tag[s]),
       .in_dest      (source_dest[s]),
       .credit       (source_credit[s]),
-      .head_request (head_request[s]),
-      .head_flit    (head_flit[s]),
-      .head_tag     (head_tag[s]),
+      .next_request (next_request[s]),
+      .next_read    (next_read[s]),
+      .entry_flit   (entry_flit[s]),
+      .entry_tag    (entry_tag[s]),
       .pop          (pop[s])
     );
   end
@@ -58,18 +62,18 @@ module are_xbar
   // a head asks exactly one destination, so at most one grant pops it
   for (genvar d = 0; d < 7; d++) begin : g_request
     for (genvar s = 0; s < 7; s++) begin : g_source
-      assign request[d][s] = head_request[s][d];
+      assign request[d][s] = next_request[s][d];
     end
   end
 
   for (genvar s = 0; s < 7; s++) begin : g_pop
-    logic [6:0] granted;
+    logic [6:0] granted_by;
 
     for (genvar d = 0; d < 7; d++) begin : g_dest
-      assign granted[d] = grant[d][s];
+      assign granted_by[d] = granted[d][s];
     end
 
-    assign pop[s] = |granted;
+    assign pop[s] = |granted_by;
   end
 
   // ==========================================================================
@@ -82,9 +86,10 @@ module are_xbar
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .request    (request[d]),
-      .head_flit  (head_flit),
-      .head_tag   (head_tag),
-      .grant      (grant[d]),
+      .next_read  (next_read),
+      .entry_flit (entry_flit),
+      .entry_tag  (entry_tag),
+      .granted    (granted[d]),
       .out_valid  (dest_valid[d]),
       .out_flit   (dest_flit[d]),
       .out_tag    (dest_tag[d]),

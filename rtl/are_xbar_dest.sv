@@ -9,11 +9,12 @@ module are_xbar_dest
   input  logic rst_n,
   input  logic scan_en,
 
-  // heads of the seven sources
-  input  logic [6:0]                request,
-  input  logic [6:0][FLIT_BITS-1:0] head_flit,
-  input  logic [6:0][TAG_BITS-1:0]  head_tag,
-  output logic [6:0]                grant,
+  // heads of the seven sources in the next cycle, and their queue entries
+  input  logic [6:0]                                       request,
+  input  logic [6:0][XBAR_SOURCE_DEPTH-2:0]                next_read,
+  input  logic [6:0][XBAR_SOURCE_DEPTH-2:0][FLIT_BITS-1:0] entry_flit,
+  input  logic [6:0][XBAR_SOURCE_DEPTH-2:0][TAG_BITS-1:0]  entry_tag,
+  output logic [6:0]                                       granted,
 
   // to the destination queue
   output logic                 out_valid,
@@ -22,12 +23,15 @@ module are_xbar_dest
   input  logic                 out_credit
 );
 
+  localparam int ENTRIES = XBAR_SOURCE_DEPTH - 1;
+
   // ==========================================================================
   // Credits
   // ==========================================================================
 
   logic       credit_q;
   logic [3:0] credits;
+  logic [6:0] grant;
   logic       grant_any;
 
   always_ff @(posedge clk) begin
@@ -65,25 +69,55 @@ module are_xbar_dest
   end
 
   // ==========================================================================
+  // Registered grant
+  // ==========================================================================
+
+  // The grant is taken one cycle ahead of the transfer and registered with
+  // the entry it reads, so that no arbitration logic drives the wide
+  // multiplexer. The source pops its head in the cycle of the transfer.
+  logic [7*ENTRIES-1:0] select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted   <= 7'h0;
+      select    <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      granted   <= grant;
+      out_valid <= (granted != 7'h0);
+      for (int s = 0; s < 7; s++) begin
+        select[s * ENTRIES +: ENTRIES] <= {ENTRIES{grant[s]}} & next_read[s];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Output register
   // ==========================================================================
 
-  logic [FLIT_BITS-1:0] select_flit;
-  logic [TAG_BITS-1:0]  select_tag;
-  logic                 out_clk;
+  logic [7*ENTRIES-1:0][FLIT_BITS-1:0] masked_flit;
+  logic [7*ENTRIES-1:0][TAG_BITS-1:0]  masked_tag;
+  logic [FLIT_BITS-1:0]                select_flit;
+  logic [TAG_BITS-1:0]                 select_tag;
+  logic                                out_clk;
+
+  for (genvar k = 0; k < 7 * ENTRIES; k++) begin : g_mask
+    assign masked_flit[k] = {FLIT_BITS{select[k]}} & entry_flit[k / ENTRIES][k % ENTRIES];
+    assign masked_tag[k]  = {TAG_BITS{select[k]}} & entry_tag[k / ENTRIES][k % ENTRIES];
+  end
 
   always_comb begin
     select_flit = '0;
     select_tag  = '0;
-    for (int s = 0; s < 7; s++) begin
-      select_flit = select_flit | ({FLIT_BITS{grant[s]}} & head_flit[s]);
-      select_tag  = select_tag  | ({TAG_BITS{grant[s]}} & head_tag[s]);
+    for (int k = 0; k < 7 * ENTRIES; k++) begin
+      select_flit = select_flit | masked_flit[k];
+      select_tag  = select_tag | masked_tag[k];
     end
   end
 
   are_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (grant_any),
+    .enable      (granted != 7'h0),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -91,14 +125,6 @@ module are_xbar_dest
   always_ff @(posedge out_clk) begin
     out_flit <= select_flit;
     out_tag  <= select_tag;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= grant_any;
-    end
   end
 
 endmodule

@@ -16,11 +16,12 @@ module are_xbar_source
   input  logic [DEST_BITS-1:0] in_dest,
   output logic                 credit,
 
-  // head flit to the destination arbiters
-  output logic [6:0]           head_request,
-  output logic [FLIT_BITS-1:0] head_flit,
-  output logic [TAG_BITS-1:0]  head_tag,
-  input  logic                 pop
+  // queue entries and the head of the next cycle, to the destination arbiters
+  output logic [6:0]                                  next_request,
+  output logic [XBAR_SOURCE_DEPTH-2:0]                next_read,
+  output logic [XBAR_SOURCE_DEPTH-2:0][FLIT_BITS-1:0] entry_flit,
+  output logic [XBAR_SOURCE_DEPTH-2:0][TAG_BITS-1:0]  entry_tag,
+  input  logic                                        pop
 );
 
   // the spine register is the first of the buffer entries
@@ -53,30 +54,23 @@ module are_xbar_source
   // Queue behind the spine register
   // ==========================================================================
 
-  logic [QUEUE_DEPTH-1:0][FLIT_BITS-1:0] queue_flit;
-  logic [QUEUE_DEPTH-1:0][TAG_BITS-1:0]  queue_tag;
-  logic [QUEUE_DEPTH-1:0][6:0]           queue_request;
-  logic [1:0]                            read_pointer;
-  logic [1:0]                            write_pointer;
-  logic [1:0]                            count;
-  logic                                  queue_empty;
-  logic                                  queue_pop;
-  logic                                  spine_taken;
-  logic                                  spine_move;
+  logic [QUEUE_DEPTH-1:0][6:0] entry_request;
+  logic [1:0]                  read_pointer;
+  logic [1:0]                  write_pointer;
+  logic [1:0]                  next_pointer;
+  logic [1:0]                  count;
+  logic [1:0]                  remaining;
+  logic                        spine_move;
 
-  assign queue_empty = (count == 2'd0);
-  assign queue_pop   = pop & ~queue_empty;
-  assign spine_taken = pop & queue_empty;
-
-  // With four credits at the source, the queue always has room for the
-  // spine flit when a new flit arrives behind it.
-  assign spine_move = spine_valid & ~spine_taken & ((count != 2'(QUEUE_DEPTH)) | queue_pop);
+  // The spine waits only while the queue is full, and then the source holds
+  // no credit, so no new flit can overwrite it.
+  assign spine_move = spine_valid & ((count != 2'(QUEUE_DEPTH)) | pop);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic                 entry_clk;
-    logic [FLIT_BITS-1:0] entry_flit;
-    logic [TAG_BITS-1:0]  entry_tag;
-    logic [6:0]           entry_request;
+    logic [FLIT_BITS-1:0] flit;
+    logic [TAG_BITS-1:0]  tag;
+    logic [6:0]           request;
 
     are_clock_gate u_gate (
       .clk         (clk),
@@ -86,19 +80,22 @@ module are_xbar_source
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_flit    <= spine_flit;
-      entry_tag     <= spine_tag;
-      entry_request <= spine_request;
+      flit    <= spine_flit;
+      tag     <= spine_tag;
+      request <= spine_request;
     end
 
-    assign queue_flit[i]    = entry_flit;
-    assign queue_tag[i]     = entry_tag;
-    assign queue_request[i] = entry_request;
+    assign entry_flit[i]    = flit;
+    assign entry_tag[i]     = tag;
+    assign entry_request[i] = request;
   end
 
   // ==========================================================================
   // Control
   // ==========================================================================
+
+  assign remaining    = count - 2'(pop);
+  assign next_pointer = pop ? ((read_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1) : read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,33 +105,34 @@ module are_xbar_source
       count         <= 2'd0;
       credit        <= 1'b0;
     end else begin
-      spine_valid <= in_valid | (spine_valid & ~spine_taken & ~spine_move);
-      credit      <= pop;
+      spine_valid  <= in_valid | (spine_valid & ~spine_move);
+      credit       <= pop;
+      read_pointer <= next_pointer;
+      count        <= remaining + 2'(spine_move);
 
       if (spine_move) begin
         write_pointer <= (write_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
       end
-      if (queue_pop) begin
-        read_pointer <= (read_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
-      end
-      count <= count + 2'(spine_move) - 2'(queue_pop);
     end
   end
 
   // ==========================================================================
-  // Head select
+  // Head of the next cycle
   // ==========================================================================
 
-  // the spine flit goes straight to arbitration when the queue is empty
+  // The arbiters grant one cycle ahead, so they see the entry that heads the
+  // queue after this cycle's pop, which is the spine flit when the queue runs
+  // empty. The spine flit is never read by the multiplexers.
   always_comb begin
-    if (queue_empty) begin
-      head_request = spine_valid ? spine_request : 7'h0;
-      head_flit    = spine_flit;
-      head_tag     = spine_tag;
+    next_read = '0;
+    next_read[next_pointer] = 1'b1;
+
+    if (remaining != 2'd0) begin
+      next_request = entry_request[next_pointer];
+    end else if (spine_valid) begin
+      next_request = spine_request;
     end else begin
-      head_request = queue_request[read_pointer];
-      head_flit    = queue_flit[read_pointer];
-      head_tag     = queue_tag[read_pointer];
+      next_request = 7'h0;
     end
   end
 

@@ -20,9 +20,21 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "are_port"
-lef = "build/are_port/views/are_port.lef"
+lef = "build/are_top/views/are_port.lef"
 gds = "build/are_port/6_final.gds"
-lib = { slow = "build/are_port/views/are_port_slow.lib", fast = "build/are_port/views/are_port_fast.lib", typical = "build/are_port/views/are_port_typical.lib" }
+lib = { slow = "build/are_top/views/are_port_ss.lib", typical = "build/are_top/views/are_port_tt.lib", fast = "build/are_top/views/are_port_ff.lib" }
+
+# drivers and loads of the pins: a 4x buffer outside and a short board or
+# link-layer load; budgets are the specification's
+[[timing.port]]
+name = ["clk", "pclk", "tck", "rst_n", "presetn", "trst_n", "tms", "tdi", "tdo", "test_mode", "scan_en", "scan_*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["link_*", "s_axis_*", "m_axis_*", "apb_*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -171,12 +171,18 @@ module are_top (
   logic [6:0]        source_valid;
   logic [6:0][255:0] source_flit;
   logic [6:0][20:0]  source_tag;
+  logic [5:0][20:0]  port_sum_tag;
   logic [6:0][2:0]   source_dest;
   logic [6:0]        source_credit;
   logic [6:0]        dest_valid;
   logic [6:0][255:0] dest_flit;
   logic [6:0][20:0]  dest_tag;
   logic [6:0]        dest_credit;
+
+  // a partition's sums are FP32, so its tag's BF16 bit is not carried
+  for (genvar p = 0; p < 6; p++) begin : g_sum_tag
+    assign source_tag[p] = {1'b0, port_sum_tag[p][19:0]};
+  end
 
   // partition control
   logic [3:0]           cfg_id;
@@ -257,7 +263,7 @@ module are_top (
     .xbar_in_credit  (dest_credit[0]),
     .xbar_out_valid  (source_valid[0]),
     .xbar_out_flit   (source_flit[0]),
-    .xbar_out_tag    (source_tag[0]),
+    .xbar_out_tag    (port_sum_tag[0]),
     .xbar_out_dest   (source_dest[0]),
     .xbar_out_credit (source_credit[0]),
     .cfg_id          (cfg_id),
@@ -300,7 +306,7 @@ module are_top (
     .xbar_in_credit  (dest_credit[1]),
     .xbar_out_valid  (source_valid[1]),
     .xbar_out_flit   (source_flit[1]),
-    .xbar_out_tag    (source_tag[1]),
+    .xbar_out_tag    (port_sum_tag[1]),
     .xbar_out_dest   (source_dest[1]),
     .xbar_out_credit (source_credit[1]),
     .cfg_id          (cfg_id),
@@ -343,7 +349,7 @@ module are_top (
     .xbar_in_credit  (dest_credit[2]),
     .xbar_out_valid  (source_valid[2]),
     .xbar_out_flit   (source_flit[2]),
-    .xbar_out_tag    (source_tag[2]),
+    .xbar_out_tag    (port_sum_tag[2]),
     .xbar_out_dest   (source_dest[2]),
     .xbar_out_credit (source_credit[2]),
     .cfg_id          (cfg_id),
@@ -386,7 +392,7 @@ module are_top (
     .xbar_in_credit  (dest_credit[3]),
     .xbar_out_valid  (source_valid[3]),
     .xbar_out_flit   (source_flit[3]),
-    .xbar_out_tag    (source_tag[3]),
+    .xbar_out_tag    (port_sum_tag[3]),
     .xbar_out_dest   (source_dest[3]),
     .xbar_out_credit (source_credit[3]),
     .cfg_id          (cfg_id),
@@ -429,7 +435,7 @@ module are_top (
     .xbar_in_credit  (dest_credit[4]),
     .xbar_out_valid  (source_valid[4]),
     .xbar_out_flit   (source_flit[4]),
-    .xbar_out_tag    (source_tag[4]),
+    .xbar_out_tag    (port_sum_tag[4]),
     .xbar_out_dest   (source_dest[4]),
     .xbar_out_credit (source_credit[4]),
     .cfg_id          (cfg_id),
@@ -472,7 +478,7 @@ module are_top (
     .xbar_in_credit  (dest_credit[5]),
     .xbar_out_valid  (source_valid[5]),
     .xbar_out_flit   (source_flit[5]),
-    .xbar_out_tag    (source_tag[5]),
+    .xbar_out_tag    (port_sum_tag[5]),
     .xbar_out_dest   (source_dest[5]),
     .xbar_out_credit (source_credit[5]),
     .cfg_id          (cfg_id),

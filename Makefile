@@ -29,7 +29,13 @@ ci:
 	  "place-are_port=$(MAKE) --no-print-directory place-are_port" \
 	  "floorplan-check-are_port=$(MAKE) --no-print-directory check-floorplan-are_port" \
 	  "early-are_port=$(MAKE) --no-print-directory early-are_port" \
-	  "early-are_top=$(MAKE) --no-print-directory early-are_top"
+	  "early-are_top=$(MAKE) --no-print-directory early-synth-are_top"
+
+# The top is judged early on its synthesized netlist in CI, which places
+# only the partition.
+.PHONY: early-synth-are_top
+early-synth-are_top: $(ARE_TOP_BUILD)/1_synth.v
+	signoff run signoff/are_top.toml --early $< --out build/signoff/are_top.early
 
 # ----------------------------------------------------------------------------
 # Documents

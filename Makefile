@@ -34,8 +34,8 @@ ci:
 # The top is judged early on its synthesized netlist in CI, which places
 # only the partition.
 .PHONY: early-synth-are_top
-early-synth-are_top: $(ARE_TOP_BUILD)/1_synth.v
-	signoff run signoff/are_top.toml --early $< --out build/signoff/are_top.early
+early-synth-are_top: $(ARE_TOP_BUILD)/1_synth.v $(ARE_PORT_LEF) $(ARE_PORT_LIB_TT) $(ARE_PORT_LIB_FF)
+	signoff run signoff/are_top.toml --early $(ARE_TOP_BUILD)/1_synth.v --out build/signoff/are_top.early
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -36,6 +36,24 @@ name = ["link_*", "s_axis_*", "m_axis_*", "apb_*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+[[timing.port]]
+name = ["tms", "tdi"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# in shift mode every port but the clocks and resets is timed against tck
+# with 4 ns of the 10 ns cycle outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -20,7 +20,8 @@ module are_link_peer
   output logic         tx_credit
 );
 
-  localparam int LINK_QUEUE = 8;
+  localparam int LINK_QUEUE   = 8;
+  localparam int CREDIT_LIMIT = 64;
 
   // ==========================================================================
   // State
@@ -34,6 +35,9 @@ module are_link_peer
   int           down_credits;
   longint       down_gap_until;
   longint       up_gap_until;
+  longint       reset_end;
+  int           presented;
+  bit           credits_judged;
 
   // partner nodes, by step
   int           epoch_seen;
@@ -390,7 +394,10 @@ module are_link_peer
   // ==========================================================================
 
   initial begin
-    down_credits = LINK_QUEUE;
+    down_credits = 0;
+    reset_end = -1;
+    presented = 0;
+    credits_judged = 0;
     down_gap_until = 0;
     up_gap_until = 0;
     epoch_seen = -1;
@@ -407,25 +414,42 @@ module are_link_peer
       clear_partners();
     end
 
-    if (!rst_n || !judged) begin
-      down_flit.delete();
-      down_meta.delete();
-      up_flit.delete();
-      up_meta.delete();
-      down_credits = LINK_QUEUE;
-      rx_valid <= 1'b0;
-      tx_credit <= 1'b0;
-      if (quiet && tx_valid) fail($sformatf("port %s tx_valid is 1 in reset", port_name()));
-      if (quiet && rx_credit) fail($sformatf("port %s rx_credit is 1 in reset", port_name()));
+    // The link layer holds no credit after reset and counts the port's
+    // returned credits from the first cycle after it, judged or not.
+    if (!rst_n) begin
+      down_credits = 0;
+      reset_end = -1;
+      presented = 0;
+      credits_judged = 0;
     end else begin
-
-      // credits of the queue toward the port
+      if (reset_end < 0) reset_end = cycle;
       if (rx_credit) begin
         down_credits++;
         if (down_credits > LINK_QUEUE) begin
           fail($sformatf("port %s returned more than %0d credits", port_name(), LINK_QUEUE));
         end
       end
+    end
+
+    // all credits back well after the reset pipeline, unless flits went in
+    if (judged && rst_n && !credits_judged && cycle >= reset_end + CREDIT_LIMIT) begin
+      credits_judged = 1;
+      if (presented == 0 && down_credits != LINK_QUEUE) begin
+        fail($sformatf("port %s returned %0d of its %0d credits in the %0d cycles after reset", port_name(),
+                       down_credits, LINK_QUEUE, CREDIT_LIMIT));
+      end
+    end
+
+    if (!rst_n || !judged) begin
+      down_flit.delete();
+      down_meta.delete();
+      up_flit.delete();
+      up_meta.delete();
+      rx_valid <= 1'b0;
+      tx_credit <= 1'b0;
+      if (quiet && tx_valid) fail($sformatf("port %s tx_valid is 1 in reset", port_name()));
+      if (quiet && rx_credit) fail($sformatf("port %s rx_credit is 1 in reset", port_name()));
+    end else begin
 
       // flits from the port
       if (tx_valid) begin
@@ -460,6 +484,7 @@ module are_link_peer
         rx_flit <= down_flit.pop_front();
         rx_meta <= meta;
         down_credits--;
+        presented++;
         if (meta[1:0] != 0 && meta[25:22] == cfg_id && serves(port, meta[5:2]) && meta[21:6] < cfg_length) begin
           partner_shown[at(meta[5:2], (cfg_bf16 && meta[5:2] == 0) ? meta[21:6] / 2 : meta[21:6])] = cycle;
           if (last_step >= 0 && last_step != int'(meta[5:2])) step_switches[port]++;

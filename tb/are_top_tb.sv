@@ -281,6 +281,7 @@ module are_top_tb;
   bit          host_stray_done;
   bit          host_stray_now;
   int          host_early_last_at;
+  longint      host_done_at;
   longint      host_at [];
   longint      host_taken [];
   logic [31:0] host_noise;
@@ -329,11 +330,13 @@ module are_top_tb;
           host_taken[host_next] = cycle;
           own_entered[host_next] = cycle;
           host_next++;
+          if (host_next == host_total) host_done_at = cycle;
         end
         progress();
       end
       if (engine_idle && s_axis_tready) fail("s_axis_tready is 1 while the engine is idle");
-      if (host_on && host_next == host_total && !host_stray_now && s_axis_tready && !free) begin
+      // ready was registered with the last beat, so no transfer is assumed after it
+      if (host_on && host_next == host_total && cycle > host_done_at && s_axis_tready) begin
         fail("s_axis_tready is 1 after the whole vector was taken");
       end
 
@@ -567,6 +570,7 @@ module are_top_tb;
     host_stray_count = 1;
     host_stray_done = 0;
     host_early_last_at = -1;
+    host_done_at = -1;
     host_at = new[host_total];
     host_taken = new[host_total];
     foreach (host_at[index]) host_at[index] = 0;
@@ -998,6 +1002,13 @@ module are_top_tb;
     finish();
     use_pairs = 0;
     special_percent = 0;
+
+    // Short vectors go in back to back, so s_axis_tready must fall with
+    // the last beat and not one beat later.
+    delay_percent = 0;
+    for (int unsigned length = 2; length <= 12; length += 2) begin
+      collective(1, 0, 0, 0, 0, 0, 1, length, 4'(6 + length / 2));
+    end
   endtask
 
   localparam int SAME_PORT_EARLY_MIN = 32;
@@ -1029,14 +1040,38 @@ module are_top_tb;
     // every step of a ring of 16 on +X, of a ring of 8 on -X
     collective(4, 0, 0, 0, 0, 0, 0, 96, 4'd12);
     collective(0, 0, 3, 0, 0, 7, 0, 96, 4'd13);
+
+    // every port serving 2, 3 and 4 steps, behind a step of another dimension
+    begin
+      logic [3:0]  id;
+      int unsigned ring [3];
+      int unsigned place [3];
+      id = 4'd13;
+      for (int dim = 0; dim < 3; dim++) begin
+        for (int minus = 0; minus < 2; minus++) begin
+          for (int unsigned k = 2; k <= 4; k++) begin
+            ring = '{0, 0, 0};
+            place = '{0, 0, 0};
+            ring[dim] = k;
+            place[dim] = minus ? (1 << k) - 1 : 0;
+            ring[(dim == 0) ? 1 : 0] = 1;
+            place[(dim == 0) ? 1 : 0] = k % 2;
+            id = (id == 4'd15) ? 4'd1 : id + 4'd1;
+            collective(ring[0], ring[1], ring[2], place[0], place[1], place[2], 0, 80, id);
+          end
+        end
+      end
+    end
   endtask
 
-  task automatic run_backpressure();
+  // a 20-cycle stall of the local output, then the lanes' rate again
+  task automatic stall_and_rate(input int unsigned kx, input int unsigned ky, input int unsigned kz,
+                                input int unsigned x, input int unsigned y, input int unsigned z,
+                                input logic [3:0] id);
     localparam int RATE_FLITS = 32;
     int first_after;
 
-    // a 20-cycle stall of the local output, then one flit a cycle again
-    setup(1, 1, 1, 1, 0, 1, 0, 192, 4'd12);
+    setup(kx, ky, kz, x, y, z, 0, 192, id);
     program_registers();
     prepare();
     stall_after = 64;
@@ -1053,15 +1088,29 @@ module are_top_tb;
     end else begin
       longint span;
       longint allowed;
+      int     shared;
+
+      // the lanes of the last step's port also serve its other steps
+      shared = 0;
+      for (int unsigned step = 0; step < nsteps; step++) begin
+        if (step_port[step] == step_port[nsteps - 1]) shared++;
+      end
       span = result_cycle[first_after + RATE_FLITS] - result_cycle[first_after];
-      allowed = RATE_FLITS * 8 / are_pkg::ADDER_LANES + 4;
+      allowed = shared * RATE_FLITS * 8 / are_pkg::ADDER_LANES + 4;
       $display("stall released in cycle %0d; flit %0d left %0d cycles later and %0d more took %0d cycles",
                stall_release, first_after, result_cycle[first_after] - stall_release, RATE_FLITS, span);
+      $display("last step on port %0d; steps on that port: %0d", step_port[nsteps - 1], shared);
       if (result_cycle[first_after] - stall_release > 16 || span > allowed) begin
         fail($sformatf("m_axis took %0d cycles for %0d flits after the stall, more than %0d", span, RATE_FLITS,
                        allowed));
       end
     end
+  endtask
+
+  task automatic run_backpressure();
+    stall_and_rate(1, 1, 1, 1, 0, 1, 4'd12);
+    stall_and_rate(1, 1, 0, 0, 1, 0, 4'd14);
+    stall_and_rate(1, 2, 0, 1, 3, 0, 4'd15);
 
     // credit gaps both ways, withheld grants, ready dropping near the end
     setup(1, 1, 1, 1, 0, 1, 0, 192, 4'd13);
@@ -1252,9 +1301,8 @@ module are_top_tb;
 
   // Partners of a collective that a core reset aborted still send flits of
   // its id, while the port is idle and after the next collective starts.
-  // With at_once set, the first of them reaches every link input in the
-  // first cycles after rst_n rises, where the link layer already holds its
-  // 8 credits again.
+  // With at_once set, the first of them reaches every link input as soon
+  // as the port has returned its first credits after the reset.
   task automatic reset_core_stale_flits(input bit at_once);
     logic [3:0] aborted_id;
     $display("core reset with flits of the aborted collective %s", at_once ? "at once" : "after the reset");
@@ -1455,6 +1503,48 @@ module are_top_tb;
     if (!status[0]) fail("MBIST done never rose");
   endtask
 
+  // March C- with two backgrounds: 10 operations a word, 128 words, twice.
+  // The specification gives about 2,700 cycles in all. The upper bound adds
+  // the done synchronizer and one 6-cycle TAP poll (60 ns) to that figure.
+  localparam int MBIST_OPERATION_CYCLES = 10 * 128 * 2;
+  localparam int MBIST_CYCLES_MAX       = 2700 + 80;
+
+  task automatic timed_mbist();
+    logic [63:0] out;
+    longint      requested;
+    longint      seen;
+    longint      cycles;
+    int          polls;
+
+    tap_ir(IR_MBIST_CTRL);
+    fork
+      tap_scan(1'b0, 1, 64'd1, out);
+      begin
+        @(u_jtag.updated);
+        requested = cycle;
+      end
+    join
+
+    // one-bit scans of MBIST_STATUS read done alone
+    tap_ir(IR_MBIST_STATUS);
+    seen = -1;
+    for (polls = 0; polls < 200 && seen < 0; polls++) begin
+      tap_scan(1'b0, 1, 64'd0, out);
+      if (out[0]) seen = cycle;
+    end
+    cycles = seen - requested;
+    $display("MBIST done seen %0d core cycles after the request (%0d polls), bounds %0d to %0d", cycles, polls,
+             MBIST_OPERATION_CYCLES, MBIST_CYCLES_MAX);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (seen < 0) fail("MBIST done never rose in a timed run");
+    else if (cycles < MBIST_OPERATION_CYCLES || cycles > MBIST_CYCLES_MAX) begin
+      fail($sformatf("MBIST took %0d core cycles, outside %0d to %0d", cycles, MBIST_OPERATION_CYCLES,
+                     MBIST_CYCLES_MAX));
+    end
+    tap_dr(IR_MBIST_STATUS, 26, 64'd0, out);
+    if (out[25:2] != 0) fail($sformatf("MBIST fail flags %06h", out[25:2]));
+  endtask
+
   task automatic run_mbist();
     logic [63:0] out;
     logic [25:0] status;
@@ -1476,6 +1566,8 @@ module are_top_tb;
       tap_dr(code == 0 ? IR_BYPASS : 4'b0101, 17, 64'h0_B38D, out);
       if (out[16:0] != {16'hB38D, 1'b0}) fail($sformatf("BYPASS shifted out %05h", out[16:0]));
     end
+
+    timed_mbist();
 
     // a full march test passes on all 24 macros; a second request while it runs is ignored
     mbist_request();
@@ -1533,6 +1625,48 @@ module are_top_tb;
       fail($sformatf("%s: STATUS %08h, expected done and error", what, status));
     end
     repeat (40) @(posedge clk);
+  endtask
+
+  // START written in one of the cycles in which a collective ends. It is
+  // refused while STATUS still reads busy, and a refused START must never
+  // run, even when the core has already gone idle behind the synchronizer.
+  task automatic start_as_collective_ends(input int delay, input logic [3:0] id, inout int refused);
+    logic [31:0] status;
+    setup(1, 0, 0, 1, 0, 0, 0, 8, id);
+    program_registers();
+    prepare();
+    launch();
+    while (host_next < host_total && errors == 0) @(posedge clk);
+    repeat (delay) @(posedge clk);
+
+    // the partner has all it needs long before a second START could act
+    fork
+      apb_write(REG_CTRL, 32'd1);
+      begin
+        while (!partners_finished() && errors == 0) @(posedge clk);
+        partners_go = 0;
+        host_on = 0;
+        tolerate_stale = 1;
+      end
+    join
+    read_status(status);
+    await_result_count(cfg_length);
+    if (status[STATUS_REFUSED]) begin
+      refused++;
+      engine_idle = 1;
+      wait_status(0, 1, 0, 0);
+    end else begin
+      // taken as a new collective with the same configuration, so stop it
+      apb_write(REG_CTRL, 32'd2);
+      wait_status(1, 0, 0, 0);
+      engine_idle = 1;
+    end
+    results_open = 0;
+    repeat (40) @(posedge pclk);
+    read_status(status);
+    if (status[STATUS_BUSY]) fail($sformatf("STATUS %08h after a START at the end of a collective", status));
+    settle();
+    tolerate_stale = 0;
   endtask
 
   task automatic run_apb();
@@ -1618,6 +1752,17 @@ module are_top_tb;
     if (!status[STATUS_BUSY] || !status[STATUS_REFUSED]) fail($sformatf("START while busy: STATUS %08h", status));
     grant_window = 128;
     finish(0, 1);
+
+    // START every third cycle around the end of a collective
+    begin
+      int refused;
+      refused = 0;
+      for (int delay = 0; delay < 72; delay += 3) begin
+        start_as_collective_ends(delay, (delay % 2 == 0) ? 4'd6 : 4'd9, refused);
+      end
+      $display("START at the end of a collective: %0d of 24 refused", refused);
+      if (refused == 0 || refused == 24) fail("START sweep did not cross the end of busy");
+    end
 
     // ABORT stops a collective; the next one runs clean
     setup(1, 1, 1, 1, 1, 1, 0, 16, 4'd10);

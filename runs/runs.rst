@@ -15,9 +15,12 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 02   are_port   f0fc79e     uncommitted  placement -220.1     -177,520 16.5     n/a   n/a          02_port_placement.rst
 03   are_port   28f1bcb     453d64a      placement 7.9        0        7.4      n/a   7,530        02_port_placement.rst
 04   are_port   28f1bcb     453d64a      clock     1.0        0        4.7      n/a   8,404        02_port_placement.rst
+05   are_top    28f1bcb     b33b345      placement -140.9     n/a      11.5     n/a   n/a          03_top_placement.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
-Global-route overflow is not yet measured at either level. Area is the
+Run 05 gives the top's own clk-to-clk paths; its stage report was
+dominated by scan inputs, which the func SDC now bounds. Global route of
+run 05 had no overflow on any layer. Area is the
 standard-cell area that OpenROAD reports (``Design area``), macros
 excluded; run 01 gives Yosys's area of the mapped netlist, macros
 included.

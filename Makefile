@@ -24,8 +24,8 @@ test: ci
 ci:
 	scripts/run_checks.sh $(CI_LOGS) \
 	  "docs=$(PYTHON) scripts/check_docs.py doc/*.rst" \
-	  "function-are_port=signoff run signoff/are_port.toml --only lock,design,bench --out $(CI_LOGS)/signoff-are_port" \
-	  "function-are_top=signoff run signoff/are_top.toml --only lock,design,bench --out $(CI_LOGS)/signoff-are_top" \
+	  "function-are_port=signoff run signoff/are_port.toml --only lock,design,bench,mutants -j 12 --out $(CI_LOGS)/signoff-are_port" \
+	  "function-are_top=signoff run signoff/are_top.toml --only lock,design,bench,mutants -j 12 --out $(CI_LOGS)/signoff-are_top" \
 	  "place-are_port=$(MAKE) --no-print-directory place-are_port" \
 	  "floorplan-check-are_port=$(MAKE) --no-print-directory check-floorplan-are_port" \
 	  "early-are_port=$(MAKE) --no-print-directory early-are_port" \

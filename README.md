@@ -48,7 +48,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench` at both levels, the partition through global placement, its floorplan check, and `signoff run --early` at both levels |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement, its floorplan check, and `signoff run --early` at both levels |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 20 minutes) |

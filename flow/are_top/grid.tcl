@@ -18,17 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #  M6    0.288   6.48       10 of 101  (9.9%, spine limit 10%)
 #  M7    0.544   6.40       18 of 100  (18.0%, spine limit 20%)
 #  M7    0.544   3.20       18 of 50   (36%, over the partitions alone)
-#  M8    1.800   6.25       power only, eight pairs to a bump pitch
-#  M9    1.800   6.25       power only, eight pairs to a bump pitch
+#  M8    2.000   6.25       power only, eight pairs to a bump pitch
+#  M9    2.000   6.25       power only, eight pairs to a bump pitch
+# M8 and M9 are at the 2.0 um that the technology LEF allows, which leaves
+# 1.125 um between a pair's straps against the 1.0 um rule for wide metal.
 set m5_width 0.120
 set m5_pitch 5.40
 set m6_width 0.288
 set m6_pitch 6.48
 set m7_width 0.544
 set m7_pitch 6.40
-set m8_width 1.800
+set m8_width 2.000
 set m8_pitch [expr {$bump_pitch / 8}]
-set m9_width 1.800
+set m9_width 2.000
 set m9_pitch [expr {$bump_pitch / 8}]
 
 # M8 and M9 straps sit a quarter pitch either side of each bump row and
@@ -82,10 +84,22 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # its straps stand twice as dense there and join the M6 supply pins wherever
 # they cross them.
 set part_m7_pitch 3.20
+
+# The drop estimate draws a partition's current at the middle of each M6
+# supply pin. A VDD and VSS pair of M7 straps, at the minimum spacing,
+# straddles that line, so that neither net reaches its pins through a longer
+# run of M6 than the other. The offset is to the first VDD strap's center.
+set part_m7_gap    0.072
+set port_master    [[ord::get_db] findMaster $partition_cell]
+set supply_pin     [lindex [[lindex [[$port_master findMTerm VDD] getMPins] 0] getGeometry] 0]
+set pin_middle     [expr {([$supply_pin xMin] + [$supply_pin xMax]) / 2000.0}]
+set part_m7_offset [expr {fmod($pin_middle - ($m7_width + $part_m7_gap) / 2, $part_m7_pitch)}]
+puts [format "GRID partition M7 pairs at %.3f um, centered on %.3f um" $part_m7_offset $pin_middle]
+
 define_pdn_grid -name partitions -macro -cells $partition_cell -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing [half_gap $part_m7_pitch $m7_width] \
-  -pitch $part_m7_pitch -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $part_m7_gap \
+  -pitch $part_m7_pitch -offset $part_m7_offset -snap_to_grid
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 

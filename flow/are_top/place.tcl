@@ -90,6 +90,103 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Trees for the wide control nets
+# ----------------------------------------------------------------------------
+
+# Nets such as the core reset and the sequencer's clears reach a hundred
+# gates or more across the spine. Repair along their placed wires strings
+# repeaters in series (15 deep on the reset), so each net with more than
+# tree_min_loads loads over more than tree_min_span first gets a tree by
+# location. Its loads are halved across the longer side until a group holds
+# at most tree_fanout, and a buffer at the middle of each group drives it.
+set tree_fanout    24
+set tree_min_loads 48
+set tree_min_span  150.0
+set tree_cell      [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set tree_count     0
+
+proc split_loads {loads} {
+  global tree_fanout
+  if {[llength $loads] <= $tree_fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_loads [lrange $sorted $half end]]]
+}
+
+proc build_tree {net} {
+  global block tree_fanout tree_cell tree_count
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $tree_fanout} {
+      return
+    }
+    foreach group [split_loads $loads] {
+      set name   tree_[incr tree_count]
+      set buffer [odb::dbInst_create $block $tree_cell $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+
+# Port nets, clock nets and held nets keep their own repair.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  set loads 0
+  set clock 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+      set clock 1
+    }
+    if {[$iterm isInputSignal]} {
+      incr loads
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$clock || $loads <= $tree_min_loads} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $tree_min_span} {
+    lappend tree_nets [list [$net getName] $loads]
+  }
+}
+foreach entry $tree_nets {
+  build_tree [$block findNet [lindex $entry 0]]
+}
+puts "place: [llength $tree_nets] nets buffered by location with $tree_count buffers"
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 

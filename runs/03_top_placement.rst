@@ -48,5 +48,28 @@ The static drop of the top's grid was estimated with OpenROAD's
 1.66% and VSS 2.25% against the top's share of 1.8%. These are estimates:
 the powers are assumptions, not the workload's.
 
+Run 07 placed the top again with the registered crossbar grant and a flow
+step that builds placement-aware buffer trees for every control net with
+over 48 loads spread over 150 um. The reset and configuration broadcasts had
+run through 15 repeaters in series to about 100 sequencer flops.
+
+===================== ============== ==============
+Figure                Run 05         Run 07
+===================== ============== ==============
+core setup WNS        -140.9 ps      +0.7 ps
+hold WNS              +11.5 ps       +11.6 ps
+VDD drop (estimate)   1.66%          1.74%
+VSS drop (estimate)   2.25%          1.64%
+M4 in keep-out bands  47.5%, 50.4%   55.0%, 55.3%
+===================== ============== ==============
+
+The drop of run 07 comes from M8 and M9 at 2.0 um (the layer's maximum) and
+M7 pairs over each partition that straddle its M6 supply pins. The
+estimate puts each partition's current at the middle of each pin, so the
+straddle mostly removes an artefact of the model; the drop of an even draw
+along the pins was not computed. The tightest placed path is the core reset
+synchronizer to ``link_zp_tx_valid`` at +0.7 ps. Twelve slew misses of up to
+21 ps remain on crossbar outputs. DRC was not run on the 2.0 um straps.
+
 Not run: the top's clock tree, routing and any sign-off check beyond the
 early run.

@@ -16,6 +16,8 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 03   are_port   28f1bcb     453d64a      placement 7.9        0        7.4      n/a   7,530        02_port_placement.rst
 04   are_port   28f1bcb     453d64a      clock     1.0        0        4.7      n/a   8,404        02_port_placement.rst
 05   are_top    28f1bcb     b33b345      placement -140.9     n/a      11.5     n/a   n/a          03_top_placement.rst
+06   are_port   43382a3     next commit  sign-off  3.4        0        1.8      1,206 6,938        04_port_signoff.rst
+07   are_top    f642903     e5856c2      placement 0.7        0        11.6     n/a   n/a          03_top_placement.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was

@@ -14,9 +14,13 @@ sdc = ["constraints/are_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/are_port.shift.sdc"]
 
+# The kit's view states placeholder power on its clocks and pins and a
+# leakage figure. The flow's copy has none of it, so that [power] macro_mw
+# alone gives each macro its 3.0 mW.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib = "build/are_port/kit/fakeregfile_128x64.lib"
 
 # port budgets: link pins reach the top's pins by channel wire only, so
 # they get the top's 400 ps and 40 ps for the wire and the top's port
@@ -60,3 +64,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["xbar_out_tag[20]"]
+reason = "a sum is FP32, so the BF16 bit of the crossbar tag is 0 on every flit that a partition sends; the bit stays for one tag layout at every crossbar port"

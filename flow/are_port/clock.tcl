@@ -28,14 +28,23 @@ clock_tree_synthesis \
   -balance_levels
 set_propagated_clock [all_clocks]
 
-# Port budgets count from the tree's mean arrival, so the constraints are
-# read again once the tree exists.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+source $::env(FLOW_DIR)/common/clock_gate_balance.tcl
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again once the tree and its gate delays exist.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/scan_restitch.tcl
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/4_cts.skew.rpt
 report_stage 4_cts_before_repair
@@ -58,4 +67,15 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 4_cts
+
+set hold_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+puts "4_cts: [llength $hold_cells] hold delay cells"
+
+# The scan hops, timed in shift mode with the built tree at the fast corner
+read_sdc $::env(SHIFT_SDC_FILE)
+report_checks -path_delay min -to [get_pins */SI] -group_path_count 5 -digits 1 \
+  > $report_dir/4_cts.shift_hold.rpt
+puts [format "4_cts: shift mode, worst hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 write_db $build_dir/4_cts.odb

@@ -1,55 +1,129 @@
 # ============================================================================
-# eco.tcl  Timing repair round on a partition database
+# eco.tcl  Timing repair round on the routed partition
 # ============================================================================
 
 set flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/are_port/setup.tcl
 
-set eco_in  $::env(ECO_IN)
-set eco_out $::env(ECO_OUT)
-
-read_db $eco_in
+read_db $build_dir/5_route.odb
 read_sdc $sdc_file
 load_parasitics
 apply_dont_use
-set_wire_rc -clock -layer M5
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so both corners read the same
+# SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_route.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+report_stage 5_route
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Extraction drops the router's patches from the session, so an unchanged
+# database is copied rather than written again.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: nothing to repair"
+  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Cells that the round does not touch keep their places.
+# Each instance's place and cell, and each net's pins, before the round
 set block [ord::get_db_block]
-set unchanged {}
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged [$inst getName]
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_before [$net getName] [net_pins $net]
   }
 }
 
-estimate_parasitics -placement
-report_stage eco_before
+remove_fillers
+global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
-proc set_status {names status} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus $status
-    }
+# Only new and resized cells move.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
-set_status $unchanged LOCKED
 detailed_placement
-set_status $unchanged PLACED
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+# Every flavour's fill, since the rows beside the wrapper's RVT clock gates
+# need RVT fill.
+set fill_masters {}
+foreach cell $fill_cells {
+  foreach vt $kit_vts {
+    lappend fill_masters [regsub {_[A-Z]+$} $cell _$vt]
+  }
+}
+filler_placement $fill_masters
+global_connect
 check_placement -verbose
 
-estimate_parasitics -placement
-report_stage eco
-write_db $eco_out
+# The router keeps old wires, so every net whose pins changed or moved is
+# routed again from nothing.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set changed [expr {![dict exists $net_before [$net getName]] || [dict get $net_before [$net getName]] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+      if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $state} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+detailed_route \
+  -output_drc $report_dir/5_eco_drc.rpt \
+  -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+write_db $build_dir/5_eco.odb

@@ -37,9 +37,14 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 
+# The scan enable is held by case analysis, and the resizer leaves such a
+# net alone. It is released for the repair, so that its 8,800 loads get a
+# buffer tree.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 puts "place: repair_design and legalization done after [elapsed]"
 

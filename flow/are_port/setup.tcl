@@ -41,6 +41,27 @@ set max_routing_layer  M6
 set place_density      0.64
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# delay in front of the clock gates, one buffer of about 18 ps at SS a round
+set gate_delay_cell   BUFx4_ASAP7_75t_L
+set gate_delay_step   18
+set gate_delay_rounds 8
+
+# ----------------------------------------------------------------------------
+# Routing and sign-off repair
+# ----------------------------------------------------------------------------
+
+set route_adjustment    0.25
+set route_adjustment_m2 0.40
+set route_hold_margin   8
+set eco_hold_margin     6
+set rcx_rules           $kit_dir/rcx_patterns.rules
+set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                         DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -9,9 +9,11 @@ port partition (`are_port`, four 128x64 register-file macros each) under one
 top (`are_top`) that holds the crossbar, the collective sequencer, the APB3
 registers, the local stream endpoint and the TAP with memory BIST.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size; the partition also has its clock tree. Routing, GDS and a whole
-sign-off run are open (see the table and `signoff/pending`).
+**Status: not signed off.** The partition is routed to GDS and has had a
+whole sign-off run: timing in both modes at every corner, power and static
+drop pass; routing, DRC, LVS and the scan nets of its re-stitched chains do
+not. The top is synthesized and placed at full size, not routed. Every miss
+is a row of `signoff/pending`.
 
 ![Placed port partition](runs/are_port_placed.png)
 
@@ -25,18 +27,22 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition placed +7.9 ps, after clock tree +1.0 ps setup, +4.7 ps hold (estimated parasitics) | runs 03, 04; RTL 28f1bcb, flow 453d64a | open: not routed |
-| Throughput | adds per cycle per lane at least 5.7 | 24 adds a cycle at 4 lanes, 6.0 a lane | bench run workload; 9c66c48 | met in RTL simulation |
-| Completing-flit latency | at most 14 cycles | 11 cycles | bench run latency; 9c66c48 | met in RTL simulation |
-| Partition size | about 23,000 instances (locked plan 46,000) | 40,529 cells synthesized, 42,153 placed instances | runs 01, 03 | off the estimate, within the plan's 1.5 times 46,000 |
-| Partition shape | 2:1, 54% starting utilization | 2.0:1, 54.0% | run 03; flow/check_floorplan.tcl | met |
-| Static IR drop | 3% at 1.25 x peak: 0.6% partition, 1.8% top at the workload's power | partition 0.50% (estimate from OpenROAD at uniform activity, 34.7 mW) | flow's IR estimate; flow 453d64a | open: sign-off power and drop not run |
-| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on synthesized netlists | met (pre-route) |
-| Testbench | every run passes | 11 of 11 runs pass | signoff --only bench; 9c66c48 | met |
-| Coverage | 90% lines and branches | passes | signoff --only coverage (top) | met |
-| Mutants | 85% of 30, 70% of 20 in control | 73.3% (22 of 30) of all; control passes | signoff --only mutants (top) | open: survivors need better tests |
-| Memory BIST | passes on the final netlist | passes on the synthesized netlists | scripts/mbist_netlist.sh | open: no final netlist |
-| Timing in both modes, both corners | no negative slack after routing | not run | | open |
+| Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +3.4 ps (func, SS), hold +1.8 ps (FF), shift +5.69 ns | run 06 (signoff, whole run); RTL 43382a3 | met |
+| Core clock, top | the same | placed +0.7 ps at SS, estimated parasitics | run 07; RTL f642903, flow e5856c2 | open: no clock tree or route |
+| Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
+| Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
+| Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,154 placed | run 06 | off the estimate (runs/01), within the plan's limit |
+| Partition shape | 2:1 at 54% starting utilization | 2.0:1 at 54.0% | run 03; flow/check_floorplan.tcl | met |
+| Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.578%, VSS 0.593% at 29.9 mW | run 06 (signoff ir) | met |
+| Static IR drop, top | 1.8% | VDD 1.74%, VSS 1.64% (OpenROAD estimate at an assumed 220 mW) | run 07 | open: estimate only |
+| Macro power | each macro counted at 3.0 mW | 12.07 mW for four (3.0 mW each plus output switching) | run 06 (signoff power) | met within 0.07 mW |
+| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on synthesized netlists | met (before routing) |
+| Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | no overflow; M4 55.0% and 55.3% | run 07 global route | open |
+| Testbench | every run passes | 12 of 12 runs | signoff bench at both levels | met |
+| Coverage | 90% of lines and branches | passes | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition passes both | signoff mutants | met |
+| Memory BIST | passes on the final netlist | passes on the synthesized netlists (2,635 cycles) | scripts/mbist_netlist.sh, bench run mbist | open: no final flat netlist |
+| Routing, DRC, LVS | clean | partition: 8 open scan nets, 1,206 corner-spacing markers | run 06 | open |
 
 ## Using the repository
 
@@ -50,7 +56,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement, its floorplan check, and `signoff run --early` at both levels |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
-| `make cts-are_port` | the partition's clock tree |
+| `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 20 minutes) |
 | `tests/unit/run.sh`, `tests/port/run.sh` | unit benches of the lanes and BIST, and the partition's development bench |
 

@@ -25,7 +25,7 @@ ci:
 	scripts/run_checks.sh $(CI_LOGS) \
 	  "docs=$(PYTHON) scripts/check_docs.py doc/*.rst" \
 	  "function-are_port=signoff run signoff/are_port.toml --only lock,design,bench,mutants -j 12 --out $(CI_LOGS)/signoff-are_port" \
-	  "function-are_top=signoff run signoff/are_top.toml --only lock,design,bench,mutants -j 12 --out $(CI_LOGS)/signoff-are_top" \
+	  "function-are_top=signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI_LOGS)/signoff-are_top" \
 	  "place-are_port=$(MAKE) --no-print-directory place-are_port" \
 	  "floorplan-check-are_port=$(MAKE) --no-print-directory check-floorplan-are_port" \
 	  "early-are_port=$(MAKE) --no-print-directory early-are_port" \
@@ -36,6 +36,23 @@ ci:
 .PHONY: early-synth-are_top
 early-synth-are_top: $(ARE_TOP_BUILD)/1_synth.v $(ARE_PORT_LEF) $(ARE_PORT_LIB_TT) $(ARE_PORT_LIB_FF)
 	signoff run signoff/are_top.toml --early $(ARE_TOP_BUILD)/1_synth.v --out build/signoff/are_top.early
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level and the project's own checks (outside CI, hours)
+# ----------------------------------------------------------------------------
+
+# every step runs, so one run shows all that is open; make fails at the end
+# if any failed
+signoff:
+	scripts/run_checks.sh build/signoff-logs \
+	  "signoff-are_port=$(MAKE) --no-print-directory signoff-are_port" \
+	  "place-are_top=$(MAKE) --no-print-directory place-are_top check-are_top" \
+	  "signoff-are_top=signoff run signoff/are_top.toml -j $(THREADS) --out build/signoff/are_top" \
+	  "slvt_share=$(PYTHON) scripts/slvt_share.py build/signoff/are_port/layout/final.v build/signoff/are_top/layout/final.v" \
+	  "four_state=scripts/four_state.sh build/signoff/are_top/layout/final.v build/signoff/are_port/layout/final.v" \
+	  "scan_shift=scripts/scan_shift.sh" \
+	  "mbist_netlist=scripts/mbist_netlist.sh build/signoff/are_top/layout/final.v build/signoff/are_port/layout/final.v" \
+	  "flat_timing=sta -no_init -exit scripts/flat_timing.tcl"
 
 # ----------------------------------------------------------------------------
 # Documents

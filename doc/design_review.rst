@@ -99,7 +99,9 @@ The findings are listed in the table below.
        macro, at the SS corner.
      - partition sign-off power run, ``power/instances.tsv`` at 3.000 mW a
        macro and ``macro_power_mw`` at 12.0
-     - not run
+     - run 06: ``macro_power_mw`` 12.07, each macro 3.0 mW plus 16 to 19 uW
+       of switching on its output nets, which ``instances.tsv`` lists
+       against the macro; open, not exactly 3.000 mW
    * - R7
      - A 110 um spine leaves bands of 35 um beside the keep-out, 638 tracks
        at half of M4 and M6. The north band needs 686: the two buses of
@@ -107,10 +109,12 @@ The findings are listed in the table below.
      - medium
      - The bands are sized from all wires that pass the keep-out, with the
        spine's M6 straps held at 10%. The partition's inner edge gives 676
-       wires, 41 um bands and a 122 um spine.
+       wires, 41 um bands and a 122 um spine. As built the spine is
+       120.15 um and the keep-out lies at x = 343 to 383 um.
      - global route of the top, M4 and M6 usage at most 50% and no overflow
-       at x = 299 to 339 um
-     - not run, top flow pending
+       in the bands beside the keep-out
+     - run 07: no overflow, M6 18.5% and 18.2%, M4 55.0% and 55.3%; open,
+       M4 over half
    * - R8
      - Node 0 of an X ring of 4 serves steps 0 and 1 on +X. Its step 1
        partner sends flit f first, which is written into the slot. The step

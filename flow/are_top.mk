@@ -246,8 +246,10 @@ signoff-are_top: $(ARE_TOP_BUILD)/6_final.odb $(ARE_TOP_BUILD)/6_final.gds
 ARE_TOP_POWER_MW ?= 220
 ARE_PORT_POWER_MW ?= 30
 
-bumps-are_top: $(ARE_TOP_BUILD)/bump_sources.toml
-$(ARE_TOP_BUILD)/bump_sources.toml: $(ARE_TOP_BUILD)/3_place.odb scripts/bump_sources.tcl flow/are_top/bumps.tcl
+# Sign-off reads the bumps as power sources from a committed fragment,
+# which this rule writes again after a change of the outline or the grid.
+bumps-are_top: signoff/are_top.bumps.toml
+signoff/are_top.bumps.toml: $(ARE_TOP_BUILD)/3_place.odb scripts/bump_sources.tcl flow/are_top/bumps.tcl
 	TOP_ODB=$< BUMP_TOML=$@ $(OPENROAD) -no_init -no_splash -exit scripts/bump_sources.tcl \
 	  > $(ARE_TOP_BUILD)/logs/bumps.log 2>&1 || { tail -20 $(ARE_TOP_BUILD)/logs/bumps.log; exit 1; }
 	@grep '^BUMPS' $(ARE_TOP_BUILD)/logs/bumps.log

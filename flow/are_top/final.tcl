@@ -7,6 +7,20 @@ source $::env(FLOW_DIR)/are_top/late_setup.tcl
 
 read_db $build_dir/5_route.odb
 
+# A net may not share its name with an instance of the same module, which
+# Verilog forbids and Verilator refuses. Databases placed before the reset
+# feeds' nets got a suffix of their own have such pairs; they are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Fill went in before detailed routing. Every supply pin is joined once
 # more for the cells of the last repair.
 global_connect

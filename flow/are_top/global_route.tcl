@@ -28,11 +28,14 @@ proc elapsed {} {
 # Global route
 # ----------------------------------------------------------------------------
 
-# Signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supply
-# alone.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# Signals on M2 to M7 and clocks on M4 to M7. The router blocks the top
+# layer of its range over a block whose obstructions end one layer below,
+# which would close M7 over the partitions. The range therefore ends on M8,
+# and M8 gets no capacity, so that it keeps carrying the supply alone.
+set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
+set_global_routing_layer_adjustment $guide_top_layer 1.0
 
 pin_access
 global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose

@@ -28,8 +28,9 @@ set partition_cell are_port
 set min_routing_layer   M2
 set max_routing_layer   M7
 set min_clock_layer     M4
-set route_adjustment    0.25
-set route_adjustment_m2 0.40
+set guide_top_layer     M8
+set route_adjustment    0.10
+set route_adjustment_m2 0.25
 set route_hold_margin   15
 set rcx_rules           $kit_dir/rcx_patterns.rules
 set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
   set x      [expr {$row_x + (($pin_x - $row_x) / $site_w) * $site_w}]
 
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$inst getName]/rst_n] \
-    -buffer_name reset_feed_$name -net_name reset_feed_$name
+    -buffer_name reset_feed_$name -net_name reset_feed_${name}_net
   foreach driver [[$iterm getNet] getITerms] {
     if {[$driver isOutputSignal]} {
       set buffer [$driver getInst]

@@ -21,7 +21,8 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 08   are_port   f642903     3616e9f      sign-off  0.03       0        2.8      0     7,012        05_port_eco.rst
 09   are_top    f642903     f2aaf13      placement 0.9        0        11.6     n/a   n/a          this page
 10   are_port   f642903     f2aaf13      sign-off  0.6        0        3.3      0     7,012        05_port_eco.rst
-11   are_top    f642903     f2aaf13      clock     -63.8      -170.5   -53.6    n/a   n/a          this page
+11   are_top    f642903     502c34b      global rt -63.8      -79.3    -13.4    n/a   n/a          06_top_route.rst
+12   are_top    f642903     502c34b      route     n/a        n/a      n/a      6,655 n/a          06_top_route.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -39,5 +40,6 @@ branch and the top's registers are delayed by 16 buffers at the root and 6
 on the branch, so that they see the clock 374.4 ps after the partition
 pins (375.9 ps wanted), at about 1,073 ps of insertion at SS. Its repair
 after the tree left setup at -63.8 ps and hold at -53.6 ps, with 1,140
-hold delay cells; global route of the top had started when this was
-written.
+hold delay cells; the row gives its figures after global route and its
+repair. Run 12 is the detailed route of run 11, stopped unfinished; its
+DRC column counts the router's markers after its last finished iteration.

@@ -35,6 +35,7 @@ proc elapsed {} {
 set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
+set_global_routing_layer_adjustment M3 $route_adjustment_m3
 set_global_routing_layer_adjustment $guide_top_layer 1.0
 
 pin_access

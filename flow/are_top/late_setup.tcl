@@ -29,8 +29,14 @@ set min_routing_layer   M2
 set max_routing_layer   M7
 set min_clock_layer     M4
 set guide_top_layer     M8
+# M2 and M3 carry most of the spine's pin access and crowd first: run 12's
+# detailed route, from a global route at 0.10 (0.25 on M2), still had 6,655
+# markers after six iterations, most of them on M2 and M3. Taking half of
+# M2 and a third of M3 from the global router moves wires to M4 to M7,
+# which were 7% to 29% used, and still routes with no overflow.
 set route_adjustment    0.10
-set route_adjustment_m2 0.25
+set route_adjustment_m2 0.50
+set route_adjustment_m3 0.35
 set route_hold_margin   15
 set rcx_rules           $kit_dir/rcx_patterns.rules
 set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L

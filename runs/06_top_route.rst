@@ -139,6 +139,21 @@ setting that ``flow/are_top/late_setup.tcl`` now holds. It makes the bands
 beside the keep-out fuller (R7 stays open). A region adjustment of the
 bands alone (``set_global_routing_region_adjustment``) raised the router's
 M4 and M6 resources instead of lowering them (M4 from 2,484,519 to
-5,711,369) and was dropped; trials that take half of M4 (and of M6) over
-the whole top were still in the router's extra iterations when this was
-written.
+5,711,369) and was dropped. Two trials that took half of M4 over the whole top
+(t1's setting with M4 at 0.50, one of them with M6 at 0.50 as well) still
+had overflow after 10 of the router's extra iterations (about 27 minutes)
+and were stopped, so the bands' 50% is not reached by a layer adjustment.
+
+Run 13's global route with t1's setting, through make and with its
+repair (43.4 minutes), ended with no overflow:
+
+.. code-block:: text
+
+   5_grt_before_repair: setup WNS -68.3 ps, TNS -1395.3 ps, hold WNS -43.4 ps
+   5_grt: setup WNS -56.4 ps, TNS -90.6 ps, hold WNS -21.9 ps
+   BAND south 40.1 um, M4: 606 wires on 834 tracks (72.7%)
+   BAND north 40.1 um, M4: 600 wires on 834 tracks (71.9%)
+
+The worst setup path is still ``m_axis_tready`` to the output clock gate's
+enable. Its database (``build/are_top/5_1_grt.odb``) is the start of the
+next detailed route, which has not been run.

@@ -23,6 +23,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 10   are_port   f642903     f2aaf13      sign-off  0.6        0        3.3      0     7,012        05_port_eco.rst
 11   are_top    f642903     502c34b      global rt -63.8      -79.3    -13.4    n/a   n/a          06_top_route.rst
 12   are_top    f642903     502c34b      route     n/a        n/a      n/a      6,655 n/a          06_top_route.rst
+13   are_top    f642903     927aff9      global rt -56.4      -90.6    -21.9    n/a   n/a          06_top_route.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -43,3 +44,5 @@ after the tree left setup at -63.8 ps and hold at -53.6 ps, with 1,140
 hold delay cells; the row gives its figures after global route and its
 repair. Run 12 is the detailed route of run 11, stopped unfinished; its
 DRC column counts the router's markers after its last finished iteration.
+Run 13 rebuilt the top through make on run 10's views, with half of M2
+and a third of M3 taken from the global router.

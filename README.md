@@ -38,7 +38,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
-| Core clock, top | the same | at global route: setup -63.8 ps, hold -13.4 ps (FF), estimated parasitics | run 11; RTL f642903, flow 502c34b | open: not routed |
+| Core clock, top | the same | at global route: setup -56.4 ps, hold -21.9 ps, estimated parasitics | run 13; RTL f642903, flow 927aff9 | open: not routed |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
 | Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
 | Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,893 placed | run 10 | off the estimate (runs/01), within the plan's limit |
@@ -48,7 +48,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Static IR drop at 1.25 times peak power | 3% per rail, both levels added | partition's part 0.71% (VDD) and 0.73% (VSS) at a peak-to-workload ratio of 1.0; the top's part is not measured | run 10 figures times 1.25; scripts/ir_peak.py fails for want of the top's figures | open: no whole run of the top |
 | Macro power | each macro counted at 3.0 mW | 12.07 mW for four (3.0 mW each plus 16 to 18 uW of output switching) | run 10 (signoff power) | met within 0.07 mW |
 | SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on the partition's final netlist and the placed top | met (top not final) |
-| Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | no overflow; M4 63.8% and 62.8%, M6 39.9% and 38.8% | run 11 global route; flow 502c34b | open |
+| Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | no overflow; M4 72.7% and 71.9%, M6 53.8% and 53.5% | run 13 global route; flow 927aff9 | open |
 | Testbench | every run passes | 12 of 12 runs | signoff bench at both levels | met |
 | Coverage | 90% of lines and branches | passes | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition passes both | signoff mutants | met |

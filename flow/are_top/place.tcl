@@ -186,6 +186,99 @@ foreach entry $tree_nets {
 }
 puts "place: [llength $tree_nets] nets buffered by location with $tree_count buffers"
 
+# Each tree buffer stands at its group's centre, and where the loads of
+# many nets share a centre the buffers pile up: in run 13, 129 tree buffers
+# stood in one 10 um bin at the crossbar's middle, whose cells then took
+# 80% of its area, and run 14's detailed route was left with 270 markers
+# after 14 iterations, most of them in that spot, where the repair's
+# buffers on the tree's wires had joined them. Once the repair has run, a
+# tree or repair buffer whose 10 um bin would go over tree_bin_cap of its
+# free row area moves to the centre of the nearest bin, at most
+# tree_bin_reach bins away, that has room; legalization follows.
+set tree_bin_cap   0.55
+set tree_bin_reach 4
+
+proc bin_overlap {box x0 y0 x1 y1} {
+  set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}
+}
+
+proc spread_tree_buffers {} {
+  global block dbu tree_bin_cap tree_bin_reach
+  set size [expr {10 * $dbu}]
+
+  # free row area of each bin: rows stop at the partitions, and the
+  # keep-out is a hard blockage over rows
+  set room [dict create]
+  set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set by [expr {([$box yMin] + [$box yMax]) / 2 / $size}]
+    for {set bx [expr {[$box xMin] / $size}]} {$bx * $size < [$box xMax]} {incr bx} {
+      set x0 [expr {$bx * $size}]
+      set x1 [expr {$x0 + $size}]
+      set area [bin_overlap $box $x0 [$box yMin] $x1 [$box yMax]]
+      foreach blockage $blockages {
+        set area [expr {$area - [bin_overlap $blockage $x0 [$box yMin] $x1 [$box yMax]]}]
+      }
+      dict set room $bx,$by [expr {$area + ([dict exists $room $bx,$by] ? [dict get $room $bx,$by] : 0.0)}]
+    }
+  }
+
+  # area of the cells in each bin, tree buffers last
+  set used [dict create]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match BUF* [$master getName]] && [$inst getPlacementStatus] eq "PLACED"
+        && ![regexp {^(input|output|reset_feed_)} [$inst getName]]} {
+      lappend buffers $inst
+      continue
+    }
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box getDX] / 2) / $size}],[expr {([$box yMin] + [$box getDY] / 2) / $size}]
+    dict set used $key [expr {[$box getDX] * double([$box getDY]) + ([dict exists $used $key] ? [dict get $used $key] : 0.0)}]
+  }
+
+  set moved 0
+  foreach inst $buffers {
+    set box  [$inst getBBox]
+    set area [expr {[$box getDX] * double([$box getDY])}]
+    set bx   [expr {([$box xMin] + [$box getDX] / 2) / $size}]
+    set by   [expr {([$box yMin] + [$box getDY] / 2) / $size}]
+    set best {}
+    for {set reach 0} {$reach <= $tree_bin_reach && $best eq ""} {incr reach} {
+      set best_distance {}
+      for {set dx -$reach} {$dx <= $reach} {incr dx} {
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+          if {max(abs($dx), abs($dy)) != $reach} continue
+          set key [expr {$bx + $dx}],[expr {$by + $dy}]
+          if {![dict exists $room $key] || [dict get $room $key] < 0.3 * $size * $size} continue
+          set filled [expr {$area + ([dict exists $used $key] ? [dict get $used $key] : 0.0)}]
+          if {$filled > $tree_bin_cap * [dict get $room $key]} continue
+          set distance [expr {abs($dx) + abs($dy)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $key
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      set best $bx,$by
+    }
+    dict set used $best [expr {$area + ([dict exists $used $best] ? [dict get $used $best] : 0.0)}]
+    if {$best ne "$bx,$by"} {
+      lassign [split $best ,] nx ny
+      $inst setLocation [expr {$nx * $size + $size / 2}] [expr {$ny * $size + $size / 2}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
@@ -197,6 +290,7 @@ estimate_parasitics -placement
 # spine. A bound on wire length buffers them, since the partitions' pins
 # state no transition limit that would.
 repair_design -max_wire_length 150
+puts "place: [spread_tree_buffers] tree and repair buffers moved to bins with room"
 detailed_placement
 puts "place: repair_design and legalization done after [elapsed]"
 
@@ -218,6 +312,26 @@ puts "place: repair_timing and legalization done after [elapsed]"
 
 # Buffers and scan flops added since the grid was made get their supplies.
 global_connect
+
+# The densest 10 um bins of standard cells, the measure of the spot above
+set bin_size [expr {10 * $dbu}]
+set bin_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box getDX] / 2) / $bin_size}],[expr {([$box yMin] + [$box getDY] / 2) / $bin_size}]
+  set share [expr {double([$box getDX]) * [$box getDY] / ($bin_size * $bin_size)}]
+  if {[dict exists $bin_area $key]} {
+    set share [expr {$share + [dict get $bin_area $key]}]
+  }
+  dict set bin_area $key $share
+}
+set densest [lrange [lsort -real -decreasing -stride 2 -index 1 $bin_area] 0 5]
+puts [format "place: densest 10 um bins %s" [join [lmap {key share} $densest {
+  lassign [split $key ,] bx by
+  format "(%d, %d) um %.0f%%" [expr {$bx * 10}] [expr {$by * 10}] [expr {100 * $share}]
+}] ", "]]
 
 estimate_parasitics -placement
 report_stage 3_place

@@ -24,6 +24,8 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 11   are_top    f642903     502c34b      global rt -63.8      -79.3    -13.4    n/a   n/a          06_top_route.rst
 12   are_top    f642903     502c34b      route     n/a        n/a      n/a      6,655 n/a          06_top_route.rst
 13   are_top    f642903     927aff9      global rt -56.4      -90.6    -21.9    n/a   n/a          06_top_route.rst
+14   are_top    f642903     927aff9      route     n/a        n/a      n/a      270   n/a          07_top_hot_spot.rst
+15   are_top    f642903     d4b549e      global rt -43.9      -95.1    -61.8    n/a   n/a          07_top_hot_spot.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -46,3 +48,7 @@ repair. Run 12 is the detailed route of run 11, stopped unfinished; its
 DRC column counts the router's markers after its last finished iteration.
 Run 13 rebuilt the top through make on run 10's views, with half of M2
 and a third of M3 taken from the global router.
+Run 14 is the detailed route of run 13, stopped unfinished in its
+fifteenth iteration; its DRC column counts the router's violations after
+its last finished iteration. Run 15 placed the top again with the tree and
+repair buffers moved out of overfull bins.

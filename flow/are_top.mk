@@ -172,9 +172,12 @@ $(ARE_TOP_BUILD)/5_route.stamp: $(ARE_TOP_BUILD)/5_1_grt.odb $(ARE_TOP_LATE) flo
 # Detailed routing runs alone (about 33 GB at its peak), so it takes twelve
 # threads where the other stages take eight.
 ARE_TOP_ROUTE_THREADS := 12
+# Run 14 took 178 minutes to its tenth iteration and 235 to its fourteenth
+# without converging, so the route stops after ten.
+ARE_TOP_ROUTE_END_ITER := 10
 $(ARE_TOP_BUILD)/5_route.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_route.odb: $(ARE_TOP_BUILD)/5_route.stamp
-	$(call run_top,flow/are_top/route.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS),5_route)
+	$(call run_top,flow/are_top/route.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) ROUTE_END_ITER=$(ARE_TOP_ROUTE_END_ITER),5_route)
 
 $(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_route.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE

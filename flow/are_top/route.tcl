@@ -32,8 +32,16 @@ check_placement -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The iterations are bounded (ROUTE_END_ITER, from the Makefile) so that a
+# route of the top ends within a working session; markers left at the bound
+# go to the drc report and on to sign-off, which lists them.
+set end_iter_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set end_iter_args [list -droute_end_iter $::env(ROUTE_END_ITER)]
+  puts "route: detailed route bounded at $::env(ROUTE_END_ITER) iterations"
+}
 set started [clock seconds]
-detailed_route \
+detailed_route {*}$end_iter_args \
   -output_drc $report_dir/5_route_drc.rpt \
   -output_maze $report_dir/5_route_maze.log \
   -drc_report_iter_step 10 \

@@ -26,6 +26,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 13   are_top    f642903     927aff9      global rt -56.4      -90.6    -21.9    n/a   n/a          06_top_route.rst
 14   are_top    f642903     927aff9      route     n/a        n/a      n/a      270   n/a          07_top_hot_spot.rst
 15   are_top    f642903     d4b549e      global rt -43.9      -95.1    -61.8    n/a   n/a          07_top_hot_spot.rst
+16   are_top    f642903     4582f5f      signoff   -54.1      -904.2   -24.2    52    99,764       08_top_routed.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -52,3 +53,8 @@ Run 14 is the detailed route of run 13, stopped unfinished in its
 fifteenth iteration; its DRC column counts the router's violations after
 its last finished iteration. Run 15 placed the top again with the tree and
 repair buffers moved out of overfull bins.
+Run 16 is the detailed route of run 15 (bounded at ten iterations), its
+final database and GDS, and the top's first whole sign-off run; its DRC
+column counts the router's markers after its last iteration, and its
+slack is sign-off's on extracted parasitics (setup at SS, hold at FF, mode
+func).

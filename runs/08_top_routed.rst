@@ -111,9 +111,16 @@ The spacing markers of drc are the router's. The 376 M4.W.3 markers (an
 M4 shape whose vertical width is an even multiple of the minimum) are
 not: at the points looked at, (499.2, 53.7), (140, 250), (420, 250) and
 (100, 260) um, they lie inside the partitions ``u_port_zn``, ``u_port_xp``
-and ``u_port_zp``. The deck runs on windows drawn at random, and the
-partition's own run of run 10 found none in its windows; which shapes
-they are is not found yet.
+and ``u_port_zp``, and the top has no M4 supply wires of its own. A count
+of the partition's GDS by cell and shape finds 704 via arrays
+``VIA_via4_5_216_96_2_1_250_58``, the grid's M4 to M5 vias, whose M4
+shape is 0.216 by 0.096 um (four times the minimum width), the size of
+the markers' edges (0.216 um apart at (499.2, 53.7) um). The partition's
+own run of run 10, on the same GDS, passed drc with 14,229 markers that
+sign-off counted as the stock blocks' own; at the top the rule is
+reported as one that stock blocks do not have. The via arrays are the
+likely source; it has not been confirmed by a run of the deck on the
+partition alone.
 
 ``levels`` wants a run of the partition's own that judged the GDS the top
 merges. The partition's whole run of run 10 (``build/signoff/are_port``,

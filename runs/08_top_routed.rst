@@ -115,17 +115,33 @@ and ``u_port_zp``, and the top has no M4 supply wires of its own. A count
 of the partition's GDS by cell and shape finds 704 via arrays
 ``VIA_via4_5_216_96_2_1_250_58``, the grid's M4 to M5 vias, whose M4
 shape is 0.216 by 0.096 um (four times the minimum width), the size of
-the markers' edges (0.216 um apart at (499.2, 53.7) um). The partition's
-own run of run 10, on the same GDS, passed drc with 14,229 markers that
-sign-off counted as the stock blocks' own; at the top the rule is
-reported as one that stock blocks do not have. The via arrays are the
-likely source; it has not been confirmed by a run of the deck on the
-partition alone.
+the markers' edges (0.216 um apart at (499.2, 53.7) um); the cell has the
+same shapes in the partition's GDS and in the top's. But a run of the deck
+on the partition alone with another draw of windows (``signoff run
+signoff/are_port.toml --only drc --seed 7``: PASS, 36 of 153 windows)
+found no M4.W.3 marker, as run 10's whole run did not, so the via arrays
+alone do not explain the top's markers. Their cause is open.
 
 ``levels`` wants a run of the partition's own that judged the GDS the top
 merges. The partition's whole run of run 10 (``build/signoff/are_port``,
 SIGNOFF PASS) read that GDS, and naming its report under the macro's
 ``report`` key did not change the verdict; the cause is not found yet.
+
+Once the configuration and ``signoff/pending`` were brought up to date,
+a second run over every check but bench, coverage and mutants (which CI
+runs at every landing) and drc (whose GDS had not changed),
+``build/signoff/are_top_confirm``, gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL are_top (not signed off): 18 passed; failed: goals; open: routing,
+   lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna,
+   rebuilt, faults; not run: bench, coverage, mutants, drc
+
+Every open check there stands on a pending row with this run's figure.
+goals failed only because that run left out the bench whose figure it
+judges (``this run measured no figure bench_adds_per_cycle``); in the
+whole run, with the bench, its one item passed.
 
 What is left, and why
 =====================

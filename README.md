@@ -17,7 +17,10 @@ iterations, ended with 52 router markers at the crossbar's middle, and its
 first whole sign-off run found gate simulation, equivalence with the
 synthesized netlist and the RTL, the grid, the macros, power, IR drop,
 parasitics and corners passing, and timing, clocks, slew, routing, DRC and
-LVS open. The project's own checks on the final netlists (scan shift
+LVS open; with the crossings, the allowed constant outputs and unread
+inputs, and scan_out's functional budget then listed in its configuration,
+a second run leaves open only checks that stand on a pending row. The
+project's own checks on the final netlists (scan shift
 through all 52 chains, MBIST of all 24 macros, the four-state reset run,
 the SLVT share) pass. The design as a whole is open; every miss is a row
 of `signoff/pending`.

@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 2:1 at 54% starting utilization (168.534 x 85.860 um)
+[[goal]]
+figure = "die_area_um2"
+max = 14500

@@ -51,3 +51,9 @@ output_ns = [0.0, 4.5]
 figure = "adds_per_cycle_per_lane"
 value = "bench_adds_per_cycle / bench_adder_lanes"
 min = 5.7
+
+# Outline at RTL freeze: six partitions at 54% starting utilization, 10 um
+# channels and the spine (546.912 x 312.390 um)
+[[goal]]
+figure = "die_area_um2"
+max = 171500

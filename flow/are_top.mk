@@ -53,7 +53,7 @@ endef
 
 .PHONY: synth-are_top floorplan-are_top place-are_top ir-are_top \
         congestion-are_top bumps-are_top image-are_top check-are_top early-are_top \
-        cts-are_top route-are_top eco-are_top pbuf-are_top final-are_top gds-are_top signoff-are_top route-image-are_top \
+        cts-are_top route-are_top eco-are_top eco2-are_top final-are_top gds-are_top signoff-are_top route-image-are_top \
         timing-are_top
 
 # ----------------------------------------------------------------------------
@@ -205,10 +205,10 @@ define route_rounds
 	@rm -f $(ARE_TOP_BUILD)/$(2).reroute
 	@for round in 1 2 3 4; do \
 	  echo "$(2): round $$round"; \
-	  $(ARE_TOP_ENV) $(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) ROUTE_END_ITER=$(ARE_TOP_ECO_END_ITER) \
+	  $(ARE_TOP_ENV) $(ARE_TOP_LATE_ENV) $(3) THREADS=$(ARE_TOP_ROUTE_THREADS) ROUTE_END_ITER=$(ARE_TOP_ECO_END_ITER) \
 	    $(OPENROAD) -no_init -no_splash -threads $(ARE_TOP_ROUTE_THREADS) -exit $(1) \
 	    > $(ARE_TOP_BUILD)/logs/$(2).log.$$round 2>&1 && { cp $(ARE_TOP_BUILD)/logs/$(2).log.$$round $(ARE_TOP_BUILD)/logs/$(2).log; \
-	    grep -a '^eco\|^5_eco\|^port_buffers' $(ARE_TOP_BUILD)/logs/$(2).log; exit 0; }; \
+	    grep -a '^eco\|^5_eco\|^port_buffers\|^eco_route' $(ARE_TOP_BUILD)/logs/$(2).log; exit 0; }; \
 	  grep -ao 'DRT-1231\] Pin [^ ]* does not' $(ARE_TOP_BUILD)/logs/$(2).log.$$round | awk '{print $$3}' > $(ARE_TOP_BUILD)/logs/$(2).pins; \
 	  if [ ! -s $(ARE_TOP_BUILD)/logs/$(2).pins ]; then tail -30 $(ARE_TOP_BUILD)/logs/$(2).log.$$round; exit 1; fi; \
 	  cat $(ARE_TOP_BUILD)/logs/$(2).pins >> $(ARE_TOP_BUILD)/$(2).reroute; \
@@ -219,19 +219,36 @@ endef
 $(ARE_TOP_BUILD)/5_eco.odb: $(ARE_TOP_BUILD)/5_eco.stamp
 	$(call route_rounds,flow/are_top/eco.tcl,5_eco)
 
-# Link port buffers in rows added to the outer channels, with their supply
-# (port_buffers.tcl). The stage was run on a copy of the routed top through
-# global route (run 17's record); the final database does not read it yet.
-pbuf-are_top: $(ARE_TOP_BUILD)/5_pbuf.odb
+# Second repair round (eco2_shift.tcl, eco2.tcl): shift-mode hold on the
+# ECO's extracted wires, then the link port buffers (port_buffers.tcl), the
+# keep-out's spacing, clock leaf buffers, slew repeaters and functional
+# repair. Its route runs in a session of its own (eco_route.tcl), which
+# routes the changed nets and keeps every other wire.
+eco2-are_top: $(ARE_TOP_BUILD)/5_eco2.odb
 
-$(ARE_TOP_BUILD)/5_pbuf.stamp: $(ARE_TOP_BUILD)/5_eco.odb $(ARE_TOP_SDC) $(ARE_TOP_LATE) \
-    flow/are_top/port_buffers.tcl flow/are_top/eco_ports.tcl FORCE
-	$(call write_stamp,pbuf)
+$(ARE_TOP_BUILD)/5_eco2_shift.stamp: $(ARE_TOP_BUILD)/5_eco.odb $(ARE_TOP_LATE) constraints/are_top.shift.sdc \
+    flow/are_top/eco_track.tcl flow/are_top/eco2_shift.tcl FORCE
+	$(call write_stamp,eco2_shift)
 
-$(ARE_TOP_BUILD)/5_pbuf.odb: $(ARE_TOP_BUILD)/5_pbuf.stamp
-	$(call route_rounds,flow/are_top/eco_ports.tcl,5_pbuf)
+$(ARE_TOP_BUILD)/5_eco2_shift.odb $(ARE_TOP_BUILD)/5_eco.spef &: $(ARE_TOP_BUILD)/5_eco2_shift.stamp
+	$(call run_top,flow/are_top/eco2_shift.tcl,$(ARE_TOP_LATE_ENV) SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc,5_eco2_shift)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+$(ARE_TOP_BUILD)/5_eco2_edit.stamp: $(ARE_TOP_BUILD)/5_eco2_shift.odb $(ARE_TOP_BUILD)/5_eco.spef $(ARE_TOP_SDC) \
+    $(ARE_TOP_LATE) flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/port_buffers.tcl \
+    flow/are_top/eco2.tcl FORCE
+	$(call write_stamp,eco2_edit)
+
+$(ARE_TOP_BUILD)/5_eco2_edit.odb: $(ARE_TOP_BUILD)/5_eco2_edit.stamp
+	$(call run_top,flow/are_top/eco2.tcl,$(ARE_TOP_LATE_ENV),5_eco2_edit)
+
+$(ARE_TOP_BUILD)/5_eco2.stamp: $(ARE_TOP_BUILD)/5_eco2_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
+	$(call write_stamp,eco2)
+
+$(ARE_TOP_BUILD)/5_eco2.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
+$(ARE_TOP_BUILD)/5_eco2.odb: $(ARE_TOP_BUILD)/5_eco2.stamp
+	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco2,ECO_STAGE=5_eco2)
+
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

@@ -17,13 +17,17 @@ set row_h  [$site getHeight]
 # Same layers and adjustments as the global route stage. The router is
 # opened before the first edit, so that it records every net whose pins
 # change and routes those alone. The session that sources this file closes
-# it (global_route -end_incremental) ahead of the detailed route.
-set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
-set_global_routing_layer_adjustment M3 $route_adjustment_m3
-set_global_routing_layer_adjustment $guide_top_layer 1.0
-global_route -start_incremental
+# it (global_route -end_incremental) ahead of the detailed route. A round
+# that routes globally in a later session of its own sets
+# port_buffers_global_route to 0.
+if {![info exists port_buffers_global_route] || $port_buffers_global_route} {
+  set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
+  set_global_routing_layer_adjustment M3 $route_adjustment_m3
+  set_global_routing_layer_adjustment $guide_top_layer 1.0
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Channel rows

@@ -2,10 +2,14 @@
 # ============================================================================
 # ir_peak.py  Static IR drop of both levels at 1.25 times peak
 # ============================================================================
-"""usage: ir_peak.py [--partition DIR] [--top DIR] [--limit PERCENT]
+"""usage: ir_peak.py (--ratio X | --ratio-file FILE) [--partition DIR] [--top DIR] [--limit PERCENT]
 
 Each DIR is a level's sign-off folder, whose report.json holds the drop of
-each rail and the power of the workload run.
+each rail and the power of the workload run. The drops of both levels are
+added and scaled by 1.25 times the peak-to-workload power ratio, given as X
+or read from the line PEAK_RATIO of FILE (written by peak_activity.py). A
+FILE also names the power of each level that its ratio was found with, and
+must agree with both report.json files.
 """
 
 import argparse
@@ -17,10 +21,38 @@ from pathlib import Path
 LIMIT_PERCENT = 3.0
 PEAK_FACTOR = 1.25
 PORTS = 6
+POWER_TOLERANCE_MW = 0.001
 
 
 class Missing(Exception):
     pass
+
+
+def read_ratio(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError:
+        raise Missing(f"ratio file {path} is missing")
+    ratio = None
+    powers = {}
+    for line in lines:
+        fields = line.split()
+        try:
+            if len(fields) == 2 and fields[0] == "PEAK_RATIO":
+                ratio = float(fields[1])
+            elif len(fields) == 2 and fields[0] == "LANES_BUSY":
+                float(fields[1])
+            elif len(fields) == 4 and fields[0] == "LEVEL":
+                powers[fields[1]] = float(fields[2])
+            else:
+                raise ValueError
+        except ValueError:
+            raise Missing(f"unparsed line in {path}: {line!r}")
+    if ratio is None:
+        raise Missing(f"no line PEAK_RATIO in {path}")
+    if set(powers) != {"partition", "top"}:
+        raise Missing(f"{path} does not give the power of both levels")
+    return ratio, powers
 
 
 def figure(report, name):
@@ -86,6 +118,9 @@ def read_level(label, folder):
 
 def main():
     parser = argparse.ArgumentParser()
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--ratio", type=float, help="peak-to-workload power ratio")
+    source.add_argument("--ratio-file", help="output of peak_activity.py")
     parser.add_argument("--partition", default="build/signoff/are_port")
     parser.add_argument("--top", default="build/signoff/are_top")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="percent, default %(default)s")
@@ -105,28 +140,35 @@ def main():
         print(f"ir-peak: {label:<9} {level['power_mw']:8.2f} mW on {level['run']}, {drops} "
               f"(run {level['verdict']}, {level['path']})")
 
-    # The workload is meant to be the peak: every lane of all six ports busy
-    # in each cycle of the window that power is counted over. A window below
-    # that rate scales the drop up, and none scales it down.
-    ratios = []
+    # Peak-to-workload ratio
+    ratio = arguments.ratio
+    if arguments.ratio_file:
+        try:
+            ratio, powers = read_ratio(arguments.ratio_file)
+        except Missing as error:
+            missing.append(str(error))
+            powers = {}
+        for label, level in levels.items():
+            if label in powers and abs(powers[label] - level["power_mw"]) > POWER_TOLERANCE_MW:
+                missing.append(f"{label}: the ratio was found at {powers[label]:.3f} mW, "
+                               f"and {level['path']} gives {level['power_mw']:.3f} mW")
+    if ratio is not None and not ratio >= 1.0:
+        missing.append(f"peak-to-workload ratio {ratio} is below 1.0")
     for label, level in levels.items():
-        full_rate = PORTS * level["lanes"]
-        ratio = max(1.0, full_rate / level["adds_per_cycle"])
-        ratios.append(ratio)
         print(f"ir-peak: {label:<9} workload {level['adds_per_cycle']:.3f} adds a cycle against "
-              f"{full_rate:.0f} at full rate ({PORTS} ports x {level['lanes']:.0f} lanes), "
-              f"peak-to-workload ratio {ratio:.3f}")
+              f"{PORTS * level['lanes']:.0f} at full rate ({PORTS} ports x {level['lanes']:.0f} lanes)")
+    if ratio is not None:
+        print(f"ir-peak: peak-to-workload ratio {ratio:.4f} ({arguments.ratio_file or '--ratio'})")
 
     if missing:
         for message in missing:
             print(f"ir-peak: missing: {message}")
-        print("IR-PEAK FAIL: a level's figures are missing, so the sum cannot be judged")
+        print("IR-PEAK FAIL: a level's figures or the ratio are missing, so the sum cannot be judged")
         sys.exit(1)
 
-    ratio = max(ratios)
     rails = sorted(set(levels["partition"]["drops"]) | set(levels["top"]["drops"]))
     failed = False
-    print(f"ir-peak: rail  partition      top      sum  at {PEAK_FACTOR} x {ratio:.3f}  limit")
+    print(f"ir-peak: rail  partition      top      sum  at {PEAK_FACTOR} x {ratio:.4f}  limit")
     for rail in rails:
         if rail not in levels["partition"]["drops"] or rail not in levels["top"]["drops"]:
             print(f"ir-peak: {rail:<5} is not measured at both levels")

@@ -14,6 +14,8 @@ all: place-are_port place-are_top
 include flow/flow.mk
 include flow/are_top.mk
 include model/model.mk
+include flow/ir_reports.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks (README: make test)
@@ -55,7 +57,9 @@ signoff:
 	  "signoff-are_top=$(MAKE) --no-print-directory signoff-are_top" \
 	  "drc_blackbox_pins=$(PYTHON) scripts/drc_blackbox_pins.py build/signoff/are_top/drc/violations.txt build/are_top/6_final.gds M4.W.3" \
 	  "slvt_share=$(PYTHON) scripts/slvt_share.py build/signoff/are_port/layout/final.v build/signoff/are_top/layout/final.v" \
-	  "ir_peak=$(PYTHON) scripts/ir_peak.py --partition build/signoff/are_port --top build/signoff/are_top" \
+	  "peak_activity=$(PYTHON) scripts/peak_activity.py --partition build/signoff/are_port --top build/signoff/are_top --out build/peak" \
+	  "ir_peak=$(PYTHON) scripts/ir_peak.py --ratio-file build/peak/peak_ratio.txt --partition build/signoff/are_port --top build/signoff/are_top" \
+	  "ir_reports=$(MAKE) --no-print-directory ir-reports" \
 	  "four_state=scripts/four_state.sh build/signoff/are_top/layout/final.v build/signoff/are_port/layout/final.v" \
 	  "scan_shift=scripts/scan_shift.sh" \
 	  "mbist_netlist=scripts/mbist_netlist.sh build/signoff/are_top/layout/final.v build/signoff/are_port/layout/final.v" \
@@ -73,3 +77,5 @@ help:
 	@echo "make place-are_port  partition through global placement"
 	@echo "make place-are_top   top through global placement"
 	@echo "make model           Murphi models of the slot protocol (outside CI)"
+	@echo "make ir-reports      IR drop of both levels at 1.25 x peak (PEAK_RATIO=x), maps, track shares"
+	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"

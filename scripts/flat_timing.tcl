@@ -5,6 +5,8 @@
 #   Run from the project's root. Each mode and corner is timed in an sta
 #   session of its own, which this script starts, and the run fails on any
 #   negative setup or hold slack and on any missing netlist, SPEF or report.
+#   The nets that cross a partition's boundary are timed on one network each,
+#   joined by scripts/spef_stitch.py from both levels' SPEF.
 #   FLAT_TOP_DIR and FLAT_PARTITION_DIR name other sign-off folders, and
 #   FLAT_TOP_NETLIST another netlist of the top. FLAT_TRIAL=1 reads no SPEF
 #   of the top, for a top that is not routed yet, and such a run never passes.
@@ -42,8 +44,35 @@ if {![info exists ::env(FLAT_MODE)]} {
   file mkdir $out_dir
   set results {}
   set failed 0
+
+  # Boundary nets, joined once for each corner
+  set stitched {}
+  foreach corner [expr {$trial ? {} : $corners}] {
+    set log $out_dir/stitch_$corner.log
+    set command [list python3 scripts/spef_stitch.py --top $top_dir/parasitics/$corner.spef \
+                   --partition $partition_dir/parasitics/$corner.spef \
+                   --output $out_dir/boundary_$corner.spef --table $out_dir/boundary_$corner.txt]
+    foreach instance $instances {
+      lappend command --instance $instance
+    }
+    file delete $out_dir/boundary_$corner.spef $out_dir/boundary_$corner.txt
+    set status [catch {exec {*}$command > $log 2>@1}]
+    set handle [open $log]
+    puts "flat-timing: $corner: [string trim [read $handle]]"
+    close $handle
+    if {$status} {
+      puts "flat-timing: $corner: the boundary nets could not be joined (see $log)"
+      set failed 1
+    } else {
+      lappend stitched $corner
+    }
+  }
+
   foreach mode $modes {
     foreach corner $corners {
+      if {!$trial && $corner ni $stitched} {
+        continue
+      }
       set log $out_dir/${mode}_$corner.log
       set started [clock seconds]
       set status [catch {
@@ -52,6 +81,7 @@ if {![info exists ::env(FLAT_MODE)]} {
       }]
       set summary {}
       set inside {}
+      set annotation {}
       set handle [open $log]
       foreach line [split [read $handle] \n] {
         if {[string match "flat-timing: *" $line]} {
@@ -64,26 +94,31 @@ if {![info exists ::env(FLAT_MODE)]} {
         if {[regexp {^FLAT_INSIDE \S+ \S+ setup_wns (\S+) hold_wns (\S+)$} $line -> inside_setup inside_hold]} {
           set inside [list $inside_setup $inside_hold]
         }
+        if {[regexp {^FLAT_ANNOTATION \S+ \S+ unannotated (\d+) partial (\d+)$} $line -> unannotated partial]} {
+          set annotation [list $unannotated $partial]
+        }
       }
       close $handle
       set seconds [expr {[clock seconds] - $started}]
-      if {$status || [llength $summary] != 4 || [llength $inside] != 2} {
+      if {$status || [llength $summary] != 4 || [llength $inside] != 2 || [llength $annotation] != 2} {
         puts "flat-timing: $mode $corner did not finish ($seconds s, see $log)"
         set failed 1
         continue
       }
       lassign $summary setup_wns setup_tns hold_wns hold_tns
       lassign $inside inside_setup inside_hold
-      lappend results [format "%-6s %-3s %10.2f %12.1f %10.2f %12.1f %10.2f %10.2f %5d s" $mode $corner \
-                         $setup_wns $setup_tns $hold_wns $hold_tns $inside_setup $inside_hold $seconds]
+      lassign $annotation unannotated partial
+      lappend results [format "%-6s %-3s %10.2f %12.1f %10.2f %12.1f %10.2f %10.2f %6d %6d %5d s" $mode $corner \
+                         $setup_wns $setup_tns $hold_wns $hold_tns $inside_setup $inside_hold \
+                         $unannotated $partial $seconds]
       if {$setup_wns < 0 || $hold_wns < 0} {
         set failed 1
       }
     }
   }
 
-  puts "flat-timing: mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  inside partitions (ps)"
-  puts "flat-timing:                                                             setup WNS   hold WNS"
+  puts "flat-timing: mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  inside partitions (ps)  drivers not annotated"
+  puts "flat-timing:                                                             setup WNS   hold WNS   fully partly"
   foreach row $results {
     puts "flat-timing: $row"
   }
@@ -110,9 +145,11 @@ set partition_netlist $partition_dir/layout/final.v
 set top_spef          $top_dir/parasitics/$corner.spef
 set partition_spef    $partition_dir/parasitics/$corner.spef
 set sdc               constraints/$top.$mode.sdc
+set boundary_spef     $out_dir/boundary_$corner.spef
+set boundary_table    $out_dir/boundary_$corner.txt
 set needed [list $top_netlist $partition_netlist $partition_spef $sdc]
 if {!$trial} {
-  lappend needed $top_spef
+  lappend needed $top_spef $boundary_spef $boundary_table
 }
 foreach path $needed {
   need_file $path
@@ -147,10 +184,85 @@ foreach instance $instances {
   }
 }
 
+proc names {objects} {
+  set result {}
+  foreach object $objects {
+    lappend result [get_full_name $object]
+  }
+  return $result
+}
+
+# get_nets -of_objects gives NULL for a pin without a net
+proc net_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? {} : $net}]
+}
+
+# ----------------------------------------------------------------------------
+# Boundary pins
+# ----------------------------------------------------------------------------
+
+# The table holds every pin of every partition instance. A pin that was not
+# joined must be unused on the side that has no parasitics for it.
+set boundary [dict create]
+if {!$trial} {
+  set pin_count [dict create]
+  set handle [open $boundary_table]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    set fields [split $line " "]
+    if {[llength $fields] != 4} {
+      fail "unparsed line in $boundary_table: $line"
+    }
+    lassign $fields instance port state
+    set pin [get_pins -quiet $instance/$port]
+    if {$instance ni $instances || [llength $pin] != 1} {
+      fail "$instance/$port of $boundary_table is not a pin of a partition instance"
+    }
+    dict incr pin_count $instance
+    if {$state eq "stitched"} {
+      dict set boundary [get_full_name $pin] 1
+      continue
+    }
+    if {$state ni {outside_only inside_only open}} {
+      fail "unparsed line in $boundary_table: $line"
+    }
+    if {$state ne "inside_only"} {
+      set inside [get_nets -quiet $instance/$port]
+      if {[llength $inside] && [llength [get_pins -quiet -of_objects $inside]]} {
+        fail "$instance/$port has loads or drivers inside the partition but no parasitics there"
+      }
+    }
+    if {$state ne "outside_only"} {
+      set outside [net_of $pin]
+      if {[llength $outside]} {
+        set others [lsearch -all -inline -not -exact [names [get_pins -quiet -of_objects $outside]] \
+                      [get_full_name $pin]]
+        if {[llength $others] || [llength [get_ports -quiet -of_objects $outside]]} {
+          fail "$instance/$port is connected at the top but no net of the top's parasitics reaches it"
+        }
+      }
+    }
+  }
+  close $handle
+  foreach instance $instances {
+    set pins [llength [get_pins $instance/*]]
+    if {![dict exists $pin_count $instance] || [dict get $pin_count $instance] != $pins} {
+      fail "$boundary_table does not list all $pins pins of $instance"
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The delay calculator looks a driver's network up under the highest net of
+# its flat net, so a partition's port nets, read under the instance, are
+# never used. The joined networks of the boundary nets are read last and
+# replace the top's networks of the same name.
 foreach instance $instances {
   read_spef -path $instance $partition_spef
 }
@@ -158,12 +270,58 @@ if {$trial} {
   puts "flat-timing: trial, no parasitics of the top"
 } else {
   read_spef $top_spef
+  read_spef $boundary_spef
 }
 
-# annotation counts to the log, unannotated nets to the report
+# Unannotated drivers to the report. None of them may be on a boundary net.
 set report $out_dir/${mode}_$corner.rpt
-report_parasitic_annotation
-report_parasitic_annotation -report_unannotated > $report
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set handle [open $report w]
+puts -nonewline $handle $annotation
+close $handle
+
+set unannotated {}
+set partial {}
+set boundary_drivers {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated]
+      || [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]
+      || [regexp {^  \S} $line] || $line eq ""} {
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> driver]} {
+    fail "unparsed line of the annotation report: $line"
+  }
+  # the net of a top-level port carries the port's name
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin] == 1} {
+    set net [net_of $pin]
+  } elseif {[llength [get_ports -quiet $driver]] == 1} {
+    set net [get_nets -quiet $driver]
+  } else {
+    fail "the annotation report names $driver, which is neither a pin nor a port"
+  }
+  if {[llength $net] == 0} {
+    continue
+  }
+  foreach name [concat [names $net] [names [get_pins -quiet -of_objects $net]]] {
+    if {[dict exists $boundary $name]} {
+      lappend boundary_drivers "$driver ($name)"
+      break
+    }
+  }
+}
+if {$unannotated eq "" || $partial eq ""} {
+  fail "$mode $corner: no annotation counts in $report"
+}
+puts "flat-timing: $mode $corner: $unannotated drivers unannotated, $partial partly annotated"
+puts "FLAT_ANNOTATION $mode $corner unannotated $unannotated partial $partial"
+if {[llength $boundary_drivers]} {
+  fail "$mode $corner: drivers of boundary nets not fully annotated: [llength $boundary_drivers],\
+        first [lindex $boundary_drivers 0]"
+}
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -862,34 +862,57 @@ bounded at one period of their clock to their synchronizer.
 Power grid
 ==========
 
-Power estimate
---------------
+Supply enters on M9 from a bump array over the whole die, and M8 and M9
+carry power only. The top's M7 straps join its grid to the M6 supply pins
+of each partition, and each partition spreads its current from those pins
+over its M5 and M6 straps and its M1 and M2 rails. The straps on M5 to
+M7 share their layers with the signal wires, which run on M1 to M6 in the
+partitions and on M1 to M7 in the top, so their width and pitch are set by
+the tracks that they take as much as by the drop.
+
+Power
+-----
 
 The peak workload is FP32 flits back to back on all six ports with random
-data, with every lane and macro busy each cycle. It is estimated at 220 mW
-at the SS corner, including 72 mW for the 24 macros. Each macro is counted
-at exactly 3.0 mW, since it has no power view. Sign-off reads a run-time
-copy of the kit's Liberty view with every power group and the leakage
-removed, and ``[power] macro_mw`` adds 3.0 mW to each macro. The split of
-the estimate is shown below, with the logic shared by instance count. The
-first power run replaces these figures.
+data, with every lane and macro busy each cycle. It was estimated at
+220 mW at the SS corner, including 72 mW for the 24 macros, with the logic
+shared by instance count. Each macro is counted at 3.0 mW, since it has no
+power view. Sign-off reads a run-time copy of the kit's Liberty view with
+every power group and the leakage removed, and ``[power] macro_mw`` adds
+3.0 mW to each macro.
 
-==================== ========== ========= ===========================
-Part                 Logic      Macros    Total
-==================== ========== ========= ===========================
-one partition        21.8 mW    12.0 mW   33.8 mW (3.1 W/mm2)
-top                  17.1 mW    none      17.1 mW
-die                  148 mW     72 mW     220 mW (1.6 W/mm2)
-==================== ========== ========= ===========================
+The estimate and the power that sign-off measured on the testbench's
+``workload`` run (SS, activity of its steady window) are compared below.
+The top's run counts each partition at the power of the partition's own
+run.
+
+==================== ============ ============ ============================================
+Part                 Estimate     Measured     Source
+==================== ============ ============ ============================================
+one partition        33.8 mW      30.01 mW     sign-off power, run 10 (12.07 mW in macros)
+top's own cells      17.1 mW      32.69 mW     sign-off power, run 17
+die                  220 mW       212.7 mW     sign-off power, run 17
+==================== ============ ============ ============================================
+
+The workload does not keep every lane busy in every cycle, so the peak is
+slightly above its power. ``scripts/peak_activity.py`` counts the busy
+cycles of the workload run over sign-off's power window, and the lanes of
+the least busy partition (``xn``) hold a valid operation in 99.75% of
+them. The script scales the logic's dynamic power by the inverse of that
+fraction and keeps the macros at their 3.0 mW and the clock tree and
+leakage as measured. On the sign-off reports of runs 10 and 17 this gives
+a peak-to-workload ratio of 1.0011 for the partition and 1.0012 for the
+top, and the larger is used for both levels.
 
 IR drop
 -------
 
 The limit is a static drop of 3% of 0.63 V (18.9 mV) per rail at 1.25
 times peak power. Static drop is linear in current, so at the workload's
-own power, which sign-off measures, the limit is 3% / 1.25 = 2.4%
-(15.1 mV). The drops of the two levels add, and the limit is shared out as
-listed below.
+power, which sign-off measures, the limit is 3% / (1.25 x 1.0012) =
+2.397% (15.1 mV). The drops of the two levels add, and the limit is
+shared out as listed below. The shares are the levels' locked limits
+(``ir_drop_pct``).
 
 =========== ========= ========= =============================================
 Level       Share     Drop      Measured from
@@ -901,9 +924,57 @@ sum         2.4%      15.1 mV
 =========== ========= ========= =============================================
 
 The top takes the larger share because it carries the current of the whole
-die (349 mA at the estimate, 437 mA at 1.25 times) from the bumps to the
-partitions, while each partition carries only its own current from its M6
-straps.
+die from the bumps to the partitions (337.7 mA at the workload's 212.7 mW,
+422.6 mA at 1.25 times peak), while each partition carries only its own
+47.6 mA from its M6 pins. The top's worst drop of run 17 lies at the
+partitions (VDD at ``u_port_xn``, VSS at ``u_port_zn``).
+
+The shares were set for a ratio of 1.0, before the ratio was measured. At
+1.0012, two levels that each just met their share would reach 3.004% at
+1.25 times peak, so the shares alone do not hold the limit.
+``scripts/ir_peak.py`` therefore adds the drops that the sign-off runs of
+both levels measured, scales the sum by 1.25 times the ratio and judges it
+against 3%. Its figures are listed below.
+
+==================== ========== ========== =========================================
+Figure               VDD        VSS        Source
+==================== ========== ========== =========================================
+partition            0.568%     0.587%     sign-off ir, run 10, at 30.01 mW
+top                  1.729%     1.634%     sign-off ir, run 17, at 212.7 mW
+sum at the workload  2.297%     2.222%
+at 1.25 x 1.0012     2.875%     2.780%     ``scripts/ir_peak.py``, limit 3.0%
+==================== ========== ========== =========================================
+
+Bumps
+-----
+
+Supply enters through bumps at a 50 um pitch over the whole outline, VDD
+and VSS alternating in both directions, each with a 16 um square pad.
+``flow/are_top/bumps.tcl`` takes as many sites in each direction as have
+their pad on the die and centres the array, so a die of W x H um gets
+floor((W - 16) / 50) + 1 columns and floor((H - 16) / 50) + 1 rows. The
+die as built (546.912 x 312.390 um) gives the array listed below, where
+the planned outline of 481 x 288 um gave 10 x 6 sites.
+
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+sites                           11 columns x 6 rows, 66 in all
+first site                      (23.456, 31.195) um
+net                             VDD where column + row is even
+bumps of each rail              33
+current of a bump               12.8 mA at 1.25 times peak (run 17)
+=============================== ==========================================
+
+M8 and M9 run at 2.0 um, the widest that the technology LEF allows, in VDD
+and VSS pairs at 6.25 um, eight pairs to a bump pitch. That leaves 1.125 um
+between the straps of a pair against the 1.0 um spacing of wide metal. A
+pair straddles each bump row and column with its straps a quarter pitch
+either side of the centre line, so every pad covers two M9 straps of the
+pad's net. Sign-off feeds each bump where those straps cross the M8 straps
+of the same net under the pad, which gives 4 source points a bump and 132 a
+rail (``signoff/are_top.bumps.toml``, written by
+``scripts/bump_sources.tcl``). No pad is drawn in the layout.
 
 Layers and straps
 -----------------
@@ -922,6 +993,21 @@ M8 (horizontal) top        power only, VDD and VSS interleaved
 M9 (vertical)   top        power only, VDD and VSS interleaved, fed by the bumps
 =============== ========== =========================================================
 
+In the partition (``flow/are_port/grid.tcl``), rails of 0.018 um on M1 and
+M2 follow the cell rows, and M5 and M6 straps cover the core in VDD and VSS
+pairs, the two straps of a pair half a pitch apart. The core straps stop
+at each macro's 2 um halo, and two wider M5 pairs cross each macro instead,
+joining its M4 supply pins to the core's M6.
+
+In the top (``flow/are_top/grid.tcl``), the same rails follow the spine's
+rows, M5 pairs cover the spine and the channels between the columns, M6 and
+M7 pairs (M7 at 6.40 um) cover the spine and every channel, and M8 and M9
+pairs cover the whole die. M5 is kept out of the channels at the north and
+south die edges, where the link wires run on M5. Over each partition, M7
+pairs at 3.20 um join the partition's M6 pins. The V6 and V8 arrays are set
+to cut pitches of 0.078 and 0.114 um, because the default arrays break the
+cut spacing of the DRC deck.
+
 The straps may take at most the share of tracks listed below.
 
 ======================================== ========= ========= =========
@@ -932,24 +1018,63 @@ spine                                    10%       10%       20%
 over the partitions (top)                                    20%
 ======================================== ========= ========= =========
 
-The partition's grid as built is listed below. Each strap is one VDD and
-VSS pair in every pitch, and the macro grid replaces the core straps over
-each macro and its halo.
+A track is taken where a wire of minimum width on it would come closer to
+supply metal than the layer's minimum spacing s. A strap of width w
+therefore takes the tracks whose centre lies less than w/2 + s + w_min/2
+from its centre line, where w_min is the layer's minimum width. The track
+pitch p is w_min + s on every routing layer of ASAP7, so a strap takes
+(w + s + p) / p tracks on average, and a VDD and VSS pair in each pitch P
+takes the share
 
-=================== ========== ========== ======================================================
-Straps              Width      Pitch      Tracks taken (floorplan check, commit 9c66c48)
-=================== ========== ========== ======================================================
-M5, core            0.120 um   5.40 um    9.8% over the core
-M6, core            0.288 um   6.48 um    11.5% over the core, 12.6% over each macro
-M5, over the macros 0.216 um   4.18 um    13.7% to 13.8% over each macro
-=================== ========== ========== ======================================================
+   share = 2 (w + s + p) / P
+
+A pair whose straps stand closer than 2s + w_min leaves no free track
+between them, and with the gap g between its straps it takes
+(2w + g + s + p) / P. The straps of each layer and their shares are listed
+below. The measured shares are those that ``scripts/grid_tracks.py``
+counted in the same way on the final databases of runs 10 and 17
+(``make ir-reports``), in the partition's logic area and in the top's
+spine.
+
+====================== ===== ======= ======= ======= ============== ======= ========= ======
+Straps                 Layer w (um)  P (um)  p (um)  Tracks a pair  Share   Measured  Limit
+====================== ===== ======= ======= ======= ============== ======= ========= ======
+partition core         M5    0.120   5.40    0.048   8.0 of 112.5   7.1%    6.7%      15%
+partition, macros      M5    0.216   4.18    0.048   12.0 of 87.1   13.8%   13.6%     15%
+partition core         M6    0.288   6.48    0.064   12.0 of 101.3  11.9%   11.4%     15%
+top spine              M5    0.120   5.40    0.048   8.0 of 112.5   7.1%    6.5%      10%
+top spine              M6    0.288   6.48    0.064   12.0 of 101.3  11.9%   11.2%     10%
+top spine, channels    M7    0.544   6.40    0.064   20.0 of 100    20.0%   18.2%     20%
+top, partitions        M7    0.544   3.20    0.064   19.6 of 50     39.3%   36.7%     20%
+top, whole die         M8    2.000   6.25    0.080   53.0 of 78.1   67.8%   67.2%     none
+top, whole die         M9    2.000   6.25    0.080   53.0 of 78.1   67.8%   67.2%     none
+====================== ===== ======= ======= ======= ============== ======= ========= ======
+
+The M7 pairs over the partitions have g = 0.072 um. The partition's M6
+over the macros measured 12.6%. The comments of the top's grid script
+count 6, 10 and 18 tracks for a pair on M5, M6 and M7, which holds only
+where each strap is centred on a track, and the measured shares lie between
+that count and the formula. The floorplan check of commit 9c66c48 read 9.8%
+on M5 over the partition's core (the macro straps included) and 11.5% on
+M6, and 13.7% to 13.8% on M5 and 12.6% on M6 over each macro.
+
+The floorplan check and ``scripts/grid_tracks.py`` count with the minimum
+spacing. The kit's spacing table asks 0.072 um between a minimum-width wire
+and metal wider than 0.025 um on M5, or wider than 0.032 um on M6 and M7,
+so the router keeps up to one more track clear on each side of a strap.
+
+Two shares are over the limits above. The spine's M6 takes 11.9% by the
+formula and 11.2% as measured (11.4% in the bands beside the keep-out)
+against 10%. The M7 pairs over the partitions take 39.3% by the formula and
+36.7% as measured against 20%. They are built at twice the density of the
+spine's M7, since the top routes only the wires that cross a partition
+there, the partitions' clock feeds among them. Run 17 routed the top's
+signals on M2 to M7 (121,563 um on M7) and ended with one router marker,
+an M4 wire beside the keep-out.
 
 The partition's M6 straps are symmetric about its horizontal centre line,
 with a VDD strap on it (13 VDD and 12 VSS straps), so that the mirrored
-copies in the south row present the same pins to the top's grid. Supply enters on M9 from a bump array at a 50 um pitch over the
-whole outline, 10 x 6 sites on 481 x 288 um with VDD and VSS alternating, so
-each rail has 30 bumps (14.6 mA each at 1.25 times the estimate). Sign-off
-models each bump as source points on the M9 straps under its 16 um pad.
+copies in the south row present the same pins to the top's grid.
 
 Sizes and margins
 =================

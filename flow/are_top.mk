@@ -226,11 +226,17 @@ $(ARE_TOP_BUILD)/5_eco.odb: $(ARE_TOP_BUILD)/5_eco.stamp
 # routes the changed nets and keeps every other wire.
 eco2-are_top: $(ARE_TOP_BUILD)/5_eco2.odb
 
-$(ARE_TOP_BUILD)/5_eco2_shift.stamp: $(ARE_TOP_BUILD)/5_eco.odb $(ARE_TOP_LATE) constraints/are_top.shift.sdc \
-    flow/are_top/eco_track.tcl flow/are_top/eco2_shift.tcl FORCE
+$(ARE_TOP_BUILD)/5_eco_spef.stamp: $(ARE_TOP_BUILD)/5_eco.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
+	$(call write_stamp,eco_spef)
+
+$(ARE_TOP_BUILD)/5_eco.spef: $(ARE_TOP_BUILD)/5_eco_spef.stamp
+	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco.odb EXTRACT_SPEF=$@,5_eco_spef)
+
+$(ARE_TOP_BUILD)/5_eco2_shift.stamp: $(ARE_TOP_BUILD)/5_eco.odb $(ARE_TOP_BUILD)/5_eco.spef $(ARE_TOP_LATE) \
+    constraints/are_top.shift.sdc flow/are_top/eco_track.tcl flow/are_top/eco2_shift.tcl FORCE
 	$(call write_stamp,eco2_shift)
 
-$(ARE_TOP_BUILD)/5_eco2_shift.odb $(ARE_TOP_BUILD)/5_eco.spef &: $(ARE_TOP_BUILD)/5_eco2_shift.stamp
+$(ARE_TOP_BUILD)/5_eco2_shift.odb: $(ARE_TOP_BUILD)/5_eco2_shift.stamp
 	$(call run_top,flow/are_top/eco2_shift.tcl,$(ARE_TOP_LATE_ENV) SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc,5_eco2_shift)
 
 $(ARE_TOP_BUILD)/5_eco2_edit.stamp: $(ARE_TOP_BUILD)/5_eco2_shift.odb $(ARE_TOP_BUILD)/5_eco.spef $(ARE_TOP_SDC) \

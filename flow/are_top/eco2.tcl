@@ -57,13 +57,30 @@ foreach obstruction [$block getObstructions] {
 puts "eco2: $keepout_obstructions keep-out obstructions take the minimum width for spacing"
 
 # ----------------------------------------------------------------------------
+# Global router
+# ----------------------------------------------------------------------------
+
+# The router is opened before the first edit, so that it gives new guides
+# to every net that this round changes, among the guides of every other net.
+set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
+set_global_routing_layer_adjustment M3 $route_adjustment_m3
+set_global_routing_layer_adjustment $guide_top_layer 1.0
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
 # Link port buffers
 # ----------------------------------------------------------------------------
 
-set port_buffers_global_route 0
-source $::env(FLOW_DIR)/are_top/port_buffers.tcl
+# ECO_PORT_BUFFERS=0 leaves the buffers in the outer channels out of the
+# round.
+if {![info exists ::env(ECO_PORT_BUFFERS)] || $::env(ECO_PORT_BUFFERS) ne "0"} {
+  set port_buffers_global_route 0
+  source $::env(FLOW_DIR)/are_top/port_buffers.tcl
+  puts "eco2: port buffers placed after [elapsed]"
+}
 eco_keep_link_nets
-puts "eco2: port buffers placed after [elapsed]"
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
@@ -293,4 +310,5 @@ foreach inst [$block getInsts] {
 }
 puts "eco2: $rerouted nets to route again, $neighbours of them beside changed cells, after [elapsed]"
 
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco2_congestion.rpt
 write_db $build_dir/5_eco2_edit.odb

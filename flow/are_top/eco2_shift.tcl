@@ -21,13 +21,20 @@ read_sdc $shift_sdc
 apply_dont_use
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_eco.spef
 foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/5_eco.spef
 }
 report_stage 5_eco2_shift_before
+
+# The global router is opened before the first edit, so that it records
+# every net that the round changes and gives those alone new guides, among
+# the guides of every other net.
+set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
+set_global_routing_layer_adjustment M3 $route_adjustment_m3
+set_global_routing_layer_adjustment $guide_top_layer 1.0
+global_route -start_incremental
 
 set started [clock seconds]
 eco_snapshot
@@ -47,5 +54,6 @@ report_stage 5_eco2_shift_repaired
 
 eco_place_changed
 set unrouted [eco_unroute_changed]
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco2_shift_congestion.rpt
 puts "eco2_shift: $unrouted nets to route again after [expr {([clock seconds] - $started) / 60}] min"
 write_db $build_dir/5_eco2_shift.odb

@@ -28,23 +28,19 @@ if {[file exists $build_dir/$stage.reroute]} {
   close $handle
 }
 
-# Guides come from a global route of the whole top, as the route stage's
-# did, so that the changed nets' guides see every other net. The router
-# then keeps the wires of every net that has no guide.
-set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
-set_global_routing_layer_adjustment M3 $route_adjustment_m3
-set_global_routing_layer_adjustment $guide_top_layer 1.0
-global_route -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
-
+# The edit sessions gave every changed net its guides from an incremental
+# global route, among the guides of every other net. The router keeps the
+# wires of every net that has no guide, so the others lose theirs.
+set keep_wires [expr {![info exists ::env(ECO_ROUTE_ALL)] || $::env(ECO_ROUTE_ALL) ne "1"}]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    $net clearGuides
+    if {$keep_wires} {
+      $net clearGuides
+    }
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }

@@ -35,14 +35,24 @@ check_placement -verbose
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
-# the netlist leaves out cells with no logic
+# The netlist leaves out cells with no logic. They have no Liberty view,
+# so they are found among the LEF masters.
 set physical {}
-foreach pattern {FILLER* DECAP* TAPCELL*} {
-  foreach cell [get_lib_cells */$pattern] {
-    lappend physical [get_name $cell]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
   }
 }
 write_verilog -remove_cells [lsort -unique $physical] $build_dir/6_final.v
+set logic_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+    incr logic_count
+  }
+}
+puts "final: $logic_count placed cells without fill, decaps, taps and partitions"
 source $::env(FLOW_DIR)/common/scan_trace.tcl
 
 # No chain may end on a synchronizer's first stage, which stays unscanned.

@@ -63,7 +63,8 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Partition shape | 2:1 at 54% starting utilization | 2.0:1 at 54.0% | run 03; flow/check_floorplan.tcl | met |
 | Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.568%, VSS 0.587% at 30.01 mW | run 10 (signoff ir) | met |
 | Static IR drop, top | 1.8% | VDD 1.73%, VSS 1.63% at 212.7 mW, the six partitions' 180.0 mW included | run 17 (signoff ir); flow 6dd66d1 | met |
-| Static IR drop at 1.25 times peak power | 3% per rail, both levels added | VDD 2.871%, VSS 2.777% (partition 0.568% and 0.587% plus the top's 1.729% and 1.634% with the partitions' current, times 1.25 at a peak-to-workload ratio of 1.0) | scripts/ir_peak.py on the partition's whole run and run 17 | met |
+| Static IR drop at 1.25 times peak power | 3% per rail, both levels added | VDD 2.875%, VSS 2.780% (partition 0.568% and 0.587% plus the top's 1.729% and 1.634% with the partitions' current, times 1.25 at the measured peak-to-workload ratio of 1.0012) | scripts/peak_activity.py and scripts/ir_peak.py on the partition's whole run and run 17 | met |
+| Peak-to-workload power ratio | every lane and macro busy each cycle | 1.0012 (adder lanes busy 0.9975 at least, macro reads 0.50 and writes 0.48 at the 4-lane ceiling of 0.5 flit a cycle, in sign-off's power window) | scripts/peak_activity.py on the workload run | measured |
 | Macro power | each macro counted at 3.0 mW | 12.07 mW for four (3.0 mW each plus 16 to 18 uW of output switching) | run 10 (signoff power) | met within 0.07 mW |
 | SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 17 | met |
 | Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | no overflow; M4 75.3% and 69.5%, M6 54.5% and 55.6% | run 15 global route; flow d4b549e | open |
@@ -90,8 +91,10 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
-| `make pbuf-are_top` | link port buffers in rows added to the top's outer channels, on the ECO's database, and their route; run so far on a copy through global route only, and not yet read by the final stage |
-| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, IR drop at 1.25 times peak power, and the stand-in for the register files' M4.W.3 markers); the top's detailed route alone takes about two and a half hours at 12 threads (run 16), and the top's open items make the run fail |
+| `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
+| `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
+| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed route alone takes about two and a half hours at 12 threads (run 16), and the top's open items make the run fail |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 20 minutes) |
 | `tests/unit/run.sh`, `tests/port/run.sh` | unit benches of the lanes and BIST, and the partition's development bench |
 
@@ -107,6 +110,6 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `flow/` | the Tcl flow library and its make rules |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits, design files |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, models, design review |
+| `doc/` | specification, interface, integration notes, models, design review |
 | `runs/` | the table of runs, run records and layout pictures |
 | `tests/` | unit and development benches, test inputs in `tests/cases/` |

@@ -220,6 +220,69 @@ The findings are listed in the table below.
      - partition development bench at both lane counts
      - 4 lanes pass, 8 lanes fail
 
+Review of the link port buffers
+===============================
+
+The link port buffers in rows added to the outer channels
+(``flow/are_top/port_buffers.tcl``) and the keep-out's obstruction spacing
+in the second repair round (``flow/are_top/eco2.tcl``) change the floorplan
+that the plan fixed. They were reviewed from the requirements, the
+specification, the interface and the change alone, by a reviewer with no
+part in them. Its findings are listed in the table below, with the state
+after run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 29 14 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - An input's HB4xp67 gives about 36 ps at FF against a deficit of up
+       to 33 ps, and the later hold repair cannot add to it, since every
+       ``link_*`` net, the new inner ones included, is kept out of repair.
+       A pin whose miss sign-off reads 2 ps larger stays open.
+     - medium
+     - None yet. Size each input's delay from its FF slack with OCV, or let
+       the inner nets take repair.
+     - sign-off timing of run 18, hold at FF
+     - see runs/10_top_eco2.rst
+   * - E2
+     - The partition's 450 ps link budget counts 50 ps for the channel,
+       which now holds a delay cell.
+     - low
+     - None yet. The flat timing of run 18 times the whole path.
+     - flat timing of run 18
+     - see runs/10_top_eco2.rst
+   * - E3
+     - The M3 strap search checks clearance from the link pins only. Two
+       straps of opposite nets on either side of one free gap could land
+       96 nm apart, 6 nm between them.
+     - low
+     - None yet. Reject a candidate closer than a strap and its spacing to
+       the previous one.
+     - LVS and DRC of run 18
+     - see runs/10_top_eco2.rst
+   * - E4
+     - The specification still calls the outer channels plain and keeps M5
+       out of them, and the partition's clk and rst_n wires on its outer
+       edge are not among the pins that the strap stacks avoid.
+     - low
+     - The specification's floorplan and grid sections follow the change
+       once it is signed off. The stacks' clearance is judged by LVS.
+     - LVS of run 18
+     - see runs/10_top_eco2.rst
+
+The reviewer found sound the rows' place (2.16 um clear of the
+partitions, channels within 12 um), the rails' nets by row orientation,
+one stack for each M6 strap in each channel, the stacks' clearance from
+the link wires, the supply and taps of every new cell, and the keep-out,
+which still blocks M1 to M7 at the minimum space.
+
 Parts found sound
 =================
 

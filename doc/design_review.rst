@@ -228,8 +228,8 @@ The link port buffers in rows added to the outer channels
 in the second repair round (``flow/are_top/eco2.tcl``) change the floorplan
 that the plan fixed. They were reviewed from the requirements, the
 specification, the interface and the change alone, by a reviewer with no
-part in them. Its findings are listed in the table below, with the state
-after run 18.
+part in them. Its findings are listed in the table below, with their state at
+run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +250,14 @@ after run 18.
      - None yet. Size each input's delay from its FF slack with OCV, or let
        the inner nets take repair.
      - sign-off timing of run 18, hold at FF
-     - see runs/10_top_eco2.rst
+     - open, run 18's route stopped before its end
    * - E2
      - The partition's 450 ps link budget counts 50 ps for the channel,
        which now holds a delay cell.
      - low
      - None yet. The flat timing of run 18 times the whole path.
      - flat timing of run 18
-     - see runs/10_top_eco2.rst
+     - open, run 18's route stopped before its end
    * - E3
      - The M3 strap search checks clearance from the link pins only. Two
        straps of opposite nets on either side of one free gap could land
@@ -266,7 +266,7 @@ after run 18.
      - None yet. Reject a candidate closer than a strap and its spacing to
        the previous one.
      - LVS and DRC of run 18
-     - see runs/10_top_eco2.rst
+     - open, run 18's route stopped before its end
    * - E4
      - The specification still calls the outer channels plain and keeps M5
        out of them, and the partition's clk and rst_n wires on its outer
@@ -275,7 +275,7 @@ after run 18.
      - The specification's floorplan and grid sections follow the change
        once it is signed off. The stacks' clearance is judged by LVS.
      - LVS of run 18
-     - see runs/10_top_eco2.rst
+     - open, run 18's route stopped before its end
 
 The reviewer found sound the rows' place (2.16 um clear of the
 partitions, channels within 12 um), the rails' nets by row orientation,

@@ -266,9 +266,10 @@ as ``PEAK_RATIO``. For each level and rail they give the voltage at every
 instance's supply pin (``LEVEL_RAIL.voltage.csv``), a drop map and the
 worst locations, together with the straps (``LEVEL_grid.tsv``), the loads
 (``LEVEL_power.tsv``), the strap shares of the tracks (``grid_tracks.txt``)
-and the sum of both levels (``summary.txt``). Made with a ratio of 1.0 on
-runs 10 and 17, they read a sum of 2.876% on VDD and 2.780% on VSS, with
-the top's worst drop at the supply pins of ``u_port_xn``.
+and the sum of both levels (``summary.txt``). Made with the measured ratio of
+1.0012 on runs 10 and 17, they read a sum of 2.879% on VDD and 2.783% on
+VSS, with the top's worst drop at the supply pins of ``u_port_xn``
+(``runs/11_ir_reports.rst``).
 
 Keep-out
 ========

@@ -64,11 +64,15 @@ The path above reads 62.7 ps of wire flat after the fix (59.2 ps in the
 top's run) and +33.9 ps of slack. The worst flat hold is now on the link
 inputs into the partitions (-38.5 ps at FF), where the top with the
 partition's fast view reads -22.9 ps. The view's hold arc at the
-partition's ``clk`` is 141.5 ps against 159.9 ps flat (201.6 ps of clock
-inside at the late derate, less 46.4 ps of data, plus 4.7 ps of hold).
-With the clock taken at the early derate (182.4 ps) the flat figure would
-be 140.7 ps, which suggests that the model's hold arc counts the inner
-clock early; this is a hand calculation and was not run. The check fails
+partition's ``clk`` is 141.5 ps against 159.9 ps flat (193.6 ps of clock
+inside at the late derate, 8 ps of hold uncertainty, less 46.4 ps of data
+at the early derate, plus 4.7 ps of hold). The top applies the 8 ps
+itself at the pin. For the rest, a model written in a session on the
+partition alone at FF, with the clock's early derate raised
+to 1.05 has the same arc, 138.4 and 141.5 ps, as the view: the model does
+not follow the derates, and holds the inner clock and data at about their
+nominal delays (184 and 49 ps), about 10 ps short of the derated figure.
+The check fails
 on a malformed partition SPEF line, on a boundary net missing from the
 top's SPEF, and on a joined net removed (logs kept with the run).
 
@@ -196,8 +200,9 @@ What is left open
 * The reviewer's findings E1 to E4 on the port buffers
   (``doc/design_review.rst``): E1 leaves the link inputs' hold at FF with
   about 3 ps of margin and no repair; E3 and E4 are judged by LVS.
-* The partition's fast view: its hold arc at ``clk`` is 18.4 ps under the
-  flat figure on the link inputs.
+* The partition's views: write_timing_model leaves the 5% OCV inside the
+  partition out of its arcs (about 10 ps of hold on the link inputs at
+  FF); views that carry it, or hold repair driven by the flat analysis.
 * The clock structure of the top (partition pins on the inner edge, a
   trunk to the six pins), the ``cfg_steps`` path at its source, and the
   M4 band use beside the keep-out were not taken up in this run.

@@ -247,10 +247,12 @@ run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
        ``link_*`` net, the new inner ones included, is kept out of repair.
        A pin whose miss sign-off reads 2 ps larger stays open.
      - medium
-     - None yet. Size each input's delay from its FF slack with OCV, or let
-       the inner nets take repair.
+     - The third repair round (``flow/are_top/eco3.tcl``) gives an input
+       the RVT delay cell where its hold slack at FF stays under 20 ps.
      - sign-off timing of run 18, hold at FF
-     - open, run 18's route stopped before its end
+     - met at the top: the link inputs' worst hold at FF is +11.9 ps of
+       1,752 endpoints in run 18's sign-off (run 17: 352 endpoints at
+       -23.9 ps); the flat analysis is under E2
    * - E2
      - The partition's 450 ps link budget counts 50 ps for the channel,
        which now holds a delay cell.
@@ -266,7 +268,10 @@ run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
      - None yet. Reject a candidate closer than a strap and its spacing to
        the previous one.
      - LVS and DRC of run 18
-     - open, run 18's route stopped before its end
+     - open: run 18's LVS finds no short on a supply net (its 55 shorts
+       join signal nets where the route's markers stand), but sign-off's
+       deck ran on 352 of the die's 1,760 windows, so the channels' straps
+       are not judged in full
    * - E4
      - The specification still calls the outer channels plain and keeps M5
        out of them, and the partition's clk and rst_n wires on its outer
@@ -275,7 +280,8 @@ run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
      - The specification's floorplan and grid sections follow the change
        once it is signed off. The stacks' clearance is judged by LVS.
      - LVS of run 18
-     - open, run 18's route stopped before its end
+     - open: as E3; the specification's floorplan and grid sections are
+       not yet changed
 
 The reviewer found sound the rows' place (2.16 um clear of the
 partitions, channels within 12 um), the rails' nets by row orientation,

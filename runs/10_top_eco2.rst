@@ -126,23 +126,28 @@ session of its own with no timing loaded (``eco_route.tcl``).
    5_eco2_repaired: setup WNS -33.7 ps, TNS -33.7 ps, hold WNS 3.6 ps
    eco_route: 8509 nets to route after 0 min
 
-The shift round's hold repair adds delay on the data pins where the core,
-APB and TAP trees meet in mode shift (the TAP's ``data_shift`` registers
-behind ``bist_fail``, the APB synchronisers' first stages, the scan
-inputs). The three trees are about a nanosecond long at SS and are
-matched only at their mean, so such a path keeps about 100 ps of the 5%
-OCV between them; the left miss of -33.5 ps is on the link inputs, which
-the port buffers take. ``tree_2470`` drove 16 loads spread over 90 um,
+The shift round was meant to add delay on the data pins where the core,
+APB and TAP trees meet in mode shift. Its log shows that it changed
+nothing: ``repair_timing`` resized no cell and added no buffer, and its
+session still read hold at -33.5 ps after it, where it had read -228.0 ps
+before. On a routed database ``repair_timing`` takes the router's wires as
+its parasitics source and estimates every net again, which dropped the
+extracted wires that the session had read; the estimate saw no miss beyond
+the link inputs, which the round may not touch. The same holds for the
+functional session's figures below, which are estimates and not the
+extracted wires' timing. The third round (``eco3.tcl``) repairs with the
+database read as not routed, so that the extracted wires stay.
+``tree_2470`` drove 16 loads spread over 90 um,
 so its loads are split into four groups, each behind a repeater at the
 group's centre. The three clock pins over 70 ps at SS on long branch
 wires get a leaf buffer beside them. The keep-out's routing obstructions
 held no metal, but at their 40 um width the router spaced wires from them
 as from wide metal, which left net1822's marker through runs 16 and 17;
 they now take the layer's minimum width for spacing, so that wires stay
-outside the keep-out at the minimum space. The setup repair took
-``cfg_steps`` from -71.5 ps to within the round's estimate; the worst
-left is the ``m_axis_tready`` clock-gate enable at -33.7 ps, whose budget
-sign-off counts from the port registers' mean arrival.
+outside the keep-out at the minimum space. In the session's estimate the
+setup repair took ``cfg_steps`` from -71.5 ps to within -33.7 ps, the
+``m_axis_tready`` clock-gate enable; sign-off read -64.7 ps on
+``cfg_steps`` after the route (below).
 
 Three faults were met on the way. The route of run 17 had reworked every
 net; a trial on run 17's database with the guides of every routed net
@@ -164,45 +169,105 @@ wires in the next round.
 The route of run 18
 ===================
 
-The route session read run 18's edited database, kept the wires of the
-nets with no new guide, and routed 8,509 nets with 12 threads, bounded at
-8 iterations by hand (``ROUTE_END_ITER=8``, where the make rule allows
-20), with ``5_eco2.reroute`` naming the two scan enable pins above:
+The route session reads run 18's edited database, keeps the wires of the
+nets with no new guide, and routes the changed nets with 12 threads, with
+``5_eco2.reroute`` naming the scan enable pins at which an earlier round
+stopped (``DRT-1231``). Three routes were made:
 
 .. code-block:: text
 
-   iteration   markers   minutes   run 17's ECO route
-   0            18,323      21.9              45,327
-   1             2,356      22.6               6,447
-   2             1,598      10.6               4,480
-   3               756       9.0                 740
-   4               702 at 30% of the iteration, then stopped
+   iteration   first (stopped for memory)   second           third
+   0            18,323  21.9 min             18,323  23.0     18,336  24.5
+   1             2,356  22.6                  2,356  23.8      2,367  24.4
+   2             1,598  10.6                  1,598  10.5      1,635  11.4
+   3               756   9.0                    756   9.6        792  10.7
+   4               702 at 30%, stopped          619   7.6        619   9.1
+   5                                            538   7.7
+   6                                            508   8.2
+   7                                            475   8.4
+   8                                            457   8.4
+   9                                            454   8.2
+   10                                           DRT-1231 at 20%
+   session                                      1 h 59.8 min     1 h 22.6 min
+   peak resident                                43.0 GB          42.0 GB
 
-   peak 40.5 GB in the router (41.4 GB resident), against 44.1 GB in run 17
+The first route was stopped by the kernel for memory in its fourth
+iteration, beside a trial of the landing checks. The second ran alone,
+with the make rule's bound of 20 iterations; its markers fell by 3 to 8%
+an iteration from the fifth on, and it stopped in the eleventh with
+``DRT-1231`` at ``u_local_port.g_output[6].entry_data[64]``'s scan enable
+pin, which wrote no database. The third added that pin to
+``5_eco2.reroute`` and was bounded by hand at 4 (``ROUTE_END_ITER=4``,
+iterations 0 to 4), so that the final stage, the GDS and a whole sign-off
+run fit the working session; it wrote ``5_eco2.odb`` with 619 markers in
+the router's own count.
 
-It did not finish. In its fourth iteration the kernel stopped it for
-memory (``Out of memory: Killed process ... anon-rss:39639336kB``): a
-trial of the landing checks had been started beside it, and its
-mutants' builds took the rest of the machine. No routed database was
-written, so run 18 has no final database, sign-off run, own checks or
-picture, and the figures of run 17 stand in every row. The rounds'
-markers fell faster than run 17's for the first two iterations and
-reached run 17's level after the fourth, at 45 minutes less; whether the
-last markers clear was not seen.
+Sign-off of run 18
+==================
+
+The final stage, the GDS and a whole sign-off run were made on the third
+route's database (``signoff run signoff/are_top.toml -j 8``, 60 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL are_top (not signed off): 23 passed; failed: drc, lvs, clocks;
+   open: routing, slack, electrical, record
+
+                       run 17                          run 18
+   setup, func SS      -71.5 ps, 26 endpoints          -64.7 ps, 13 (cfg_steps)
+   hold, func FF       -23.9 ps, 352 endpoints         -41.4 ps, 4
+   hold, func SS       -15.7 ps                        -19.7 ps, 1
+   hold, shift SS      -228.0 ps                       -155.1 ps, 4
+   hold, shift FF      -128.0 ps                       -90.2 ps, 6
+   clock pin slew TT   179.7 ps on 3 pins              55.8 ps, none over
+   slew over 320 ps    19 pins at SS                   9 pins at SS
+   port_buffers        3,504 ports unbuffered          pass
+   routing             1 marker                        232 markers, 96 shorts
+   lvs                 clean                           55 shorts
+   drc                 M4.W.3 (376)                    M4.W.3 (332), M4.S.1 6,
+                                                       M4.S.2 8, M5.S.2 2, V4.S 3
+   power               212.7 mW                        213.4 mW
+   ir, VDD and VSS     1.73%, 1.63%                    1.73%, 1.63%
+
+``clocks`` fails only because its pending row names nothing that fails
+any more; the row is removed. The link inputs meet hold at both corners
+behind their delay cells, and every register's clock pin is under 60 ps
+at TT. The route's markers lie in the crossbar core (199 of the 232
+between x 195 and 255 um and y 120 and 195 um); the router's own report
+named 619, of which 179 M1 and 205 M2 spacing markers lie between kept
+wires of the APB, TAP and root delay chains and the supply rails, which
+sign-off's check on the final database does not find. The hold misses
+are new paths: ``spine_flit[105]``, whose clock pin took a leaf buffer in
+this round, and the first flops of scan chains 48 to 50, whose scan
+inputs reach them with no delay cell (-155.1 ps at SS), which the shift
+session's estimate did not see. The slew misses are the inputs of
+``tree_2460`` and ``tree_2459`` and of three of this round's repeaters,
+whose drivers still see long wires.
+
+The project's own checks on the final netlists pass: SLVT share 0.00%,
+four-state reset, scan shift through 52 chains (longest 3,653 flops) and
+MBIST on the flat netlist; ``scripts/drc_blackbox_pins.py`` finds all 332
+M4.W.3 markers on the supply pins of the 24 register file placements.
 
 What is left open
 =================
 
-* The route of run 18 again, alone on the machine, then the final
-  stage, GDS and a whole sign-off run (``make eco2-are_top final-are_top
-  gds-are_top`` and ``signoff run``); about 75 minutes of route to the
-  fourth iteration by run 18's figures.
-* The reviewer's findings E1 to E4 on the port buffers
-  (``doc/design_review.rst``): E1 leaves the link inputs' hold at FF with
-  about 3 ps of margin and no repair; E3 and E4 are judged by LVS.
+* The route: run 18's was bounded by hand at five iterations and left
+  232 markers. The third repair round (``make eco3-are_top``) routes
+  again every net that a marker of this route names (415, 176 of them
+  clock nets, most of them the delay chains' two-pin nets), every scan
+  enable net (281), and its own changes, under the make rule's bound of
+  20 iterations.
+* Setup on ``cfg_steps`` (-64.7 ps) at its source, the hold misses above,
+  and the nine slew pins; the third round repairs them on the extracted
+  wires.
+* The reviewer's findings E1 to E4 (``doc/design_review.rst``): E1 is met
+  by sign-off's hold at FF on run 18, E2 waits for flat timing on a
+  routed database with no markers, and E3 and E4 for an LVS without the
+  route's shorts.
 * The partition's views: write_timing_model leaves the 5% OCV inside the
   partition out of its arcs (about 10 ps of hold on the link inputs at
-  FF); views that carry it, or hold repair driven by the flat analysis.
+  FF).
 * The clock structure of the top (partition pins on the inner edge, a
-  trunk to the six pins), the ``cfg_steps`` path at its source, and the
-  M4 band use beside the keep-out were not taken up in this run.
+  trunk to the six pins) and the M4 band use beside the keep-out were not
+  taken up in this run.

@@ -28,7 +28,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 15   are_top    f642903     d4b549e      global rt -43.9      -95.1    -61.8    n/a   n/a          07_top_hot_spot.rst
 16   are_top    f642903     4582f5f      signoff   -54.1      -904.2   -24.2    52    99,764       08_top_routed.rst
 17   are_top    f642903     6dd66d1      signoff   -71.5      -799.2   -23.9    1     99,784       09_top_eco.rst
-18   are_top    f642903     08fd0a1      route     n/a        n/a      n/a      756   n/a          10_top_eco2.rst
+18   are_top    f642903     08fd0a1      signoff   -64.7      -414.5   -41.4    232   100,160      10_top_eco2.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -67,9 +67,10 @@ column counts the router's markers, and its slack is sign-off's (setup
 at SS, hold at FF, mode func).
 Run 18 is a second repair round on run 17's routed database (shift-mode
 hold, link port buffers, clock leaf buffers, slew repeaters, functional
-repair) and its route in a session of its own, which stopped for memory
-in its fourth iteration; its DRC column counts the router's markers after
-its last finished iteration, and no final database was made.
+repair), its route in a session of its own bounded by hand at five
+iterations, its final database and GDS, and the top's third whole sign-off
+run; its DRC column counts sign-off's routing markers, and its slack is
+sign-off's (setup at SS, hold at FF, mode func).
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -13,18 +13,21 @@ registers, the local stream endpoint and the TAP with memory BIST.
 its whole run on the routed database of run 10 gave SIGNOFF PASS, and a
 whole run on the same database under the current lock, which holds the
 die-area goal, passes again and records the GDS that the top merges. The
-top (`are_top`) is routed to GDS with one ECO round (run 17,
-`runs/09_top_eco.rst`), whose whole sign-off run passes all but routing
-(one marker at the keep-out's edge), timing, clock slew, slew and port
-buffers, with the DRC's M4.W.3 markers a limit of sign-off itself and
-`scripts/drc_blackbox_pins.py` standing in. A second repair round (run 18,
-`runs/10_top_eco2.rst`) adds the link port buffers, shift-mode hold
-repair, clock leaf buffers, slew repeaters and the keep-out's spacing;
-its route, which keeps every unchanged wire, reached 756 markers in its
-fourth iteration and was stopped for memory before it finished, so every
-figure of the top below is still run 17's. The project's own checks on
-run 17's final netlists pass, but for flat timing. The design as a whole
-is open; every miss is a row of `signoff/pending`.
+top (`are_top`) is routed to GDS with two repair rounds. The second (run
+18, `runs/10_top_eco2.rst`) added the link port buffers, clock leaf
+buffers, slew repeaters and the keep-out's spacing; its whole sign-off run
+passes the clock checks (clock pin slew 55.8 ps at TT against 60 ps), the
+port buffers and the link inputs' hold, which run 17 missed. Its route
+was bounded by hand at five iterations so that the final stage and a whole
+sign-off run fit the working session, and left 232 routing markers, 55
+LVS shorts and DRC spacing markers beside them; setup (-64.7 ps on
+`cfg_steps`), hold on seven endpoints in the two modes and slew on nine
+pins also miss. The DRC's M4.W.3 markers are a limit of sign-off itself,
+with `scripts/drc_blackbox_pins.py` standing in. A third repair round
+(`make eco3-are_top`) is written for these and not yet run through its
+route. The project's own checks on run 18's final netlists pass, but for
+flat timing. The design as a whole is open; every miss is a row of
+`signoff/pending`.
 
 **RTL freeze** is declared at commit `f642903`: the RTL (`rtl/`) and the
 macro's model (`sim/`) as they stand there are the ones every run from
@@ -41,10 +44,11 @@ both long edges. The placed partition is in `runs/are_port_placed.png`.
 
 ![Routed top](runs/are_top_routed.png)
 
-The routed top of run 17, signal wires only (supply straps and fill
+The routed top of run 18, signal wires only (supply straps and fill
 hidden): the six partitions as outlines, three in each row with the south
-row mirrored, the link ports along the north and south edges, and the
-spine's routing between the rows.
+row mirrored, the link ports along the north and south edges with the
+rows of their buffers in the outer channels, and the spine's routing
+between the rows.
 
 ## Targets and measured results
 
@@ -53,27 +57,29 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
-| Core clock, top | the same | setup -71.5 ps (func, SS), hold -23.9 ps (func, FF), hold -228.0 ps (shift, SS; run 16 -768.6 ps) | run 17 (signoff, whole run); RTL f642903, flow 6dd66d1 | open |
+| Core clock, top | the same | setup -64.7 ps (func, SS; 13 endpoints), hold -41.4 ps (func, FF; 4 endpoints, the link inputs now met), hold -155.1 ps (shift, SS; 4 endpoints at the first flops of three scan chains; run 17 -228.0 ps) | run 18 (signoff, whole run); RTL f642903, flow 08fd0a1 | open |
+| Clock pin slew, top | at most 60 ps at TT at every register | 55.8 ps worst of 14,697 pins (run 17: 179.7 ps on 3 pins) | run 18 (signoff clocks) | met |
+| Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 9 pins at SS (tree_2460/A 553 ps worst; run 17: 19 pins); 3,504 port buffers, none missing (run 17: none) | run 18 (signoff electrical) | slew open, buffers met |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
 | Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
-| Top size | about 18,000 instances | 60,939 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 299,504 placed instances with fill, taps and the six partitions | run 17 (synthesis report, signoff size, final stage) | off the estimate |
+| Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 74,377 placed cells without fill, decaps, taps and the partitions, 334,041 placed instances with them | run 18 (signoff size, final stage) | off the estimate |
 | Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,893 placed | run 10 | off the estimate (runs/01), within the plan's limit |
 | Partition shape | 2:1 at 54% starting utilization | 2.0:1 at 54.0% | run 03; flow/check_floorplan.tcl | met |
 | Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.568%, VSS 0.587% at 30.01 mW | run 10 (signoff ir) | met |
-| Static IR drop, top | 1.8% | VDD 1.73%, VSS 1.63% at 212.7 mW, the six partitions' 180.0 mW included | run 17 (signoff ir); flow 6dd66d1 | met |
+| Static IR drop, top | 1.8% | VDD 1.73%, VSS 1.63% at 213.4 mW, the six partitions' 180.0 mW included | run 18 (signoff ir); flow 08fd0a1 | met |
 | Static IR drop at 1.25 times peak power | 3% per rail, both levels added | VDD 2.875%, VSS 2.780% (partition 0.568% and 0.587% plus the top's 1.729% and 1.634% with the partitions' current, times 1.25 at the measured peak-to-workload ratio of 1.0012); `make ir-reports` on the final databases of runs 10 and 17 gives 2.879% and 2.783% (runs/11_ir_reports.rst) | scripts/peak_activity.py and scripts/ir_peak.py on the partition's whole run and run 17 | met |
 | Peak-to-workload power ratio | every lane and macro busy each cycle | 1.0012 (adder lanes busy 0.9975 at least, macro reads 0.50 and writes 0.48 at the 4-lane ceiling of 0.5 flit a cycle, in sign-off's power window) | scripts/peak_activity.py on the workload run | measured |
 | Macro power | each macro counted at 3.0 mW | 12.07 mW for four (3.0 mW each plus 16 to 18 uW of output switching) | run 10 (signoff power) | met within 0.07 mW |
-| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 17 | met |
+| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 18 | met |
 | Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | no overflow; M4 75.3% and 69.5%, M6 54.5% and 55.6% | run 15 global route; flow d4b549e | open |
 | Strap track shares | partition M5 and M6 at most 15%; top spine M5 and M6 10%, M7 20% | partition within (M5 6.7%, M6 11.4%); top spine M5 6.5%, M6 11.2%, M7 18.2%, M7 over the partitions 36.7% | make ir-reports (scripts/grid_tracks.py) on runs 10 and 17 | open (top M6 and M7) |
 | Testbench | every run passes | 12 of 12 runs | signoff bench at both levels | met |
 | Coverage | 90% of lines and branches | passes | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition passes both | signoff mutants | met |
-| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 17 | met |
-| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 17 | met |
-| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: 1 router marker (a wire beside the keep-out's obstruction), LVS clean, DRC clean but for 376 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes) | runs 10 and 17 (flow 6dd66d1) | partition met, top open |
-| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 17 | met |
+| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 18 | met |
+| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 18 | met |
+| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: 232 markers in sign-off's routing check and 55 LVS shorts, after a route of the second repair round bounded by hand at five iterations (run 17: 1 marker, LVS clean), DRC markers of four spacing rules beside them, and 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes) | runs 10 and 18 (flow 08fd0a1) | partition met, top open |
+| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 18 | met |
 | Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -71.5 ps (SS), hold -26.6 ps (SS) and -38.5 ps (FF) on the link inputs; shift: hold -228.0 ps (SS) and -128.0 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py; before, -86.8 ps at SS came from boundary wires left out) | scripts/flat_timing.tcl on run 17 (runs/10_top_eco2.rst) | open |
 
 ## Using the repository

@@ -53,7 +53,7 @@ endef
 
 .PHONY: synth-are_top floorplan-are_top place-are_top ir-are_top \
         congestion-are_top bumps-are_top image-are_top check-are_top early-are_top \
-        cts-are_top route-are_top eco-are_top eco2-are_top final-are_top gds-are_top signoff-are_top route-image-are_top \
+        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top final-are_top gds-are_top signoff-are_top route-image-are_top \
         timing-are_top
 
 # ----------------------------------------------------------------------------
@@ -254,7 +254,42 @@ $(ARE_TOP_BUILD)/5_eco2.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco2.odb: $(ARE_TOP_BUILD)/5_eco2.stamp
 	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco2,ECO_STAGE=5_eco2)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+# Third repair round (eco3_shift.tcl, eco3.tcl) on the second round's
+# routed database and its extracted wires: shift-mode hold, the link
+# inputs' delay cells by their hold slack at FF, clock leaf buffers, slew
+# repeaters and functional repair, with the scan enable nets routed again.
+# Its route is the second round's session (eco_route.tcl).
+eco3-are_top: $(ARE_TOP_BUILD)/5_eco3.odb
+
+$(ARE_TOP_BUILD)/5_eco2_spef.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
+	$(call write_stamp,eco2_spef)
+
+$(ARE_TOP_BUILD)/5_eco2.spef: $(ARE_TOP_BUILD)/5_eco2_spef.stamp
+	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco2.odb EXTRACT_SPEF=$@,5_eco2_spef)
+
+$(ARE_TOP_BUILD)/5_eco3_shift.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_TOP_LATE) \
+    constraints/are_top.shift.sdc flow/are_top/eco_track.tcl flow/are_top/eco3_shift.tcl FORCE
+	$(call write_stamp,eco3_shift)
+
+$(ARE_TOP_BUILD)/5_eco3_shift.odb: $(ARE_TOP_BUILD)/5_eco3_shift.stamp
+	$(call run_top,flow/are_top/eco3_shift.tcl,$(ARE_TOP_LATE_ENV) SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc,5_eco3_shift)
+
+$(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift.odb $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_TOP_SDC) \
+    $(ARE_TOP_LATE) flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/eco_repair.tcl \
+    flow/are_top/eco3.tcl FORCE
+	$(call write_stamp,eco3_edit)
+
+$(ARE_TOP_BUILD)/5_eco3_edit.odb: $(ARE_TOP_BUILD)/5_eco3_edit.stamp
+	$(call run_top,flow/are_top/eco3.tcl,$(ARE_TOP_LATE_ENV),5_eco3_edit)
+
+$(ARE_TOP_BUILD)/5_eco3.stamp: $(ARE_TOP_BUILD)/5_eco3_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
+	$(call write_stamp,eco3)
+
+$(ARE_TOP_BUILD)/5_eco3.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
+$(ARE_TOP_BUILD)/5_eco3.odb: $(ARE_TOP_BUILD)/5_eco3.stamp
+	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco3,ECO_STAGE=5_eco3)
+
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

@@ -257,7 +257,8 @@ $(ARE_TOP_BUILD)/5_eco2.odb: $(ARE_TOP_BUILD)/5_eco2.stamp
 # Third repair round (eco3_shift.tcl, eco3.tcl) on the second round's
 # routed database and its extracted wires: shift-mode hold, the link
 # inputs' delay cells by their hold slack at FF, clock leaf buffers, slew
-# repeaters and functional repair, with the scan enable nets routed again.
+# repeaters and functional repair, with the scan enable nets and the nets
+# that the second route's markers name routed again.
 # Its route is the second round's session (eco_route.tcl).
 eco3-are_top: $(ARE_TOP_BUILD)/5_eco3.odb
 
@@ -275,9 +276,14 @@ $(ARE_TOP_BUILD)/5_eco3_shift.odb: $(ARE_TOP_BUILD)/5_eco3_shift.stamp
 	$(call run_top,flow/are_top/eco3_shift.tcl,$(ARE_TOP_LATE_ENV) SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc,5_eco3_shift)
 
 $(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift.odb $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_TOP_SDC) \
+    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
     $(ARE_TOP_LATE) flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/eco_repair.tcl \
     flow/are_top/eco3.tcl FORCE
 	$(call write_stamp,eco3_edit)
+
+# The second route writes its markers beside its database.
+$(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt: $(ARE_TOP_BUILD)/5_eco2.odb
+	@test -f $@
 
 $(ARE_TOP_BUILD)/5_eco3_edit.odb: $(ARE_TOP_BUILD)/5_eco3_edit.stamp
 	$(call run_top,flow/are_top/eco3.tcl,$(ARE_TOP_LATE_ENV),5_eco3_edit)

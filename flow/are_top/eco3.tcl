@@ -6,7 +6,8 @@
 # session (eco3_shift.tcl): the link inputs' delay cells by their hold
 # slack at FF, clock leaf buffers and slew repeaters where the second
 # round's route left long wires, setup and hold repair, and the scan enable
-# nets routed again. Its route runs in a session of its own (eco_route.tcl).
+# nets and the nets that the second route's markers name routed again. Its
+# route runs in a session of its own (eco_route.tcl).
 
 set flow_corners {SS FF}
 source $::env(FLOW_DIR)/are_top/late_setup.tcl
@@ -112,7 +113,8 @@ check_placement -verbose
 set rerouted [eco_unroute_changed]
 set neighbours [eco_unroute_neighbours]
 set scan_enable [eco_unroute_scan_enable]
-puts "eco3: [expr {$rerouted + $neighbours + $scan_enable}] nets to route again ($neighbours beside changed cells, $scan_enable scan enable nets) after [elapsed]"
+set marked [eco_unroute_marker_nets $report_dir/5_eco2_drc.rpt]
+puts "eco3: [expr {$rerouted + $neighbours + $scan_enable + $marked}] nets to route again ($neighbours beside changed cells, $scan_enable scan enable nets, $marked named by the second route's markers) after [elapsed]"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco3_congestion.rpt
 write_db $build_dir/5_eco3_edit.odb

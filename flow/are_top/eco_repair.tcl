@@ -345,3 +345,44 @@ proc eco_gate_clock_delay {cell setup_floor hold_floor prefix} {
   }
   return $added
 }
+
+# ----------------------------------------------------------------------------
+# Markers of the previous route
+# ----------------------------------------------------------------------------
+
+# The previous round's route keeps the wires of every net that it did not
+# route, and ends with markers between those wires and new ones. Every
+# signal or clock net that a marker of that route names is routed again;
+# supply nets and obstructions stay.
+proc eco_unroute_marker_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    # the report writes names as the database holds them, escapes and all,
+    # so the line is split on spaces and not read as a list
+    foreach token [regexp -all -inline {\S+} $line] {
+      if {[regexp {^net:(.+)$} $token -> name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_unroute_marker_nets: no net $name in the database"
+    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}

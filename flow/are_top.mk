@@ -269,7 +269,8 @@ $(ARE_TOP_BUILD)/5_eco2.spef: $(ARE_TOP_BUILD)/5_eco2_spef.stamp
 	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco2.odb EXTRACT_SPEF=$@,5_eco2_spef)
 
 $(ARE_TOP_BUILD)/5_eco3_shift.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_TOP_LATE) \
-    constraints/are_top.shift.sdc flow/are_top/eco_track.tcl flow/are_top/eco3_shift.tcl FORCE
+    constraints/are_top.shift.sdc flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/eco_repair.tcl \
+    flow/are_top/eco3_shift.tcl FORCE
 	$(call write_stamp,eco3_shift)
 
 $(ARE_TOP_BUILD)/5_eco3_shift.odb: $(ARE_TOP_BUILD)/5_eco3_shift.stamp

@@ -85,8 +85,8 @@ puts "eco3: $gate_delays delay cells ahead of clock gates after [elapsed]"
 # Setup and hold
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+eco_repair_on_extracted -setup -repair_tns 100 -skip_buffer_removal
+eco_repair_on_extracted -hold -hold_margin 10 -max_buffer_percent 2
 report_stage 5_eco3_repaired
 puts "eco3: timing repaired after [elapsed]"
 

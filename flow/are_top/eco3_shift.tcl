@@ -10,6 +10,8 @@
 set flow_corners {SS FF}
 source $::env(FLOW_DIR)/are_top/late_setup.tcl
 source $::env(FLOW_DIR)/are_top/eco_track.tcl
+source $::env(FLOW_DIR)/are_top/eco_insert.tcl
+source $::env(FLOW_DIR)/are_top/eco_repair.tcl
 
 read_db $build_dir/5_eco2.odb
 set shift_sdc $::env(SHIFT_SDC)
@@ -39,7 +41,7 @@ eco_snapshot
 eco_keep_link_nets
 remove_fillers
 
-repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+eco_repair_on_extracted -hold -hold_margin 12 -max_buffer_percent 2
 report_stage 5_eco3_shift_repaired
 
 eco_place_changed

@@ -386,3 +386,27 @@ proc eco_unroute_marker_nets {report} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Parasitics during repair
+# ----------------------------------------------------------------------------
+
+# On a routed database repair_timing takes the router's wires as its
+# parasitics source and estimates every net again, which drops the
+# extracted wires that the session read: run 18's shift session read hold
+# at -228.0 ps before its repair and -33.5 ps after it with no cell changed
+# or added. While these procedures run a repair, the database reads as not
+# routed, so the extracted wires stay on every net that the repair does not
+# change, and a changed net reads as its pin loads alone.
+proc eco_repair_on_extracted {args} {
+  rename design_is_routed eco_saved_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  set failed [catch {uplevel 1 [list repair_timing {*}$args]} message options]
+  rename design_is_routed {}
+  rename eco_saved_design_is_routed design_is_routed
+  if {$failed} {
+    return -options $options $message
+  }
+}

@@ -259,7 +259,13 @@ $(ARE_TOP_BUILD)/5_eco2.odb: $(ARE_TOP_BUILD)/5_eco2.stamp
 # inputs' delay cells by their hold slack at FF, clock leaf buffers, slew
 # repeaters and functional repair, with the scan enable nets and the nets
 # that the second route's markers name routed again.
-# Its route is the second round's session (eco_route.tcl).
+# Its route is the second round's session (eco_route.tcl). The final stage
+# still reads the second round's database: this round has not been run
+# through its route. Its sessions load SS and FF together, and the port
+# budgets' reference register (at_mean_arrival) is then chosen across both
+# corners, where sign-off chooses it for each corner alone: in mode shift
+# the session's tck reference at SS stood 58 ps later than sign-off's, and
+# it read the link outputs' hold at -21.0 ps where sign-off reads +36.9 ps.
 eco3-are_top: $(ARE_TOP_BUILD)/5_eco3.odb
 
 $(ARE_TOP_BUILD)/5_eco2_spef.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
@@ -296,7 +302,7 @@ $(ARE_TOP_BUILD)/5_eco3.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco3.odb: $(ARE_TOP_BUILD)/5_eco3.stamp
 	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco3,ECO_STAGE=5_eco3)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

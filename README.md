@@ -90,8 +90,8 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
-| `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire |
-| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires: shift-mode hold, the link inputs' delay cells sized by their hold slack at FF, delay cells ahead of clock gates whose enable misses setup, clock leaf buffers, slew repeaters and functional repair, with the scan enable nets routed again; the final stage reads it |
+| `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
+| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires: shift-mode hold, the link inputs' delay cells sized by their hold slack at FF, delay cells ahead of clock gates whose enable misses setup, clock leaf buffers, slew repeaters and functional repair, with the scan enable nets and the nets that the second route's markers name routed again; written and not yet run through its route, so the final stage still reads the second round |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
 | `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed route alone takes about two and a half hours at 12 threads (run 16), and the top's open items make the run fail |

@@ -250,16 +250,19 @@ run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
      - The third repair round (``flow/are_top/eco3.tcl``) gives an input
        the RVT delay cell where its hold slack at FF stays under 20 ps.
      - sign-off timing of run 18, hold at FF
-     - met at the top: the link inputs' worst hold at FF is +11.9 ps of
-       1,752 endpoints in run 18's sign-off (run 17: 352 endpoints at
-       -23.9 ps); the flat analysis is under E2
+     - open: the link inputs' worst hold at FF is +11.9 ps of 1,752
+       endpoints in run 18's sign-off at the top (run 17: 352 endpoints at
+       -23.9 ps), and -2.9 ps in the flat analysis of run 18, which counts
+       the OCV inside the partition
    * - E2
      - The partition's 450 ps link budget counts 50 ps for the channel,
        which now holds a delay cell.
      - low
      - None yet. The flat timing of run 18 times the whole path.
      - flat timing of run 18
-     - open, run 18's route stopped before its end
+     - open: flat timing of run 18 reads the link inputs' hold at FF at
+       -2.9 ps worst (under E1); their setup at SS is not among the paths
+       that the flat check lists, which were not read further
    * - E3
      - The M3 strap search checks clearance from the link pins only. Two
        straps of opposite nets on either side of one free gap could land

@@ -247,7 +247,24 @@ whose drivers still see long wires.
 The project's own checks on the final netlists pass: SLVT share 0.00%,
 four-state reset, scan shift through 52 chains (longest 3,653 flops) and
 MBIST on the flat netlist; ``scripts/drc_blackbox_pins.py`` finds all 332
-M4.W.3 markers on the supply pins of the 24 register file placements.
+M4.W.3 markers on the supply pins of the 24 register file placements. The
+workload's peak-to-workload ratio stays 1.0012 and ``scripts/ir_peak.py``
+gives VDD 2.875% and VSS 2.780% at 1.25 times peak. Flat timing fails:
+
+.. code-block:: text
+
+   mode   corner  setup WNS  hold WNS   inside the partitions (setup, hold)
+   func   SS        -64.70    -19.70     0.6, 19.6
+   func   FF        181.86    -41.40     393.7, 1.05
+   shift  SS        539.47    -11.29     8889.6, 37.75
+   shift  FF        841.50     -5.03     9282.7, 1.05
+
+The flat analysis reads the link inputs' hold at FF at -2.9 ps worst
+(``link_xp_rx_flit[52]``), where the top's own run reads +11.9 ps with the
+partition's fast view: the view leaves the 5% OCV inside the partition out
+of its hold arc. The partition ``yp``'s outputs into the spine registers of
+source 2 read -17.5 ps (``spine_flit[105]``, behind this round's clock leaf
+buffer) to -2.0 ps flat, 12 paths in all among those the check lists.
 
 What is left open
 =================

@@ -80,7 +80,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 18 | met |
 | Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: 232 markers in sign-off's routing check and 55 LVS shorts, after a route of the second repair round bounded by hand at five iterations (run 17: 1 marker, LVS clean), DRC markers of four spacing rules beside them, and 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes) | runs 10 and 18 (flow 08fd0a1) | partition met, top open |
 | Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 18 | met |
-| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -71.5 ps (SS), hold -26.6 ps (SS) and -38.5 ps (FF) on the link inputs; shift: hold -228.0 ps (SS) and -128.0 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py; before, -86.8 ps at SS came from boundary wires left out) | scripts/flat_timing.tcl on run 17 (runs/10_top_eco2.rst) | open |
+| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -64.7 ps (SS), hold -19.7 ps (SS) and -41.4 ps (FF; the link inputs -2.9 ps, where the top's own run reads +11.9 ps); shift: hold -11.3 ps (SS) and -5.0 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py) | scripts/flat_timing.tcl on run 18 (runs/10_top_eco2.rst) | open |
 
 ## Using the repository
 

@@ -1,9 +1,9 @@
 =============================================================
-Peak-workload IR reports on the final databases (runs 10, 17)
+Peak-workload IR reports on the final databases (runs 10, 18)
 =============================================================
 
 ``make ir-reports`` analysed the final databases of run 10
-(``build/are_port/6_final.odb``) and run 17 (``build/are_top/6_final.odb``)
+(``build/are_port/6_final.odb``) and run 18 (``build/are_top/6_final.odb``)
 with OpenROAD's ``analyze_power_grid``, one session a level
 (``flow/ir/drop.tcl``). Each instance draws its power on the workload run
 from sign-off's power table (``power/instances.tsv`` of
@@ -18,18 +18,21 @@ Results
 =======
 
 The worst drop of each level and rail and their sum are listed below
-(``build/ir-reports/summary.txt``).
+(``build/ir-reports/summary.txt``). Run 17's top gave the same worst drops
+(2.169% and 2.048%) at 265.72 mW; run 18 adds the link port buffers and
+their rows, rails and stacks in the outer channels, and the top's load is
+266.52 mW.
 
 .. code-block:: text
 
    Level     Rail    Load mW  Worst mV  Worst %  Avg mV    x (um)    y (um)  Instance
    are_port  VDD       37.47     4.476    0.710   0.579   123.390    55.350  clkbuf_3_7_0_clk_regs
    are_port  VSS       37.47     4.630    0.735   0.729    81.756    42.660  clkbuf_0_clk_regs
-   are_top   VDD      265.72    13.664    2.169   2.235    94.743    53.190  u_port_xn
-   are_top   VSS      265.72    12.903    2.048   2.182   452.439    53.190  u_port_zn
+   are_top   VDD      266.52    13.665    2.169   2.349    94.743    53.190  u_port_xn
+   are_top   VSS      266.52    12.903    2.048   2.287   452.439    53.190  u_port_zn
 
    Rail   are_port %  are_top %   Sum %   Sum mV  Limit %  State
-   VDD         0.710      2.169   2.879   18.140      3.0  within
+   VDD         0.710      2.169   2.880   18.141      3.0  within
    VSS         0.735      2.048   2.783   17.533      3.0  within
 
    IR-REPORTS PASS
@@ -40,7 +43,7 @@ The figures of ``scripts/ir_peak.py``, which scales sign-off's drops by
 ============ ============================ ==================
 Rail         ir_peak.py (sign-off x 1.25) ``make ir-reports``
 ============ ============================ ==================
-VDD, sum     2.875%                       2.879%
+VDD, sum     2.875%                       2.880%
 VSS, sum     2.780%                       2.783%
 ============ ============================ ==================
 
@@ -93,7 +96,19 @@ top, spine          M6     11.2%     10%
 top, spine          M7     18.2%     20%
 top, keep-out bands M6     11.4%     10%
 top, partitions     M7     36.7%     20%
+top, channels       M3     2.4%
+top, channels       M5     2.1%
+top, channels       M6     8.4%
+top, channels       M7     15.8%
 =================== ====== ========= ======= =====================
+
+Run 18's outer channels hold the port buffers' rows with their rails, M3
+straps and stacks to the M6 straps; the specification sets no share
+there. The run's first ``make ir-reports`` stopped with ``no track of M1
+crosses region channels``: the spine was taken as the span of every row,
+which the channel rows now widen to the whole core. ``flow/ir/straps.tcl``
+now takes the span of the rows between the two rows of partitions, and the
+spine's shares equal run 17's.
 
 Three shares are over the limits. Over the partitions, the top's M7 pairs
 stand at 3.2 um on purpose (``flow/are_top/grid.tcl`` plans 36%), which the

@@ -66,7 +66,8 @@ foreach net_name {VDD VSS} {
 # ----------------------------------------------------------------------------
 
 # Macros and partitions with their halos, the keep-out (the M4 obstruction
-# that no instance owns) and the rows' span, which is the top's spine.
+# that no instance owns) and the span of the rows between the partitions,
+# which is the top's spine.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -85,11 +86,32 @@ foreach obstruction [$block getObstructions] {
   puts $grid_file [join [list keepout {*}[box_um $box]] \t]
 }
 
-set rows_low  [[$block getDieArea] yMax]
-set rows_high 0
+# The spine's rows lie between the two rows of partitions; the rows of the
+# link port buffers in the outer channels lie outside them. A level with no
+# partition counts every row.
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set below [$die yMin]
+set above [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "are_port"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] <= $middle} {
+    set below [expr {max($below, [$box yMax])}]
+  } elseif {[$box yMin] >= $middle} {
+    set above [expr {min($above, [$box yMin])}]
+  }
+}
+set rows_low  [$die yMax]
+set rows_high [$die yMin]
 foreach row [$block getRows] {
-  set rows_low  [expr {min($rows_low, [[$row getBBox] yMin])}]
-  set rows_high [expr {max($rows_high, [[$row getBBox] yMax])}]
+  set box [$row getBBox]
+  if {[$box yMin] < $below || [$box yMax] > $above} continue
+  set rows_low  [expr {min($rows_low, [$box yMin])}]
+  set rows_high [expr {max($rows_high, [$box yMax])}]
+}
+if {$rows_high <= $rows_low} {
+  error "straps: no row lies between the partitions"
 }
 puts $grid_file [join [list rows [um $rows_low] [um $rows_high]] \t]
 

@@ -57,7 +57,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
-| Core clock, top | the same | setup -64.7 ps (func, SS; 13 endpoints), hold -41.4 ps (func, FF; 4 endpoints, the link inputs now met), hold -155.1 ps (shift, SS; 4 endpoints at the first flops of three scan chains; run 17 -228.0 ps) | run 18 (signoff, whole run); RTL f642903, flow 08fd0a1 | open |
+| Core clock, top | the same | setup -64.7 ps (func, SS; 13 endpoints), hold -41.4 ps (func, FF; 4 endpoints, the link inputs now met), hold -155.1 ps (shift, SS; 4 endpoints: the first flops of three scan chains and spine_flit[105]; run 17 -228.0 ps) | run 18 (signoff, whole run); RTL f642903, flow 08fd0a1 | open |
 | Clock pin slew, top | at most 60 ps at TT at every register | 55.8 ps worst of 14,697 pins (run 17: 179.7 ps on 3 pins) | run 18 (signoff clocks) | met |
 | Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 9 pins at SS (tree_2460/A 553 ps worst; run 17: 19 pins); 3,504 port buffers, none missing (run 17: none) | run 18 (signoff electrical) | slew open, buffers met |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |

@@ -254,19 +254,20 @@ $(ARE_TOP_BUILD)/5_eco2.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco2.odb: $(ARE_TOP_BUILD)/5_eco2.stamp
 	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco2,ECO_STAGE=5_eco2)
 
-# Third repair round (eco3_shift.tcl, eco3.tcl) on the second round's
-# routed database and its extracted wires: shift-mode hold, the link
-# inputs' delay cells by their hold slack at FF, clock leaf buffers, slew
-# repeaters and functional repair, with the scan enable nets and the nets
-# that the second route's markers name routed again.
-# Its route is the second round's session (eco_route.tcl). The final stage
-# still reads the second round's database: this round has not been run
-# through its route. Its sessions load SS and FF together, and the port
-# budgets' reference register (at_mean_arrival) is then chosen across both
-# corners, where sign-off chooses it for each corner alone: in mode shift
-# the session's tck reference at SS stood 58 ps later than sign-off's, and
-# it read the link outputs' hold at -21.0 ps where sign-off reads +36.9 ps.
+# Third repair round on the second round's routed database and its
+# extracted wires, in one session a mode and corner, as sign-off times
+# them (eco_corner.tcl): functional mode at SS (clock leaf buffers, slew
+# repeaters, delay cells ahead of clock gates, setup and hold repair), at
+# FF (the link inputs' delay cells by their hold slack, hold repair), then
+# shift-mode hold at SS and at FF; a last session (eco3.tcl) gives the
+# scan enable nets and the nets that the second route's markers name new
+# guides and puts the fill back. Its route is the second round's session
+# (eco_route.tcl).
 eco3-are_top: $(ARE_TOP_BUILD)/5_eco3.odb
+
+ARE_TOP_ECO3 := $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_PORT_LIB) $(ARE_PORT_LIB_FF) flow/common/kit.tcl \
+                flow/are_top/eco_corner.tcl flow/are_top/eco_liberty.tcl flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/eco_repair.tcl
+ARE_TOP_ECO3_ENV := PORT_LIB_FF=$(abspath $(ARE_PORT_LIB_FF))
 
 $(ARE_TOP_BUILD)/5_eco2_spef.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
 	$(call write_stamp,eco2_spef)
@@ -274,18 +275,38 @@ $(ARE_TOP_BUILD)/5_eco2_spef.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) 
 $(ARE_TOP_BUILD)/5_eco2.spef: $(ARE_TOP_BUILD)/5_eco2_spef.stamp
 	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco2.odb EXTRACT_SPEF=$@,5_eco2_spef)
 
-$(ARE_TOP_BUILD)/5_eco3_shift.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_TOP_LATE) \
-    constraints/are_top.shift.sdc flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/eco_repair.tcl \
+$(ARE_TOP_BUILD)/5_eco3_ss.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_ECO3) $(ARE_TOP_SDC) \
+    flow/are_top/eco3_func_ss.tcl FORCE
+	$(call write_stamp,eco3_ss)
+
+$(ARE_TOP_BUILD)/5_eco3_ss.odb: $(ARE_TOP_BUILD)/5_eco3_ss.stamp
+	$(call run_top,flow/are_top/eco3_func_ss.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco3_ss)
+
+$(ARE_TOP_BUILD)/5_eco3_ff.stamp: $(ARE_TOP_BUILD)/5_eco3_ss.odb $(ARE_TOP_ECO3) $(ARE_TOP_SDC) \
+    flow/are_top/eco3_func_ff.tcl FORCE
+	$(call write_stamp,eco3_ff)
+
+$(ARE_TOP_BUILD)/5_eco3_ff.odb: $(ARE_TOP_BUILD)/5_eco3_ff.stamp
+	$(call run_top,flow/are_top/eco3_func_ff.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=FF,5_eco3_ff)
+
+$(ARE_TOP_BUILD)/5_eco3_shift_ss.stamp: $(ARE_TOP_BUILD)/5_eco3_ff.odb $(ARE_TOP_ECO3) constraints/are_top.shift.sdc \
     flow/are_top/eco3_shift.tcl FORCE
-	$(call write_stamp,eco3_shift)
+	$(call write_stamp,eco3_shift_ss)
 
-$(ARE_TOP_BUILD)/5_eco3_shift.odb: $(ARE_TOP_BUILD)/5_eco3_shift.stamp
-	$(call run_top,flow/are_top/eco3_shift.tcl,$(ARE_TOP_LATE_ENV) SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc,5_eco3_shift)
+$(ARE_TOP_BUILD)/5_eco3_shift_ss.odb: $(ARE_TOP_BUILD)/5_eco3_shift_ss.stamp
+	$(call run_top,flow/are_top/eco3_shift.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc \
+	  ECO_IN=$(ARE_TOP_BUILD)/5_eco3_ff.odb ECO_OUT=$@,5_eco3_shift_ss)
 
-$(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift.odb $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_TOP_SDC) \
-    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
-    $(ARE_TOP_LATE) flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/eco_repair.tcl \
-    flow/are_top/eco3.tcl FORCE
+$(ARE_TOP_BUILD)/5_eco3_shift_ff.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ss.odb $(ARE_TOP_ECO3) constraints/are_top.shift.sdc \
+    flow/are_top/eco3_shift.tcl FORCE
+	$(call write_stamp,eco3_shift_ff)
+
+$(ARE_TOP_BUILD)/5_eco3_shift_ff.odb: $(ARE_TOP_BUILD)/5_eco3_shift_ff.stamp
+	$(call run_top,flow/are_top/eco3_shift.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=FF SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc \
+	  ECO_IN=$(ARE_TOP_BUILD)/5_eco3_shift_ss.odb ECO_OUT=$@,5_eco3_shift_ff)
+
+$(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
+    $(ARE_TOP_ECO3) flow/are_top/eco3.tcl FORCE
 	$(call write_stamp,eco3_edit)
 
 # The second route writes its markers beside its database.
@@ -293,7 +314,7 @@ $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt: $(ARE_TOP_BUILD)/5_eco2.odb
 	@test -f $@
 
 $(ARE_TOP_BUILD)/5_eco3_edit.odb: $(ARE_TOP_BUILD)/5_eco3_edit.stamp
-	$(call run_top,flow/are_top/eco3.tcl,$(ARE_TOP_LATE_ENV),5_eco3_edit)
+	$(call run_top,flow/are_top/eco3.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco3_edit)
 
 $(ARE_TOP_BUILD)/5_eco3.stamp: $(ARE_TOP_BUILD)/5_eco3_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
 	$(call write_stamp,eco3)
@@ -302,7 +323,22 @@ $(ARE_TOP_BUILD)/5_eco3.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco3.odb: $(ARE_TOP_BUILD)/5_eco3.stamp
 	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco3,ECO_STAGE=5_eco3)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+# The third round's route is extracted, and clock gates whose enable still
+# misses setup take their LVT twin, which needs no route (eco3_vt.tcl).
+$(ARE_TOP_BUILD)/5_eco3_spef.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
+	$(call write_stamp,eco3_spef)
+
+$(ARE_TOP_BUILD)/5_eco3.spef: $(ARE_TOP_BUILD)/5_eco3_spef.stamp
+	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco3.odb EXTRACT_SPEF=$@,5_eco3_spef)
+
+$(ARE_TOP_BUILD)/5_eco3_vt.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_BUILD)/5_eco3.spef $(ARE_TOP_ECO3) $(ARE_TOP_SDC) \
+    flow/are_top/eco3_vt.tcl FORCE
+	$(call write_stamp,eco3_vt)
+
+$(ARE_TOP_BUILD)/5_eco3_vt.odb: $(ARE_TOP_BUILD)/5_eco3_vt.stamp
+	$(call run_top,flow/are_top/eco3_vt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco3_vt)
+
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco3_vt.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

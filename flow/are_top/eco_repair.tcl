@@ -146,32 +146,53 @@ proc eco_slew_repeaters {prefix} {
 # Link input delay
 # ----------------------------------------------------------------------------
 
+# get_property gives slack in the session's unit (ps), which sta::time_sta_ui
+# would scale once more: the first SS session of the third round read the
+# stream gate's enable at -41,792,236,166,993.5 ps.
+
 # Each link input passes one delay cell in the outer channel
 # (port_buffers.tcl), LVT, sized for the worst pin. An input whose hold
 # slack at FF, at the partition's pin, stays under the margin takes the
 # same cell in RVT, which has the same footprint and pins, so that its
-# wires stay. Its setup slack at SS must carry the slower cell.
-proc eco_link_input_delay {hold_margin setup_floor} {
+# wires stay. Its setup slack at SS, read from the file that the SS
+# session wrote (a cell name and a slack in ps a line), must carry the
+# slower cell; a cell that the file leaves out stays.
+proc eco_link_input_delay {hold_margin setup_floor setup_file} {
+  set setup_at [dict create]
+  set handle [open $setup_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[0-9.e+]+)$} $line -> name slack]} {
+      error "eco_link_input_delay: cannot read '$line' in $setup_file"
+    }
+    dict set setup_at $name $slack
+  }
+  close $handle
   set block [ord::get_db_block]
   set swapped 0
-  set worst_after {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match link_*_buffer [$inst getName]] || $master ne "HB4xp67_ASAP7_75t_L"} {
       continue
     }
+    if {![dict exists $setup_at [$inst getName]]} {
+      continue
+    }
     set out [[$inst findITerm Y] getNet]
     set hold_slack 1e9
-    set setup_slack 1e9
     foreach iterm [$out getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set hold_slack  [expr {min($hold_slack, [sta::time_sta_ui [get_property $pin slack_min]])}]
-      set setup_slack [expr {min($setup_slack, [sta::time_sta_ui [get_property $pin slack_max]])}]
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack ne ""} {
+        set hold_slack [expr {min($hold_slack, $slack)}]
+      }
     }
-    if {$hold_slack >= $hold_margin || $setup_slack < $setup_floor} {
+    if {$hold_slack >= $hold_margin || [dict get $setup_at [$inst getName]] < $setup_floor} {
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
@@ -296,8 +317,12 @@ proc eco_gated_registers {net} {
 # sees the clock earlier than the registers do, and its enable has that
 # much less of the cycle. Where the enable misses setup, a delay cell goes
 # ahead of the gate's clock pin, one at a time while the enable's setup
-# slack stays negative, the gate's own hold and the gated registers' setup
-# and hold slack stay above the floors, and at most four are added.
+# slack stays negative, and at most four are added. The cell makes the
+# gated registers later too: their data inputs gain setup and lose hold,
+# and the paths that they launch lose setup. So the floors hold the gate's
+# own hold, the hold of the registers' inputs and the setup of the paths
+# through their outputs; the third round's first session read the inputs'
+# setup instead (6.0 ps, which a later clock only raises) and added none.
 proc eco_gate_clock_delay {cell setup_floor hold_floor prefix} {
   global dbu
   set block [ord::get_db_block]
@@ -311,36 +336,44 @@ proc eco_gate_clock_delay {cell setup_floor hold_floor prefix} {
     set clock_pin "$gate/CLK"
     set gated [[$inst findITerm GCLK] getNet]
     for {set step 0} {$step < 4} {incr step} {
-      set slack [sta::time_sta_ui [get_property $enable slack_max]]
-      if {$slack >= 0.0} {
+      set slack [get_property $enable slack_max]
+      if {$slack eq "INF" || $slack eq "" || $slack >= 0.0} {
         break
       }
       set worst_setup 1e9
-      set worst_hold [sta::time_sta_ui [get_property $enable slack_min]]
+      set worst_hold [get_property $enable slack_min]
+      if {$worst_hold eq "INF" || $worst_hold eq ""} {
+        set worst_hold 1e9
+      }
       foreach register [eco_gated_registers $gated] {
         foreach iterm [$register getITerms] {
-          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} {
+          set name [[$iterm getMTerm] getName]
+          if {$name eq "CLK" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
             continue
           }
-          set data [get_pins "[$register getName]/[[$iterm getMTerm] getName]"]
-          set setup [get_property $data slack_max]
-          set hold  [get_property $data slack_min]
-          if {$setup ne "INF" && $setup ne ""} {
-            set worst_setup [expr {min($worst_setup, [sta::time_sta_ui $setup])}]
-          }
-          if {$hold ne "INF" && $hold ne ""} {
-            set worst_hold [expr {min($worst_hold, [sta::time_sta_ui $hold])}]
+          set pin [get_pins "[$register getName]/$name"]
+          if {[$iterm isOutputSignal]} {
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup ne ""} {
+              set worst_setup [expr {min($worst_setup, $setup)}]
+            }
+          } elseif {[$iterm isInputSignal]} {
+            set hold [get_property $pin slack_min]
+            if {$hold ne "INF" && $hold ne ""} {
+              set worst_hold [expr {min($worst_hold, $hold)}]
+            }
           }
         }
       }
       if {$worst_setup < $setup_floor || $worst_hold < $hold_floor} {
-        puts [format "%s: %s stops at %d delay cells (registers' setup %.1f ps, hold %.1f ps)" \
+        puts [format "%s: %s stops at %d delay cells (launched setup %.1f ps, hold %.1f ps)" \
           $prefix $gate $step $worst_setup $worst_hold]
         break
       }
       lassign [[$inst findITerm CLK] getAvgXY] ok x y
       eco_insert $cell [list $clock_pin] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] ${prefix}_[incr added]
-      puts [format "%s: delay cell %d ahead of %s, enable slack %.1f ps before it" $prefix $added $clock_pin $slack]
+      puts [format "%s: delay cell %d ahead of %s, enable slack %.1f ps, launched setup %.1f ps, hold %.1f ps before it" \
+        $prefix $added $clock_pin $slack $worst_setup $worst_hold]
     }
   }
   return $added

@@ -305,7 +305,12 @@ $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb: $(ARE_TOP_BUILD)/5_eco3_shift_ff.stamp
 	$(call run_top,flow/are_top/eco3_shift.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=FF SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc \
 	  ECO_IN=$(ARE_TOP_BUILD)/5_eco3_shift_ss.odb ECO_OUT=$@,5_eco3_shift_ff)
 
-$(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
+# The first session writes the record of the second round's database.
+$(ARE_TOP_BUILD)/5_eco3.snapshot: $(ARE_TOP_BUILD)/5_eco3_ss.odb
+	@test -s $@
+
+$(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb $(ARE_TOP_BUILD)/5_eco3.snapshot \
+    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
     $(ARE_TOP_ECO3) flow/are_top/eco3.tcl FORCE
 	$(call write_stamp,eco3_edit)
 

@@ -162,11 +162,21 @@ if {![info exists ::env(FLOW_HOME)]} {
 # Liberty of the corner, every Vt flavour
 # ----------------------------------------------------------------------------
 
+# The flop libraries are read as sign-off reads them, with the clock gates'
+# falling clock arc taken out of its enable condition
+# (flow/are_top/eco_liberty.tcl): as the kit gives it, a gate whose scan
+# enable is held at 1 in mode shift passes no edge, and run 18's flat check
+# left every register behind a gate untimed in mode shift (-11.3 ps at SS
+# where sign-off's top alone read -155.1 ps).
 source flow/common/kit.tcl
+source flow/are_top/eco_liberty.tcl
 set kit_vts {L R SL}
 foreach lib [concat [kit_libs $corner] $kit_macro_lib] {
   need_file $lib
-  read_liberty $lib
+  if {[catch {eco_flop_library $lib $out_dir/liberty_${mode}_$corner} copy]} {
+    fail $copy
+  }
+  read_liberty $copy
 }
 
 # ----------------------------------------------------------------------------

@@ -3,10 +3,24 @@
 # ============================================================================
 
 # The last session of the round, after the four timing sessions
-# (eco3_func_ss.tcl, eco3_func_ff.tcl, eco3_shift.tcl at SS and at FF):
-# the scan enable nets and the nets that the second route's markers name
-# lose their wires, fill goes back, and the incremental global route gives
-# them guides. The route runs in a session of its own (eco_route.tcl).
+# (eco3_func_ss.tcl, eco3_func_ff.tcl, eco3_shift.tcl at SS and at FF),
+# which keep every wire. Against the record of the second round's
+# database that the first session wrote, every net whose pins or cells
+# changed in the round loses its wires, with the signal nets of the cells
+# beside a changed one, the scan enable nets and the nets that the second
+# route's markers name; fill goes back, and a global route of the whole
+# design gives every net guides. The route runs in a session of its own
+# (eco_route.tcl), which keeps the wires of every net that has them.
+#
+# An incremental global route gives guides only to the nets that had
+# guides when it started, and the second round's route session took the
+# guides of every net that it kept. The round's first route found 5,869
+# of its 7,567 nets without guides, routed the rest to 2 markers in 37
+# minutes and stopped on the nets left unrouted; a single incremental
+# session left 6,849 of 7,237 without guides. A global route of the whole
+# design with the stock 50 congestion iterations had not ended after 30
+# minutes, so it is bounded at five; the detailed router works on from
+# its overflow.
 
 source $::env(FLOW_DIR)/are_top/eco_corner.tcl
 source $::env(FLOW_DIR)/are_top/eco_track.tcl
@@ -15,14 +29,29 @@ source $::env(FLOW_DIR)/are_top/eco_repair.tcl
 read_db $build_dir/5_eco3_shift_ff.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
-set_global_routing_layer_adjustment M3 $route_adjustment_m3
-set_global_routing_layer_adjustment $guide_top_layer 1.0
-global_route -start_incremental
+eco_snapshot_load $build_dir/5_eco3.snapshot
+
+# A cell that took another flavour of itself in place (the link inputs'
+# delay cells, LVT to RVT) keeps its footprint, pins and wires.
+proc eco_inst_changed {inst} {
+  set name [$inst getName]
+  if {![dict exists $::eco_before $name]} {
+    return 1
+  }
+  set before [dict get $::eco_before $name]
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {$before eq $now} {
+    return 0
+  }
+  expr {[lrange $before 0 2] ne [lrange $now 0 2]
+        || [regsub {_(L|R|SL)$} [lindex $before 3] {}] ne [regsub {_(L|R|SL)$} [lindex $now 3] {}]}
+}
+
 set ::eco_started [clock seconds]
 
+set changed [eco_unroute_changed]
+set neighbours [eco_unroute_neighbours]
+puts "eco3: $changed nets changed in the round and $neighbours beside changed cells to route again after [elapsed]"
 set scan_enable [eco_unroute_scan_enable]
 set marked [eco_unroute_marker_nets $report_dir/5_eco2_drc.rpt]
 puts "eco3: $scan_enable scan enable nets and $marked nets named by the second route's markers to route again after [elapsed]"
@@ -37,6 +66,29 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco3_congestion.rpt
+set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
+set_global_routing_layer_adjustment M3 $route_adjustment_m3
+set_global_routing_layer_adjustment $guide_top_layer 1.0
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/5_eco3_congestion.rpt -verbose
 puts "eco3: guides written after [elapsed]"
+
+# Every net of two pins or more has its wires or guides to route on.
+set bare {}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0} {
+    lappend bare [$net getName]
+  }
+}
+if {[llength $bare]} {
+  error "eco3: [llength $bare] of $unrouted nets without wires have no guides, [lindex $bare 0] first"
+}
+puts "eco3: $unrouted nets without wires, each with guides"
 write_db $build_dir/5_eco3_edit.odb

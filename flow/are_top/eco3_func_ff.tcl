@@ -22,12 +22,11 @@ set swapped [eco_link_input_delay 20.0 100.0 $report_dir/5_eco3_link_setup.txt]
 puts "eco3_func_ff: $swapped link input delay cells in RVT after [elapsed]"
 eco_keep_link_nets
 eco_reload_parasitics $build_dir/5_eco2.spef
-# A swapped cell keeps its place, pins and wires: it is not a change that
-# the route must see, so the record of the cells is taken again.
+# A swapped cell keeps its place, pins and wires, and stays where it is.
 eco_snapshot
 report_stage 5_eco3_ff_swapped
 
 eco_repair_on_extracted -hold -hold_margin 10 -max_buffer_percent 2
 report_stage 5_eco3_ff_repaired
 
-eco_close 5_eco3_ff $build_dir/5_eco3_ff.odb
+eco_close $build_dir/5_eco3_ff.odb

@@ -15,6 +15,9 @@ source $::env(FLOW_DIR)/are_top/eco_repair.tcl
 
 set block_db $build_dir/5_eco2.odb
 eco_open $block_db $sdc_file $build_dir/5_eco2.spef
+# The round's last session (eco3.tcl) finds every change of the round
+# against this record of the second round's database.
+eco_snapshot_save $build_dir/5_eco3.snapshot
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 report_stage 5_eco3_ss_before
@@ -90,4 +93,4 @@ if {$written == 0} {
 }
 puts "eco3_func_ss: setup slack of $written link input cells written after [elapsed]"
 
-eco_close 5_eco3_ss $build_dir/5_eco3_ss.odb
+eco_close $build_dir/5_eco3_ss.odb

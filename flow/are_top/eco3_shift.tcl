@@ -20,4 +20,4 @@ eco_keep_link_nets
 eco_repair_on_extracted -hold -hold_margin 12 -max_buffer_percent 2
 report_stage ${stage}_repaired
 
-eco_close $stage $::env(ECO_OUT)
+eco_close $::env(ECO_OUT)

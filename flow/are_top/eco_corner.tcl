@@ -94,8 +94,7 @@ set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_
 # run 18's sessions read it as its pin loads alone (and its repaired setup
 # of -33.7 ps came out at -64.7 ps after the route).
 proc eco_open {db sdc spef} {
-  global build_dir min_routing_layer max_routing_layer min_clock_layer guide_top_layer
-  global route_adjustment route_adjustment_m2 route_adjustment_m3 eco_corner
+  global eco_corner
   read_db $db
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]
@@ -108,13 +107,6 @@ proc eco_open {db sdc spef} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   estimate_parasitics -placement
   read_spef -corner $eco_corner $spef
-
-  set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-  set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
-  set_global_routing_layer_adjustment M3 $route_adjustment_m3
-  set_global_routing_layer_adjustment $guide_top_layer 1.0
-  global_route -start_incremental
   eco_snapshot
   set ::eco_started [clock seconds]
 }
@@ -133,15 +125,60 @@ proc elapsed {} {
   format "%.1f min" [expr {([clock seconds] - $::eco_started) / 60.0}]
 }
 
-# New and resized cells are placed, and every net whose pins or cells
-# changed loses its wires, with the signal nets of the cells beside them.
-proc eco_close {prefix out} {
-  global report_dir
+# New and resized cells are placed; wires stay as they are until the
+# round's last session (eco3.tcl). Each session's incremental global route
+# gave guides to the nets that it had changed and took them from the nets
+# that an earlier session had changed: the round's first route found 5,869
+# of its 7,567 nets without guides, routed the rest to 2 markers in 37
+# minutes, and stopped on the nets left unrouted. The last session now
+# finds every change of the round against the record of the round's first
+# database, and takes the wires off in one incremental global route.
+proc eco_close {out} {
   remove_fillers
   eco_place_changed
-  set changed [eco_unroute_changed]
-  set neighbours [eco_unroute_neighbours]
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${prefix}_congestion.rpt
-  puts "$prefix: [expr {$changed + $neighbours}] nets to route again ($neighbours beside changed cells) after [elapsed]"
   write_db $out
+}
+
+# ----------------------------------------------------------------------------
+# The record of the round's first database
+# ----------------------------------------------------------------------------
+
+# Each instance's place, orientation and cell, and each net's pins, as
+# eco_snapshot keeps them, one Tcl list a line.
+proc eco_snapshot_save {path} {
+  set handle [open $path.new w]
+  dict for {name state} $::eco_before {
+    puts $handle [list inst $name {*}$state]
+  }
+  dict for {name pins} $::eco_net_before {
+    puts $handle [list net $name $pins]
+  }
+  close $handle
+  file rename -force $path.new $path
+}
+
+proc eco_snapshot_load {path} {
+  set ::eco_before [dict create]
+  set ::eco_net_before [dict create]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    switch -- [lindex $line 0] {
+      inst {
+        if {[llength $line] != 6} {
+          error "eco_snapshot_load: cannot read '$line' in $path"
+        }
+        dict set ::eco_before [lindex $line 1] [lrange $line 2 end]
+      }
+      net {
+        dict set ::eco_net_before [lindex $line 1] [lindex $line 2]
+      }
+      default {
+        error "eco_snapshot_load: cannot read '$line' in $path"
+      }
+    }
+  }
+  close $handle
+  if {![dict size $::eco_before] || ![dict size $::eco_net_before]} {
+    error "eco_snapshot_load: $path holds no instances or no nets"
+  }
 }

@@ -247,8 +247,10 @@ run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
        ``link_*`` net, the new inner ones included, is kept out of repair.
        A pin whose miss sign-off reads 2 ps larger stays open.
      - medium
-     - The third repair round (``flow/are_top/eco3.tcl``) gives an input
-       the RVT delay cell where its hold slack at FF stays under 20 ps.
+     - The third repair round (``flow/are_top/eco3_func_ff.tcl``) gives an
+       input the RVT delay cell where its hold slack at FF stays under
+       20 ps and its setup slack at SS is at least 100 ps; run 19 swapped
+       164, and its route has not finished.
      - sign-off timing of run 18, hold at FF
      - open: the link inputs' worst hold at FF is +11.9 ps of 1,752
        endpoints in run 18's sign-off at the top (run 17: 352 endpoints at

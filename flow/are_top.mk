@@ -263,7 +263,7 @@ $(ARE_TOP_BUILD)/5_eco2.odb: $(ARE_TOP_BUILD)/5_eco2.stamp
 # scan enable nets and the nets that the second route's markers name new
 # guides and puts the fill back. Its route is the second round's session
 # (eco_route.tcl).
-eco3-are_top: $(ARE_TOP_BUILD)/5_eco3.odb
+eco3-are_top: $(ARE_TOP_BUILD)/5_eco3_vt.odb
 
 ARE_TOP_ECO3 := $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_PORT_LIB) $(ARE_PORT_LIB_FF) flow/common/kit.tcl \
                 flow/are_top/eco_corner.tcl flow/are_top/eco_liberty.tcl flow/are_top/eco_track.tcl flow/are_top/eco_insert.tcl flow/are_top/eco_repair.tcl
@@ -310,9 +310,13 @@ $(ARE_TOP_BUILD)/5_eco3.snapshot: $(ARE_TOP_BUILD)/5_eco3_ss.odb
 	@test -s $@
 
 $(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb $(ARE_TOP_BUILD)/5_eco3.snapshot \
-    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
+    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt $(ARE_TOP_BUILD)/5_1_grt.guide \
     $(ARE_TOP_ECO3) flow/are_top/eco3.tcl FORCE
 	$(call write_stamp,eco3_edit)
+
+# The top's global route stage writes its guides beside its database.
+$(ARE_TOP_BUILD)/5_1_grt.guide: $(ARE_TOP_BUILD)/5_1_grt.odb
+	@test -s $@
 
 # The second route writes its markers beside its database.
 $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt: $(ARE_TOP_BUILD)/5_eco2.odb
@@ -330,6 +334,8 @@ $(ARE_TOP_BUILD)/5_eco3.odb: $(ARE_TOP_BUILD)/5_eco3.stamp
 
 # The third round's route is extracted, and clock gates whose enable still
 # misses setup take their LVT twin, which needs no route (eco3_vt.tcl).
+# No route of the third round has finished yet (runs/12_top_eco3.rst), so
+# the final stage still reads the second round's database.
 $(ARE_TOP_BUILD)/5_eco3_spef.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
 	$(call write_stamp,eco3_spef)
 
@@ -343,7 +349,7 @@ $(ARE_TOP_BUILD)/5_eco3_vt.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_BUILD)/5
 $(ARE_TOP_BUILD)/5_eco3_vt.odb: $(ARE_TOP_BUILD)/5_eco3_vt.stamp
 	$(call run_top,flow/are_top/eco3_vt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco3_vt)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco3_vt.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

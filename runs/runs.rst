@@ -29,6 +29,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 16   are_top    f642903     4582f5f      signoff   -54.1      -904.2   -24.2    52    99,764       08_top_routed.rst
 17   are_top    f642903     6dd66d1      signoff   -71.5      -799.2   -23.9    1     99,784       09_top_eco.rst
 18   are_top    f642903     08fd0a1      signoff   -64.7      -414.5   -41.4    232   100,160      10_top_eco2.rst
+19   are_top    f642903     1740a28      eco sess. -42.7      -49.1    10.0     n/a   100,217      12_top_eco3.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -71,6 +72,13 @@ repair), its route in a session of its own bounded by hand at five
 iterations, its final database and GDS, and the top's third whole sign-off
 run; its DRC column counts sign-off's routing markers, and its slack is
 sign-off's (setup at SS, hold at FF, mode func).
+
+Run 19 is a third repair round on run 18's routed database, one session
+a mode and corner with the clock gates timed as sign-off times them; its
+slack is the SS session's after repair, on extracted wires with the
+changed nets estimated from placement (setup), and the FF session's (hold,
+mode func). None of its three routes finished, so it has no final
+database or sign-off run.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -24,9 +24,14 @@ LVS shorts and DRC spacing markers beside them; setup (-64.7 ps on
 `cfg_steps`), hold on seven endpoints in the two modes and slew on nine
 pins also miss. The DRC's M4.W.3 markers are a limit of sign-off itself,
 with `scripts/drc_blackbox_pins.py` standing in. A third repair round
-(`make eco3-are_top`) times each mode and corner in a session of its own
-with the kit's clock gates timed as sign-off times them; its sessions ran
-(run 19) and its route is not yet finished, so every figure below is still
+(`make eco3-are_top`, run 19, `runs/12_top_eco3.rst`) times each mode and
+corner in a session of its own with the kit's clock gates timed as
+sign-off times them, which the flow's earlier shift-mode repairs did not
+do: its sessions saw the shift-mode hold misses that sign-off reads
+(-160.4 ps at SS) and repaired every path to within margin but one clock
+gate enable. None of its routes finished within the session (the guides
+that its nets need were lost in run 18's route session), so the final
+stage still reads the second round's database and every figure below is
 run 18's. The project's own checks on run 18's final netlists pass, but for
 flat timing. The design as a whole is open; every miss is a row of
 `signoff/pending`.
@@ -99,7 +104,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
 | `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
-| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, in one session a mode and corner as sign-off times them, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF, then the scan enable nets and the nets that the second route's markers name routed again; after its route, clock gates whose enable misses setup take their LVT twin (`eco3_vt.tcl`) and the final stage reads that database |
+| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, in one session a mode and corner, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every net that the round changed, the nets beside them, the scan enable nets and the second route's marker nets lose their wires and take new guides, the route follows, and clock gates whose enable misses setup take their LVT twin (`eco3_vt.tcl`); no route of it has finished (run 19), so the final stage does not read it |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
 | `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed route alone takes about two and a half hours at 12 threads (run 16), and the top's open items make the run fail |

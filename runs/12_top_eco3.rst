@@ -155,6 +155,28 @@ the nets whose wires the round takes off new guides among them; 673 of
 the 7,237, among them the 555 that the round made, keep the box alone,
 within which the detailed router routes them on M2 and M3.
 
+Flat timing with the clock gates timed
+======================================
+
+The flat check read the kit's flop libraries as they are too, and in
+mode shift it left every register behind a clock gate untimed. It now
+reads the same run-time copies (``scripts/flat_timing.tcl``). Run again
+on run 18's files (``build/checks_run19``), it gives:
+
+.. code-block:: text
+
+   mode   corner  setup WNS  hold WNS          before (run 18's check)
+   func   SS        -64.7     -19.7            -64.7   -19.7
+   func   FF        181.9     -41.4            181.9   -41.4
+   shift  SS        560.1    -196.5            539.5   -11.3
+   shift  FF        843.9     -88.5            841.5    -5.0
+
+   FLAT-TIMING FAIL
+
+Inside the partitions every mode and corner still meets. The shift
+figures now lie near sign-off's top alone (-155.1 and -90.2 ps), where
+run 18's check had read -11.3 and -5.0 ps.
+
 The routes of run 19
 ====================
 

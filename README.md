@@ -87,7 +87,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 18 | met |
 | Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: 232 markers in sign-off's routing check and 55 LVS shorts, after a route of the second repair round bounded by hand at five iterations (run 17: 1 marker, LVS clean), DRC markers of four spacing rules beside them, and 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes) | runs 10 and 18 (flow 08fd0a1) | partition met, top open |
 | Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 18 | met |
-| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -64.7 ps (SS), hold -19.7 ps (SS) and -41.4 ps (FF; the link inputs -2.9 ps, where the top's own run reads +11.9 ps); shift: hold -11.3 ps (SS) and -5.0 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py) | scripts/flat_timing.tcl on run 18 (runs/10_top_eco2.rst) | open |
+| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -64.7 ps (SS), hold -19.7 ps (SS) and -41.4 ps (FF; the link inputs -2.9 ps, where the top's own run reads +11.9 ps); shift: hold -196.5 ps (SS) and -88.5 ps (FF), now that the check times the registers behind clock gates in mode shift as sign-off does (it read -11.3 and -5.0 ps before); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py) | scripts/flat_timing.tcl on run 18's files, run again with run 19's check (runs/12_top_eco3.rst) | open |
 
 ## Using the repository
 
@@ -99,7 +99,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |

@@ -310,20 +310,16 @@ $(ARE_TOP_BUILD)/5_eco3.snapshot: $(ARE_TOP_BUILD)/5_eco3_ss.odb
 	@test -s $@
 
 $(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb $(ARE_TOP_BUILD)/5_eco3.snapshot \
-    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt $(ARE_TOP_BUILD)/5_1_grt.guide \
-    $(ARE_TOP_ECO3) flow/are_top/eco3.tcl FORCE
+    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
+    $(ARE_TOP_ECO3) flow/are_top/eco3.tcl flow/are_top/wire_guides.py FORCE
 	$(call write_stamp,eco3_edit)
-
-# The top's global route stage writes its guides beside its database.
-$(ARE_TOP_BUILD)/5_1_grt.guide: $(ARE_TOP_BUILD)/5_1_grt.odb
-	@test -s $@
 
 # The second route writes its markers beside its database.
 $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt: $(ARE_TOP_BUILD)/5_eco2.odb
 	@test -f $@
 
 $(ARE_TOP_BUILD)/5_eco3_edit.odb: $(ARE_TOP_BUILD)/5_eco3_edit.stamp
-	$(call run_top,flow/are_top/eco3.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco3_edit)
+	$(call run_top,flow/are_top/eco3.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS PYTHON=$(PYTHON),5_eco3_edit)
 
 $(ARE_TOP_BUILD)/5_eco3.stamp: $(ARE_TOP_BUILD)/5_eco3_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
 	$(call write_stamp,eco3)

@@ -8,8 +8,8 @@
 # database that the first session wrote, every net whose pins or cells
 # changed in the round loses its wires, with the signal nets of the cells
 # beside a changed one, the scan enable nets and the nets that the second
-# route's markers name; fill goes back, and an incremental global route
-# gives them guides. The route runs in a session of its own
+# route's markers name; fill goes back, and a global route of the nets
+# without wires gives them guides. The route runs in a session of its own
 # (eco_route.tcl), which keeps the wires of every net that has them.
 #
 # An incremental global route gives guides only to nets that had guides
@@ -22,16 +22,26 @@
 # gave every net guides in 8.75 minutes, but it routed the nets to route
 # again through the kept wires as if they were not there: the detailed
 # route read 68,018 markers after its first iteration (6,195 in the first
-# route) and was stopped. Every net now takes its guides of the top's
-# global route stage (5_1_grt.guide) before the incremental route starts;
-# the nets that the round made, which are not in that file, have a pin
-# taken off and put back in the window.
+# route) and was stopped. With the guides of the top's global route stage
+# (5_1_grt.guide) for every net it had, and a box over the pins of the
+# others, every net had guides, but that stage's guides are older than
+# both repair rounds, the nets that only lost their wires kept them as
+# they were, and 673 nets stayed in their boxes on M2 and M3: the detailed
+# route read 60,410 markers after its first iteration and 9,024 after its
+# second, and was stopped. Every net that has wires now takes guides that
+# follow them (wire_guides.py), and the nets that changed and the nets
+# without wires are routed globally on their own (grt::add_net_to_route)
+# among those guides. The incremental route (-start_incremental,
+# -end_incremental), with a pin of each taken off and put back, left all
+# 1,183 of them in their boxes over their pins in this form of the
+# session: after guides read from a file it routed none of them again.
 
 source $::env(FLOW_DIR)/are_top/eco_corner.tcl
 source $::env(FLOW_DIR)/are_top/eco_track.tcl
 source $::env(FLOW_DIR)/are_top/eco_repair.tcl
 
 read_db $build_dir/5_eco3_shift_ff.odb
+set ::eco_started [clock seconds]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 eco_snapshot_load $build_dir/5_eco3.snapshot
@@ -52,84 +62,69 @@ proc eco_inst_changed {inst} {
         || [regsub {_(L|R|SL)$} [lindex $before 3] {}] ne [regsub {_(L|R|SL)$} [lindex $now 3] {}]}
 }
 
-set guide_file $build_dir/5_1_grt.guide
-if {![file exists $guide_file]} {
-  error "eco3: no $guide_file"
-}
-# The nets made after that stage, by the repair rounds, are not in the
-# file: each takes a box over its pins on M2 and on M3, which the
-# incremental route replaces as it routes the net again.
-set handle [open $guide_file]
-set guide_text [read $handle]
-close $handle
-set in_file [dict create]
-foreach {-> name} [regexp -all -inline -line {^([^\s()]+)$} $guide_text] {
-  dict set in_file $name 1
-}
+# Every net whose pins or cells changed in the round loses its wires first,
+# so that it is routed globally again below.
+set changed [eco_unroute_changed]
+puts "eco3: $changed nets changed in the round lose their wires after [elapsed]"
+
+# Every net that keeps its wires here takes guides that follow them
+# (wire_guides.py reads them from a DEF of this database), so that the
+# global route counts the routed wires where they are, and a net that
+# loses its wires below is routed again where it ran.
+set wires_def $build_dir/5_eco3_wires.def
+write_def $wires_def
 set start_guides $build_dir/5_eco3_start.guide
-set handle [open $start_guides.new w]
-puts -nonewline $handle $guide_text
-unset guide_text
-set boxed 0
-set margin [expr {round(1.0 * $dbu)}]
-set die [$block getDieArea]
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+puts [exec $python $::env(FLOW_DIR)/are_top/wire_guides.py $wires_def $start_guides]
+file delete $wires_def
+set wired 0
+set bare 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $in_file [$net getName]]
-      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] ok x y
-    lappend xs $x
-    lappend ys $y
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  } else {
+    incr bare
   }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}]
-  set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}]
-  set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
-  set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]
-  puts $handle "[$net getName]\n(\n$x0 $y0 $x1 $y1 M2\n$x0 $y0 $x1 $y1 M3\n)"
-  incr boxed
 }
-close $handle
-file rename -force $start_guides.new $start_guides
-puts "eco3: [dict size $in_file] nets take the global route stage's guides, $boxed a box over their pins"
+puts "eco3: $wired nets of two pins or more have wires and take guides that follow them, $bare have none"
 read_guides $start_guides
+set missing {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend missing [$net getName]
+  }
+}
+if {[llength $missing]} {
+  error "eco3: [llength $missing] nets with wires have no guides after read_guides, [lindex $missing 0] first"
+}
 
 set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
 set_global_routing_layer_adjustment M3 $route_adjustment_m3
 set_global_routing_layer_adjustment $guide_top_layer 1.0
-global_route -start_incremental
-set ::eco_started [clock seconds]
 
-set made 0
+# The nets without wires are routed globally on their own; the guides of
+# every other net stay as they were read.
+set to_route {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || ![llength [$net getITerms]]
+  if {[$net isSpecial] || [$net getWire] ne "NULL"
       || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-  $net setDoNotTouch $kept
-  incr made
+  grt::add_net_to_route $net
+  lappend to_route [$net getName]
 }
-puts "eco3: $made nets without wires given to the global router again"
-set changed [eco_unroute_changed]
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $report_dir/5_eco3_congestion.rpt
+puts "eco3: [llength $to_route] nets without wires routed globally after [elapsed]"
+
 set neighbours [eco_unroute_neighbours]
-puts "eco3: $changed nets changed in the round and $neighbours beside changed cells to route again after [elapsed]"
+puts "eco3: $neighbours nets beside changed cells to route again after [elapsed]"
 set scan_enable [eco_unroute_scan_enable]
 set marked [eco_unroute_marker_nets $report_dir/5_eco2_drc.rpt]
 puts "eco3: $scan_enable scan enable nets and $marked nets named by the second route's markers to route again after [elapsed]"
@@ -143,9 +138,6 @@ foreach cell $fill_cells {
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco3_congestion.rpt
-puts "eco3: guides written after [elapsed]"
 
 # Every net of two pins or more has its wires or guides to route on.
 set bare {}

@@ -30,6 +30,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 17   are_top    f642903     6dd66d1      signoff   -71.5      -799.2   -23.9    1     99,784       09_top_eco.rst
 18   are_top    f642903     08fd0a1      signoff   -64.7      -414.5   -41.4    232   100,160      10_top_eco2.rst
 19   are_top    f642903     1740a28      eco sess. -42.7      -49.1    10.0     n/a   100,217      12_top_eco3.rst
+20   are_top    f642903     9c5afc2      route     n/a        n/a      n/a      703   n/a          13_top_eco3_route.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -79,6 +80,12 @@ slack is the SS session's after repair, on extracted wires with the
 changed nets estimated from placement (setup), and the FF session's (hold,
 mode func). None of its three routes finished, so it has no final
 database or sign-off run.
+
+Run 20 is the route of run 19's repair, with guides that follow the
+routed wires (``wire_guides.py``) and a global route of its own for the
+nets without wires; its DRC column counts the router's markers after its
+last finished iteration (the tenth of its second round), when it was
+stopped unfinished, so it has no final database or sign-off run either.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

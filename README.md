@@ -29,8 +29,11 @@ corner in a session of its own with the kit's clock gates timed as
 sign-off times them, which the flow's earlier shift-mode repairs did not
 do: its sessions saw the shift-mode hold misses that sign-off reads
 (-160.4 ps at SS) and repaired every path to within margin but one clock
-gate enable. None of its routes finished within the session (the guides
-that its nets need were lost in run 18's route session), so the final
+gate enable. None of its routes has finished: run 19's lacked guides, and
+run 20 (`runs/13_top_eco3_route.rst`), with guides that follow the
+routed wires, came down to 703 markers after ten iterations and was
+stopped, held in the crossbar core, which the three rounds have filled
+to 53% cell utilisation against 15% for the whole top. So the final
 stage still reads the second round's database and every figure below is
 run 18's. The project's own checks on run 18's final netlists pass, but for
 flat timing. The design as a whole is open; every miss is a row of
@@ -85,7 +88,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition passes both | signoff mutants | met |
 | Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 18 | met |
 | Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 18 | met |
-| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: 232 markers in sign-off's routing check and 55 LVS shorts, after a route of the second repair round bounded by hand at five iterations (run 17: 1 marker, LVS clean), DRC markers of four spacing rules beside them, and 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes) | runs 10 and 18 (flow 08fd0a1) | partition met, top open |
+| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: 232 markers in sign-off's routing check and 55 LVS shorts, after a route of the second repair round bounded by hand at five iterations (run 17: 1 marker, LVS clean; the third round's route, run 20, stopped at 703 router markers after ten iterations), DRC markers of four spacing rules beside them, and 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes) | runs 10 and 18 (flow 08fd0a1), run 20 (flow 9c5afc2) | partition met, top open |
 | Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 18 | met |
 | Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -64.7 ps (SS), hold -19.7 ps (SS) and -41.4 ps (FF; the link inputs -2.9 ps, where the top's own run reads +11.9 ps); shift: hold -196.5 ps (SS) and -88.5 ps (FF), now that the check times the registers behind clock gates in mode shift as sign-off does (it read -11.3 and -5.0 ps before); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py) | scripts/flat_timing.tcl on run 18's files, run again with run 19's check (runs/12_top_eco3.rst) | open |
 
@@ -104,7 +107,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
 | `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
-| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, in one session a mode and corner, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every net that the round changed, the nets beside them, the scan enable nets and the second route's marker nets lose their wires and take new guides, the route follows, and clock gates whose enable misses setup take their LVT twin (`eco3_vt.tcl`); no route of it has finished (run 19), so the final stage does not read it |
+| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, in one session a mode and corner, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every net that the round changed, the nets beside them, the scan enable nets and the second route's marker nets lose their wires; each keeps guides that follow its old wires (`wire_guides.py`), the changed and new nets take a global route of their own among them, the route follows, and clock gates whose enable misses setup take their LVT twin (`eco3_vt.tcl`); no route of it has finished (runs 19 and 20), so the final stage does not read it |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
 | `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed route alone takes about two and a half hours at 12 threads (run 16), and the top's open items make the run fail |

@@ -259,10 +259,7 @@ $(ARE_TOP_BUILD)/5_eco2.odb: $(ARE_TOP_BUILD)/5_eco2.stamp
 # them (eco_corner.tcl): functional mode at SS (clock leaf buffers, slew
 # repeaters, delay cells ahead of clock gates, setup and hold repair), at
 # FF (the link inputs' delay cells by their hold slack, hold repair), then
-# shift-mode hold at SS and at FF; a last session (eco3.tcl) gives the
-# scan enable nets and the nets that the second route's markers name new
-# guides and puts the fill back. Its route is the second round's session
-# (eco_route.tcl).
+# shift-mode hold at SS and at FF.
 eco3-are_top: $(ARE_TOP_BUILD)/5_eco3_vt.odb
 
 ARE_TOP_ECO3 := $(ARE_TOP_BUILD)/5_eco2.spef $(ARE_PORT_LIB) $(ARE_PORT_LIB_FF) flow/common/kit.tcl \
@@ -284,10 +281,11 @@ $(ARE_TOP_BUILD)/5_eco3_ss.odb: $(ARE_TOP_BUILD)/5_eco3_ss.stamp
 
 $(ARE_TOP_BUILD)/5_eco3_ff.stamp: $(ARE_TOP_BUILD)/5_eco3_ss.odb $(ARE_TOP_ECO3) $(ARE_TOP_SDC) \
     flow/are_top/eco3_func_ff.tcl FORCE
-	$(call write_stamp,eco3_ff)
+	$(call write_stamp,eco3_ff ECO_SECOND_CORNER=SS)
 
+# Hold repair at FF sees setup at SS too (eco_corner.tcl).
 $(ARE_TOP_BUILD)/5_eco3_ff.odb: $(ARE_TOP_BUILD)/5_eco3_ff.stamp
-	$(call run_top,flow/are_top/eco3_func_ff.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=FF,5_eco3_ff)
+	$(call run_top,flow/are_top/eco3_func_ff.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=FF ECO_SECOND_CORNER=SS,5_eco3_ff)
 
 $(ARE_TOP_BUILD)/5_eco3_shift_ss.stamp: $(ARE_TOP_BUILD)/5_eco3_ff.odb $(ARE_TOP_ECO3) constraints/are_top.shift.sdc \
     flow/are_top/eco3_shift.tcl FORCE
@@ -305,33 +303,32 @@ $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb: $(ARE_TOP_BUILD)/5_eco3_shift_ff.stamp
 	$(call run_top,flow/are_top/eco3_shift.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=FF SHIFT_SDC=$(CURDIR)/constraints/are_top.shift.sdc \
 	  ECO_IN=$(ARE_TOP_BUILD)/5_eco3_shift_ss.odb ECO_OUT=$@,5_eco3_shift_ff)
 
-# The first session writes the record of the second round's database.
-$(ARE_TOP_BUILD)/5_eco3.snapshot: $(ARE_TOP_BUILD)/5_eco3_ss.odb
-	@test -s $@
+# The route that kept the second round's wires and rerouted the changes did
+# not converge (runs 19 and 20), so the last session's database loses every
+# signal wire; the crossbar core's densest bins are spread by padding, and
+# every net is routed globally (eco3_grt.tcl) and then in detail from those
+# guides as the main flow's route does (eco3_route.tcl).
+$(ARE_TOP_BUILD)/5_eco3_grt.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb $(ARE_TOP_ECO3) $(ARE_TOP_SDC) \
+    flow/are_top/eco3_grt.tcl FORCE
+	$(call write_stamp,eco3_grt)
 
-$(ARE_TOP_BUILD)/5_eco3_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_shift_ff.odb $(ARE_TOP_BUILD)/5_eco3.snapshot \
-    $(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt \
-    $(ARE_TOP_ECO3) flow/are_top/eco3.tcl flow/are_top/wire_guides.py FORCE
-	$(call write_stamp,eco3_edit)
+$(ARE_TOP_BUILD)/5_eco3_grt.odb: $(ARE_TOP_BUILD)/5_eco3_grt.stamp
+	$(call run_top,flow/are_top/eco3_grt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco3_grt)
 
-# The second route writes its markers beside its database.
-$(ARE_TOP_BUILD)/reports/5_eco2_drc.rpt: $(ARE_TOP_BUILD)/5_eco2.odb
-	@test -f $@
-
-$(ARE_TOP_BUILD)/5_eco3_edit.odb: $(ARE_TOP_BUILD)/5_eco3_edit.stamp
-	$(call run_top,flow/are_top/eco3.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS PYTHON=$(PYTHON),5_eco3_edit)
-
-$(ARE_TOP_BUILD)/5_eco3.stamp: $(ARE_TOP_BUILD)/5_eco3_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
+$(ARE_TOP_BUILD)/5_eco3.stamp: $(ARE_TOP_BUILD)/5_eco3_grt.odb $(ARE_TOP_LATE) flow/are_top/eco3_route.tcl FORCE
 	$(call write_stamp,eco3)
 
+# Run 16's route of every net came to 52 markers at its tenth iteration,
+# still falling; this one may take up to sixteen.
+ARE_TOP_ECO3_END_ITER := 16
 $(ARE_TOP_BUILD)/5_eco3.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco3.odb: $(ARE_TOP_BUILD)/5_eco3.stamp
-	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco3,ECO_STAGE=5_eco3)
+	$(call run_top,flow/are_top/eco3_route.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
+	  ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco3)
 
 # The third round's route is extracted, and clock gates whose enable still
 # misses setup take their LVT twin, which needs no route (eco3_vt.tcl).
-# No route of the third round has finished yet (runs/12_top_eco3.rst), so
-# the final stage still reads the second round's database.
+# The final stage reads that database.
 $(ARE_TOP_BUILD)/5_eco3_spef.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
 	$(call write_stamp,eco3_spef)
 
@@ -340,12 +337,12 @@ $(ARE_TOP_BUILD)/5_eco3.spef: $(ARE_TOP_BUILD)/5_eco3_spef.stamp
 
 $(ARE_TOP_BUILD)/5_eco3_vt.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_BUILD)/5_eco3.spef $(ARE_TOP_ECO3) $(ARE_TOP_SDC) \
     flow/are_top/eco3_vt.tcl FORCE
-	$(call write_stamp,eco3_vt)
+	$(call write_stamp,eco3_vt ECO_SECOND_CORNER=FF)
 
 $(ARE_TOP_BUILD)/5_eco3_vt.odb: $(ARE_TOP_BUILD)/5_eco3_vt.stamp
-	$(call run_top,flow/are_top/eco3_vt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco3_vt)
+	$(call run_top,flow/are_top/eco3_vt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco3_vt)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco2.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco3_vt.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

@@ -2,6 +2,11 @@
 # eco3.tcl  Third repair round: the nets to route again, and fill
 # ============================================================================
 
+# Not on make's path since run 21: this session and wire_guides.py made
+# the guides of run 20's route, which kept every other wire and did not
+# converge (runs/13_top_eco3_route.rst). The round's route now starts from
+# no wires (eco3_grt.tcl, eco3_route.tcl). Kept as the record of run 20.
+
 # The last session of the round, after the four timing sessions
 # (eco3_func_ss.tcl, eco3_func_ff.tcl, eco3_shift.tcl at SS and at FF),
 # which keep every wire. Against the record of the second round's

@@ -3,7 +3,10 @@
 # ============================================================================
 
 # The link inputs' delay cells by their hold slack at FF, with the setup
-# slack that the SS session wrote, then hold repair at FF.
+# slack that the SS session wrote, then hold repair at FF. The session
+# loads SS as well (ECO_SECOND_CORNER=SS), so that the hold buffers keep
+# setup at SS; the figures that it reports are the worse of the two
+# corners.
 
 source $::env(FLOW_DIR)/are_top/eco_corner.tcl
 source $::env(FLOW_DIR)/are_top/eco_track.tcl

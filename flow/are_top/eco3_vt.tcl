@@ -11,8 +11,9 @@
 # twin is faster from clock to gated clock and has a shorter setup at the
 # enable. Each gate whose enable misses setup at SS takes the LVT twin if
 # that raises its slack. Its registers then see the clock earlier, and
-# their data inputs must keep 10 ps of setup at SS; the paths that they
-# launch gain, and hold at FF is sign-off's to judge.
+# their data inputs must keep 10 ps of setup at SS and 5 ps of hold at SS
+# and FF (the session loads FF as well, ECO_SECOND_CORNER); the paths that
+# they launch gain.
 
 source $::env(FLOW_DIR)/are_top/eco_corner.tcl
 source $::env(FLOW_DIR)/are_top/eco_track.tcl
@@ -26,7 +27,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 load_parasitics
-read_spef -corner SS $spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $spef
+}
 report_stage 5_eco3_vt_before
 
 set db [ord::get_db]
@@ -49,27 +52,33 @@ foreach inst [$::block getInsts] {
   eco_reload_parasitics $spef
   set after [get_property [get_pins "[$inst getName]/ENA"] slack_max]
   set setup 1e9
+  set hold 1e9
   foreach register [eco_gated_registers [[$inst findITerm GCLK] getNet]] {
     foreach iterm [$register getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set value [get_property [get_pins "[$register getName]/[[$iterm getMTerm] getName]"] slack_max]
+      set pin [get_pins "[$register getName]/[[$iterm getMTerm] getName]"]
+      set value [get_property $pin slack_max]
       if {$value ne "INF" && $value ne ""} {
         set setup [expr {min($setup, $value)}]
       }
+      set value [get_property $pin slack_min]
+      if {$value ne "INF" && $value ne ""} {
+        set hold [expr {min($hold, $value)}]
+      }
     }
   }
-  if {$after <= $before || $setup < 10.0} {
+  if {$after <= $before || $setup < 10.0 || $hold < 5.0} {
     $inst swapMaster [$db findMaster $master]
     eco_reload_parasitics $spef
-    puts [format "eco3_vt: %s stays %s (enable %.1f ps, %.1f ps as LVT, registers' setup %.1f ps)" \
-      [$inst getName] $master $before $after $setup]
+    puts [format "eco3_vt: %s stays %s (enable %.1f ps, %.1f ps as LVT, registers' setup %.1f ps, hold %.1f ps)" \
+      [$inst getName] $master $before $after $setup $hold]
     continue
   }
   incr swapped
-  puts [format "eco3_vt: %s to %s_L, enable %.1f ps before, %.1f ps after, registers' setup %.1f ps" \
-    [$inst getName] $stem $before $after $setup]
+  puts [format "eco3_vt: %s to %s_L, enable %.1f ps before, %.1f ps after, registers' setup %.1f ps, hold %.1f ps" \
+    [$inst getName] $stem $before $after $setup $hold]
 }
 report_stage 5_eco3_vt_after
 puts "eco3_vt: $swapped clock gates swapped"

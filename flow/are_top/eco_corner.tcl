@@ -21,7 +21,20 @@ set eco_corner $::env(ECO_CORNER)
 if {$eco_corner ni {SS FF}} {
   error "eco_corner: ECO_CORNER must be SS or FF, not $eco_corner"
 }
-set flow_corners [list $eco_corner]
+# A session may load the other corner as well (ECO_SECOND_CORNER): a hold
+# repair at FF loads SS, so that its buffers keep setup at SS. Run 19's functional FF session, at FF alone,
+# read setup at +211.5 ps while its 389 hold buffers took setup at SS from
+# -42.7 to -123.7 ps (run 21's global route: two HB4xp67 cells, 168 ps, on
+# the path to m_axis_tdata[226]). The functional mode has no generated
+# clock, whose latency two corners would mix.
+set eco_corners [list $eco_corner]
+if {[info exists ::env(ECO_SECOND_CORNER)] && $::env(ECO_SECOND_CORNER) ne ""} {
+  if {$::env(ECO_SECOND_CORNER) ni {SS FF} || $::env(ECO_SECOND_CORNER) eq $eco_corner} {
+    error "eco_corner: ECO_SECOND_CORNER must be the other of SS and FF, not $::env(ECO_SECOND_CORNER)"
+  }
+  lappend eco_corners $::env(ECO_SECOND_CORNER)
+}
+set flow_corners $eco_corners
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/are_top/eco_liberty.tcl
@@ -33,12 +46,14 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
-define_corners $eco_corner
-foreach lib [kit_libs $eco_corner] {
-  read_liberty -corner $eco_corner [eco_flop_library $lib $build_dir/liberty]
+define_corners {*}$eco_corners
+foreach corner $eco_corners {
+  foreach lib [kit_libs $corner] {
+    read_liberty -corner $corner [eco_flop_library $lib $build_dir/liberty]
+  }
+  read_liberty -corner $corner $kit_macro_lib
+  read_liberty -corner $corner [expr {$corner eq "FF" ? $::env(PORT_LIB_FF) : $::env(PORT_LIB)}]
 }
-read_liberty -corner $eco_corner $kit_macro_lib
-read_liberty -corner $eco_corner [expr {$eco_corner eq "FF" ? $::env(PORT_LIB_FF) : $::env(PORT_LIB)}]
 
 proc load_parasitics {} {
   global kit_dir
@@ -106,7 +121,9 @@ proc eco_open {db sdc spef} {
   apply_dont_use
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   estimate_parasitics -placement
-  read_spef -corner $eco_corner $spef
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
   eco_snapshot
   set ::eco_started [clock seconds]
 }
@@ -116,9 +133,10 @@ proc eco_open {db sdc spef} {
 # (inconsistent parasitics state). Every net is estimated again and the
 # SPEF read again; a swap keeps the wires, so the SPEF still holds.
 proc eco_reload_parasitics {spef} {
-  global eco_corner
   estimate_parasitics -placement
-  read_spef -corner $eco_corner $spef
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc elapsed {} {

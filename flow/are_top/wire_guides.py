@@ -10,9 +10,10 @@ GCELLGRID. A net without wires gets nothing. The script stops on any
 routing element that it does not read, so that no wire is left out
 unseen; it prints the count of nets and boxes that it wrote.
 
-The third repair round of the top (eco3.tcl) uses it so that an
-incremental global route starts from where the wires are, and so that
-every net that it routes again has guides.
+The third repair round of the top (eco3.tcl) used it for run 20's route,
+so that an incremental global route started from where the wires were,
+and every net that it routed again had guides. Neither is on make's path
+since run 21, whose route starts from no wires.
 """
 
 import os

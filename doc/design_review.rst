@@ -250,12 +250,13 @@ run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
      - The third repair round (``flow/are_top/eco3_func_ff.tcl``) gives an
        input the RVT delay cell where its hold slack at FF stays under
        20 ps and its setup slack at SS is at least 100 ps; run 19 swapped
-       164, and its route has not finished.
-     - sign-off timing of run 18, hold at FF
-     - open: the link inputs' worst hold at FF is +11.9 ps of 1,752
-       endpoints in run 18's sign-off at the top (run 17: 352 endpoints at
-       -23.9 ps), and -2.9 ps in the flat analysis of run 18, which counts
-       the OCV inside the partition
+       164, and run 21, whose FF session loads SS as well, 57.
+     - sign-off timing of runs 18 and 21, hold at FF
+     - open: the link inputs' worst hold at FF is +3.0 ps
+       (``u_port_xp/link_rx_flit[52]``) in run 21's sign-off at the top
+       (run 18: +11.9 ps; run 17: 352 endpoints at -23.9 ps); the flat
+       analysis of run 18 read -2.9 ps, and that of run 21 reads hold at FF
+       at -8.9 ps worst, whose endpoints were not read further
    * - E2
      - The partition's 450 ps link budget counts 50 ps for the channel,
        which now holds a delay cell.

@@ -31,6 +31,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 18   are_top    f642903     08fd0a1      signoff   -64.7      -414.5   -41.4    232   100,160      10_top_eco2.rst
 19   are_top    f642903     1740a28      eco sess. -42.7      -49.1    10.0     n/a   100,217      12_top_eco3.rst
 20   are_top    f642903     9c5afc2      route     n/a        n/a      n/a      703   n/a          13_top_eco3_route.rst
+21   are_top    f642903     6056756      signoff   -78.5      -853.5   -5.9     1     100,218      14_top_eco3_full_route.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -86,6 +87,13 @@ routed wires (``wire_guides.py``) and a global route of its own for the
 nets without wires; its DRC column counts the router's markers after its
 last finished iteration (the tenth of its second round), when it was
 stopped unfinished, so it has no final database or sign-off run either.
+
+Run 21 is the third repair round again, with its FF hold repair seeing
+setup at SS, routed from no wires: the densest bins padded, a global
+route of every net and a detailed route of every net, its final database
+and GDS, and the top's fourth whole sign-off run; its DRC column counts
+the router's markers after its last iteration, and its slack is
+sign-off's (setup at SS, hold at FF, mode func).
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -13,31 +13,24 @@ registers, the local stream endpoint and the TAP with memory BIST.
 its whole run on the routed database of run 10 gave SIGNOFF PASS, and a
 whole run on the same database under the current lock, which holds the
 die-area goal, passes again and records the GDS that the top merges. The
-top (`are_top`) is routed to GDS with two repair rounds. The second (run
-18, `runs/10_top_eco2.rst`) added the link port buffers, clock leaf
-buffers, slew repeaters and the keep-out's spacing; its whole sign-off run
-passes the clock checks (clock pin slew 55.8 ps at TT against 60 ps), the
-port buffers and the link inputs' hold, which run 17 missed. Its route
-was bounded by hand at five iterations so that the final stage and a whole
-sign-off run fit the working session, and left 232 routing markers, 55
-LVS shorts and DRC spacing markers beside them; setup (-64.7 ps on
-`cfg_steps`), hold on seven endpoints in the two modes and slew on nine
-pins also miss. The DRC's M4.W.3 markers are a limit of sign-off itself,
-with `scripts/drc_blackbox_pins.py` standing in. A third repair round
-(`make eco3-are_top`, run 19, `runs/12_top_eco3.rst`) times each mode and
-corner in a session of its own with the kit's clock gates timed as
-sign-off times them, which the flow's earlier shift-mode repairs did not
-do: its sessions saw the shift-mode hold misses that sign-off reads
-(-160.4 ps at SS) and repaired every path to within margin but one clock
-gate enable. None of its routes has finished: run 19's lacked guides, and
-run 20 (`runs/13_top_eco3_route.rst`), with guides that follow the
-routed wires, came down to 703 markers after ten iterations and was
-stopped, held in the crossbar core, which the three rounds have filled
-to 53% cell utilisation against 15% for the whole top. So the final
-stage still reads the second round's database and every figure below is
-run 18's. The project's own checks on run 18's final netlists pass, but for
-flat timing. The design as a whole is open; every miss is a row of
-`signoff/pending`.
+top (`are_top`) is routed to GDS with three repair rounds. The third
+(`make eco3-are_top`, runs 19 and 21, `runs/12_top_eco3.rst` and
+`runs/14_top_eco3_full_route.rst`) times each mode and corner as sign-off
+does, with the kit's clock gates timed as sign-off times them; its hold
+repair at FF now sees setup at SS, and its route starts from no wires: a
+global route of every net and a detailed route of every net, which came
+to one router marker after 16 iterations (202 minutes), where the rounds'
+routes that kept wires (runs 18 to 20) ended with hundreds. Run 21's whole
+sign-off run of the top passes routing and LVS for the first time since
+run 17, and shift-mode hold at SS (run 18: -155.1 ps). Still open at the
+top: setup -78.5 ps on the stream output's data registers, hold -5.9 ps at
+FF on 8 endpoints, slew on 209 pins at SS, and 187 cells over 30 um from a
+tap, since the round's spread moved taps that were not fixed (the flow now
+holds them; no route has used that yet). The DRC's M4.W.3 markers are a
+limit of sign-off itself, with `scripts/drc_blackbox_pins.py` standing in.
+Every figure below names its run; the flow at the head of the repository
+holds the tap fix, which run 21 (flow `6056756`) did not have. The design
+as a whole is open; every miss is a row of `signoff/pending`.
 
 **RTL freeze** is declared at commit `f642903`: the RTL (`rtl/`) and the
 macro's model (`sim/`) as they stand there are the ones every run from
@@ -54,7 +47,7 @@ both long edges. The placed partition is in `runs/are_port_placed.png`.
 
 ![Routed top](runs/are_top_routed.png)
 
-The routed top of run 18, signal wires only (supply straps and fill
+The routed top of run 21, signal wires only (supply straps and fill
 hidden): the six partitions as outlines, three in each row with the south
 row mirrored, the link ports along the north and south edges with the
 rows of their buffers in the outer channels, and the spine's routing
@@ -67,30 +60,30 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
-| Core clock, top | the same | setup -64.7 ps (func, SS; 13 endpoints), hold -41.4 ps (func, FF; 4 endpoints, the link inputs now met), hold -155.1 ps (shift, SS; 4 endpoints: the first flops of three scan chains and spine_flit[105]; run 17 -228.0 ps) | run 18 (signoff, whole run); RTL f642903, flow 08fd0a1 | open |
-| Clock pin slew, top | at most 60 ps at TT at every register | 55.8 ps worst of 14,697 pins (run 17: 179.7 ps on 3 pins) | run 18 (signoff clocks) | met |
-| Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 9 pins at SS (tree_2460/A 553 ps worst; run 17: 19 pins); 3,504 port buffers, none missing (run 17: none) | run 18 (signoff electrical) | slew open, buffers met |
+| Core clock, top | the same | setup -78.5 ps (func, SS; 29 endpoints, the stream output's data registers behind the read select), hold -5.9 ps (func and shift, FF; 8 endpoints), shift hold at SS met (run 18: setup -64.7 ps, hold -41.4 ps at FF, shift hold -155.1 ps at SS) | run 21 (signoff, whole run); RTL f642903, flow 6056756 | open |
+| Clock pin slew, top | at most 60 ps at TT at every register | 58.6 ps worst of 14,697 registers (run 18: 55.8 ps; run 17: 179.7 ps on 3 pins) | run 21 (signoff clocks) | met |
+| Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 209 pins at SS, 12 at TT, 14 at FF (_083342_/A 648.3 ps worst; run 18: 9 pins); 3,504 port buffers, none missing | run 21 (signoff electrical) | slew open, buffers met |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
 | Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
-| Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 74,377 placed cells without fill, decaps, taps and the partitions, 334,041 placed instances with them | run 18 (signoff size, final stage) | off the estimate |
+| Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 74,934 placed cells without fill, decaps, taps and the partitions, 353,012 placed instances with them | run 21 (signoff size, final stage) | off the estimate |
 | Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,893 placed | run 10 | off the estimate (runs/01), within the plan's limit |
 | Partition shape | 2:1 at 54% starting utilization | 2.0:1 at 54.0% | run 03; flow/check_floorplan.tcl | met |
 | Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.568%, VSS 0.587% at 30.01 mW | run 10 (signoff ir) | met |
-| Static IR drop, top | 1.8% | VDD 1.73%, VSS 1.63% at 213.4 mW, the six partitions' 180.0 mW included | run 18 (signoff ir); flow 08fd0a1 | met |
+| Static IR drop, top | 1.8% | VDD 1.73%, VSS 1.63% at 213.4 mW, the six partitions' 180.0 mW included | run 21 (signoff ir; run 18 the same); flow 6056756 | met |
 | Static IR drop at 1.25 times peak power | 3% per rail, both levels added | VDD 2.875%, VSS 2.780% (partition 0.568% and 0.587% plus the top's 1.729% and 1.634% with the partitions' current, times 1.25 at the measured peak-to-workload ratio of 1.0012); `make ir-reports` on the final databases of runs 10 and 18 gives 2.880% and 2.783% (runs/11_ir_reports.rst) | scripts/peak_activity.py and scripts/ir_peak.py on the partition's whole run and run 18 | met |
 | Peak-to-workload power ratio | every lane and macro busy each cycle | 1.0012 (adder lanes busy 0.9975 at least, macro reads 0.50 and writes 0.48 at the 4-lane ceiling of 0.5 flit a cycle, in sign-off's power window) | scripts/peak_activity.py on the workload run | measured |
 | Macro power | each macro counted at 3.0 mW | 12.07 mW for four (3.0 mW each plus 16 to 18 uW of output switching) | run 10 (signoff power) | met within 0.07 mW |
-| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 18 | met |
+| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 21 | met |
 | Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | no overflow; M4 75.3% and 69.5%, M6 54.5% and 55.6% | run 15 global route; flow d4b549e | open |
 | Strap track shares | partition M5 and M6 at most 15%; top spine M5 and M6 10%, M7 20% | partition within (M5 6.7%, M6 11.4%); top spine M5 6.5%, M6 11.2%, M7 18.2%, M7 over the partitions 36.7% | make ir-reports (scripts/grid_tracks.py) on runs 10 and 18 | open (top M6 and M7) |
 | Testbench | every run passes | 12 of 12 runs | signoff bench at both levels | met |
 | Coverage | 90% of lines and branches | passes | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition passes both | signoff mutants | met |
-| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 18 | met |
-| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 18 | met |
-| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: 232 markers in sign-off's routing check and 55 LVS shorts, after a route of the second repair round bounded by hand at five iterations (run 17: 1 marker, LVS clean; the third round's route, run 20, stopped at 703 router markers after ten iterations), DRC markers of four spacing rules beside them, and 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes) | runs 10 and 18 (flow 08fd0a1), run 20 (flow 9c5afc2) | partition met, top open |
-| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 18 | met |
-| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -64.7 ps (SS), hold -19.7 ps (SS) and -41.4 ps (FF; the link inputs -2.9 ps, where the top's own run reads +11.9 ps); shift: hold -196.5 ps (SS) and -88.5 ps (FF), now that the check times the registers behind clock gates in mode shift as sign-off does (it read -11.3 and -5.0 ps before); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py) | scripts/flat_timing.tcl on run 18's files, run again with run 19's check (runs/12_top_eco3.rst) | open |
+| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 21 | met |
+| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 21 | met |
+| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: sign-off's routing and LVS pass, and the DRC's spacing rules too; the router's own count left one M4 spacing marker between VDD and a clock net at (235.71, 150.40) um, which sign-off's routing check does not report; DRC leaves only 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes); run 18: 232 routing markers and 55 LVS shorts | run 10; run 21 (flow 6056756) | partition met, top met but for the M4.W.3 tool row |
+| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 21 | met |
+| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -78.5 ps (SS), hold -6.9 ps (SS) and -8.9 ps (FF); shift: hold -9.2 ps (SS) and -11.3 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py); run 18: func setup -64.7 ps, hold -41.4 ps (FF), shift hold -196.5 ps (SS) | scripts/flat_timing.tcl on run 21's files | open |
 
 ## Using the repository
 
@@ -102,15 +95,15 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2 |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
 | `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
-| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, in one session a mode and corner, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every net that the round changed, the nets beside them, the scan enable nets and the second route's marker nets lose their wires; each keeps guides that follow its old wires (`wire_guides.py`), the changed and new nets take a global route of their own among them, the route follows, and clock gates whose enable misses setup take their LVT twin (`eco3_vt.tcl`); no route of it has finished (runs 19 and 20), so the final stage does not read it |
+| `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF with SS loaded as well, so that hold buffers keep setup at SS (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every signal wire is dropped, the cells of the densest 10 um bins take a site of padding a side, every net is routed globally (`eco3_grt.tcl`) and then in detail (`eco3_route.tcl`, at most 16 iterations), and clock gates whose enable misses setup take their LVT twin where hold at FF allows (`eco3_vt.tcl`); the final stage reads it |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
-| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed route alone takes about two and a half hours at 12 threads (run 16), and the top's open items make the run fail |
+| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21) at 12 threads, and the top's open items make the run fail |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 20 minutes) |
 | `tests/unit/run.sh`, `tests/port/run.sh` | unit benches of the lanes and BIST, and the partition's development bench |
 

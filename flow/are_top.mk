@@ -8,12 +8,18 @@ YOSYS      ?= yosys
 OPENROAD   ?= openroad
 SIGNOFF    ?= signoff
 
+# Two makes side by side write their temporary stamps under their own
+# process numbers, so that neither moves the other's.
+ifndef MAKE_PID
+MAKE_PID := $(shell echo $$PPID)
+endif
+
 # Same content stamp as the partition's rules, for a standalone run.
 ifndef write_stamp
 define write_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new.$(MAKE_PID) \
+	  && if cmp -s $@.new.$(MAKE_PID) $@; then rm $@.new.$(MAKE_PID); else mv $@.new.$(MAKE_PID) $@; fi
 endef
 FORCE:
 .PHONY: FORCE
@@ -53,7 +59,7 @@ endef
 
 .PHONY: synth-are_top floorplan-are_top place-are_top ir-are_top \
         congestion-are_top bumps-are_top image-are_top check-are_top early-are_top \
-        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top final-are_top gds-are_top signoff-are_top route-image-are_top \
+        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top eco4-are_top final-are_top gds-are_top signoff-are_top route-image-are_top \
         timing-are_top
 
 # ----------------------------------------------------------------------------
@@ -342,7 +348,28 @@ $(ARE_TOP_BUILD)/5_eco3_vt.stamp: $(ARE_TOP_BUILD)/5_eco3.odb $(ARE_TOP_BUILD)/5
 $(ARE_TOP_BUILD)/5_eco3_vt.odb: $(ARE_TOP_BUILD)/5_eco3_vt.stamp
 	$(call run_top,flow/are_top/eco3_vt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco3_vt)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco3_vt.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+# Fourth round on the third round's routed database and its extracted
+# wires (eco4.tcl): slew, setup and hold repair, taps beside cells that
+# the spread left far from one, and guides for the changed nets; its route
+# keeps every other wire (eco_route.tcl). The final stage reads its
+# database.
+eco4-are_top: $(ARE_TOP_BUILD)/5_eco4.odb
+
+$(ARE_TOP_BUILD)/5_eco4_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_vt.odb $(ARE_TOP_BUILD)/5_eco3.spef $(ARE_TOP_ECO3) \
+    $(ARE_TOP_SDC) flow/are_top/taps.tcl flow/are_top/eco4.tcl FORCE
+	$(call write_stamp,eco4_edit ECO_SECOND_CORNER=FF)
+
+$(ARE_TOP_BUILD)/5_eco4_edit.odb: $(ARE_TOP_BUILD)/5_eco4_edit.stamp
+	$(call run_top,flow/are_top/eco4.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco4_edit)
+
+$(ARE_TOP_BUILD)/5_eco4.stamp: $(ARE_TOP_BUILD)/5_eco4_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
+	$(call write_stamp,eco4)
+
+$(ARE_TOP_BUILD)/5_eco4.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
+$(ARE_TOP_BUILD)/5_eco4.odb: $(ARE_TOP_BUILD)/5_eco4.stamp
+	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco4,ECO_STAGE=5_eco4)
+
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

@@ -15,13 +15,19 @@ export FLOW_DIR THREADS
 # Content stamps
 # ----------------------------------------------------------------------------
 
+# Two makes side by side write their temporary stamps under their own
+# process numbers, so that neither moves the other's.
+ifndef MAKE_PID
+MAKE_PID := $(shell echo $$PPID)
+endif
+
 # A stage's stamp holds the hash of its inputs' content and settings. It is
 # rewritten only when that hash changes, so a stage reruns after a real
 # change of an input and never after a mere touch.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new.$(MAKE_PID) \
+	  && if cmp -s $@.new.$(MAKE_PID) $@; then rm $@.new.$(MAKE_PID); else mv $@.new.$(MAKE_PID) $@; fi
 endef
 
 FORCE:

@@ -145,21 +145,6 @@ proc report_use {label} {
   return $shares
 }
 
-# Every held cell must stand where it stood.
-proc eco3_check_held {held} {
-  global block
-  set moved {}
-  dict for {name location} $held {
-    if {[[$block findInst $name] getLocation] ne $location} {
-      lappend moved $name
-    }
-  }
-  if {[llength $moved]} {
-    error "eco3_grt: detailed placement moved [llength $moved] of [dict size $held] tap cells, [lindex $moved 0] first"
-  }
-  puts "eco3_grt: [dict size $held] tap cells held in place"
-}
-
 set shares [report_use "before the spread"]
 
 # The cells of the bins over the share take the padding.
@@ -200,24 +185,8 @@ foreach name $padded {
   lappend padded_cells $cell
 }
 set_placement_padding -instances $padded_cells -left $pad_sites -right $pad_sites
-# Well taps and row end caps stay where the floorplan put them. Most of
-# them were PLACED, not FIXED, and run 21's detailed placement moved 821
-# of them (row end caps by a row), which left 187 cells over 30 um from a
-# tap in sign-off's placement check.
-set held [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
-      || [string match TAPCELL* [[$inst getMaster] getName]]} {
-    dict set held [$inst getName] [$inst getLocation]
-    $inst setPlacementStatus FIRM
-  }
-}
-if {[dict size $held] == 0} {
-  error "eco3_grt: no tap cell found to hold"
-}
 detailed_placement
 check_placement -verbose
-eco3_check_held $held
 
 # Displacement of every cell that moved
 set moved 0

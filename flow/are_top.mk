@@ -349,10 +349,10 @@ $(ARE_TOP_BUILD)/5_eco3_vt.odb: $(ARE_TOP_BUILD)/5_eco3_vt.stamp
 	$(call run_top,flow/are_top/eco3_vt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco3_vt)
 
 # Fourth round on the third round's routed database and its extracted
-# wires (eco4.tcl): slew, setup and hold repair, taps beside cells that
-# the spread left far from one, and guides for the changed nets; its route
-# keeps every other wire (eco_route.tcl). The final stage reads its
-# database.
+# wires (eco4.tcl): slew, setup and hold repair, link input delay cells,
+# and taps beside cells that the spread left far from one. Every net is
+# then routed again, globally (eco4_grt.tcl) and in detail
+# (route_all.tcl), as the third round's were. The final stage reads it.
 eco4-are_top: $(ARE_TOP_BUILD)/5_eco4.odb
 
 $(ARE_TOP_BUILD)/5_eco4_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_vt.odb $(ARE_TOP_BUILD)/5_eco3.spef $(ARE_TOP_ECO3) \
@@ -362,12 +362,20 @@ $(ARE_TOP_BUILD)/5_eco4_edit.stamp: $(ARE_TOP_BUILD)/5_eco3_vt.odb $(ARE_TOP_BUI
 $(ARE_TOP_BUILD)/5_eco4_edit.odb: $(ARE_TOP_BUILD)/5_eco4_edit.stamp
 	$(call run_top,flow/are_top/eco4.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco4_edit)
 
-$(ARE_TOP_BUILD)/5_eco4.stamp: $(ARE_TOP_BUILD)/5_eco4_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
-	$(call write_stamp,eco4)
+$(ARE_TOP_BUILD)/5_eco4_grt.stamp: $(ARE_TOP_BUILD)/5_eco4_edit.odb $(ARE_TOP_ECO3) $(ARE_TOP_SDC) \
+    flow/are_top/eco4_grt.tcl FORCE
+	$(call write_stamp,eco4_grt)
+
+$(ARE_TOP_BUILD)/5_eco4_grt.odb: $(ARE_TOP_BUILD)/5_eco4_grt.stamp
+	$(call run_top,flow/are_top/eco4_grt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco4_grt)
+
+$(ARE_TOP_BUILD)/5_eco4.stamp: $(ARE_TOP_BUILD)/5_eco4_grt.odb $(ARE_TOP_LATE) flow/are_top/route_all.tcl FORCE
+	$(call write_stamp,eco4 $(ARE_TOP_ECO3_END_ITER))
 
 $(ARE_TOP_BUILD)/5_eco4.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco4.odb: $(ARE_TOP_BUILD)/5_eco4.stamp
-	$(call route_rounds,flow/are_top/eco_route.tcl,5_eco4,ECO_STAGE=5_eco4)
+	$(call run_top,flow/are_top/route_all.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
+	  ROUTE_STAGE_IN=5_eco4_grt ROUTE_STAGE_OUT=5_eco4 ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco4)
 
 $(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE

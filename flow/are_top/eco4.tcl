@@ -20,11 +20,11 @@
 #     registers that take the partitions' outputs;
 #   - repair_timing for hold with its margin;
 #   - a tap beside each cell that is too far from one (taps.tcl);
-# and then places the new and resized cells with every other cell held,
-# takes the wires off every changed net and the nets of the cells beside
-# a changed one, and gives those nets guides by an incremental global
-# route among the guides of every other net. The route (eco_route.tcl)
-# keeps every other wire.
+# and then places the new and resized cells with every other cell held.
+# The next stages route every net again, globally (eco4_grt.tcl) and in
+# detail (route_all.tcl), as the third round's did: run 22's route of the
+# changed nets alone, with every other wire kept, stalled at 1,287
+# markers in its ninth iteration (runs/15_top_eco4.rst).
 #
 # Shift mode is not repaired here: its only misses on run 21 were the
 # same 8 entry_flit endpoints at FF, which the functional hold repair
@@ -47,15 +47,6 @@ eco_keep_link_nets
 set slew_pins [llength [eco_slew_violators]]
 puts "eco4: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violated"
 puts "eco4: $slew_pins pins over their slew limit"
-
-# The router is opened before the first edit, so that it gives new guides
-# to every net that this round changes, among the guides of every other net.
-set_routing_layers -signal $min_routing_layer-$guide_top_layer -clock $min_clock_layer-$guide_top_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
-set_global_routing_layer_adjustment M3 $route_adjustment_m3
-set_global_routing_layer_adjustment $guide_top_layer 1.0
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Slew, setup, hold
@@ -188,8 +179,10 @@ set far [taps_far_cells 28.0]
 if {[llength $far]} {
   error "eco4: [llength $far] cells still over 28 um from a tap, [lindex $far 0] first"
 }
-# The placer keeps the rows as its last run read them, and its fill went
-# over the new taps (DPL-0033). A run with every cell held reads them in.
+# The placer keeps the rows as its last run read them: a first version of
+# this stage put fill in the same session, and the fill went over the new
+# taps (DPL-0033). A run with every cell held reads the taps in before the
+# placement check.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -201,25 +194,8 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-set fill_masters {}
-foreach cell $fill_cells {
-  foreach vt $kit_vts {
-    lappend fill_masters [regsub {_[A-Z]+$} $cell _$vt]
-  }
-}
-filler_placement $fill_masters
-global_connect
 check_placement -verbose
 puts "eco4: placed after [elapsed]"
 
-# ----------------------------------------------------------------------------
-# Wires to route again
-# ----------------------------------------------------------------------------
-
-set changed [eco_unroute_changed]
-set neighbours [eco_unroute_neighbours]
-puts "eco4: $changed changed nets and $neighbours nets beside changed cells to route again after [elapsed]"
-
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco4_congestion.rpt
 write_db $build_dir/5_eco4_edit.odb
 puts "eco4: written after [elapsed]"

@@ -32,6 +32,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 19   are_top    f642903     1740a28      eco sess. -42.7      -49.1    10.0     n/a   100,217      12_top_eco3.rst
 20   are_top    f642903     9c5afc2      route     n/a        n/a      n/a      703   n/a          13_top_eco3_route.rst
 21   are_top    f642903     6056756      signoff   -78.5      -853.5   -5.9     1     100,218      14_top_eco3_full_route.rst
+22   are_top    f642903     73e5987      eco sess. 3.9        0        5.4      1,287 100,298      15_top_eco4.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -94,6 +95,13 @@ route of every net and a detailed route of every net, its final database
 and GDS, and the top's fourth whole sign-off run; its DRC column counts
 the router's markers after its last iteration, and its slack is
 sign-off's (setup at SS, hold at FF, mode func).
+
+Run 22 is the fourth repair round on run 21's routed database and its
+extracted wires: its slack is the edit session's after its repairs
+(setup at SS, hold at the worse of SS and FF, mode func), and its DRC
+column counts the router's markers after iteration 8 of the route of
+the changed nets with every other wire kept, which was stopped
+unfinished; it has no final database or sign-off run.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

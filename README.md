@@ -13,24 +13,28 @@ registers, the local stream endpoint and the TAP with memory BIST.
 its whole run on the routed database of run 10 gave SIGNOFF PASS, and a
 whole run on the same database under the current lock, which holds the
 die-area goal, passes again and records the GDS that the top merges. The
-top (`are_top`) is routed to GDS with three repair rounds. The third
-(`make eco3-are_top`, runs 19 and 21, `runs/12_top_eco3.rst` and
-`runs/14_top_eco3_full_route.rst`) times each mode and corner as sign-off
-does, with the kit's clock gates timed as sign-off times them; its hold
-repair at FF now sees setup at SS, and its route starts from no wires: a
-global route of every net and a detailed route of every net, which came
-to one router marker after 16 iterations (202 minutes), where the rounds'
-routes that kept wires (runs 18 to 20) ended with hundreds. Run 21's whole
-sign-off run of the top passes routing and LVS for the first time since
-run 17, and shift-mode hold at SS (run 18: -155.1 ps). Still open at the
-top: setup -78.5 ps on the stream output's data registers, hold -5.9 ps at
-FF on 8 endpoints, slew on 209 pins at SS, and 187 cells over 30 um from a
-tap, since the round's spread moved taps that were not fixed (the flow now
-holds them; no route has used that yet). The DRC's M4.W.3 markers are a
-limit of sign-off itself, with `scripts/drc_blackbox_pins.py` standing in.
-Every figure below names its run; the flow at the head of the repository
-holds the tap fix, which run 21 (flow `6056756`) did not have. The design
-as a whole is open; every miss is a row of `signoff/pending`.
+top (`are_top`) is routed to GDS with three repair rounds; its best
+routed database is run 21's (`runs/14_top_eco3_full_route.rst`), whose
+third round was routed from no wires to one router marker and whose
+whole sign-off run passes routing, LVS, clocks and shift-mode hold at
+SS. Open there: setup -78.5 ps on the stream output's data registers,
+hold -5.9 ps at FF on 8 endpoints, slew on 209 pins at SS, and 187 cells
+over 30 um from a tap. A fourth repair round (`make eco4-are_top`, run
+22, `runs/15_top_eco4.rst`) mends these on run 21's routed database in
+its edit session (setup +3.9 ps, hold +5.4 ps, 9 of 215 slew pins left,
+188 taps, none far from one), but its route of the changed nets alone
+stalled at 1,287 markers and was stopped; the stage now routes every
+net again, as the third round did, and that route has not run to its
+end, so no figure below comes from the fourth round's layout. Flat
+timing reads the partitions' edge differently from the top for two
+reasons that run 22 measured: the partition's timing view leaves the
+5% derates out (16.1 ps of hold at a link input), and the port budgets'
+mean clock arrival is taken over a different netlist. The DRC's M4.W.3
+markers are a limit of sign-off itself, with
+`scripts/drc_blackbox_pins.py` standing in. Every figure below names its
+run; the flow at the head of the repository holds the fourth round,
+which run 21 (flow `6056756`) did not have. The design as a whole is
+open; every miss is a row of `signoff/pending`.
 
 **RTL freeze** is declared at commit `f642903`: the RTL (`rtl/`) and the
 macro's model (`sim/`) as they stand there are the ones every run from
@@ -83,7 +87,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 21 | met |
 | Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: sign-off's routing and LVS pass, and the DRC's spacing rules too; the router's own count left one M4 spacing marker between VDD and a clock net at (235.71, 150.40) um, which sign-off's routing check does not report; DRC leaves only 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes); run 18: 232 routing markers and 55 LVS shorts | run 10; run 21 (flow 6056756) | partition met, top met but for the M4.W.3 tool row |
 | Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 21 | met |
-| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -78.5 ps (SS), hold -6.9 ps (SS) and -8.9 ps (FF); shift: hold -9.2 ps (SS) and -11.3 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py); run 18: func setup -64.7 ps, hold -41.4 ps (FF), shift hold -196.5 ps (SS) | scripts/flat_timing.tcl on run 21's files | open |
+| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -78.5 ps (SS), hold -6.9 ps (SS) and -8.9 ps (FF); shift: hold -9.2 ps (SS) and -11.3 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py); on `link_xp_rx_flit[44]` at FF the partition's view reads hold 16.1 ps too well and the flat port budget starts 18.8 ps later than the top's (run 22's comparison, runs/15_top_eco4.rst); run 18: func setup -64.7 ps, hold -41.4 ps (FF), shift hold -196.5 ps (SS) | scripts/flat_timing.tcl on run 21's files | open |
 
 ## Using the repository
 
@@ -101,9 +105,10 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
 | `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
 | `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF with SS loaded as well, so that hold buffers keep setup at SS (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every signal wire is dropped, the cells of the densest 10 um bins take a site of padding a side, every net is routed globally (`eco3_grt.tcl`) and then in detail (`eco3_route.tcl`, at most 16 iterations), and clock gates whose enable misses setup take their LVT twin where hold at FF allows (`eco3_vt.tcl`); the final stage reads it |
+| `make eco4-are_top` | the fourth repair round on the third round's routed top and its extracted wires, SS and FF loaded (`eco4.tcl`): slew and capacitance repair, setup repair, a second delay cell behind each link input short of 15 ps of hold, 15 ps of hold uncertainty at the spine registers that take the partitions' outputs during hold repair, and a tap beside every cell over 28 um from one of its row (`taps.tcl`); then every net is routed globally (`eco4_grt.tcl`) and in detail (`route_all.tcl`, at most 16 iterations); the final stage reads it |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
-| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21) at 12 threads, and the top's open items make the run fail |
+| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21) at 12 threads, and the fourth round routes every net once more (not yet run to its end; its route of the changed nets alone ran 2 h 55 min before it was stopped), and the top's open items make the run fail |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 20 minutes) |
 | `tests/unit/run.sh`, `tests/port/run.sh` | unit benches of the lanes and BIST, and the partition's development bench |
 

@@ -194,6 +194,22 @@ once the clocks are propagated, so that each port budget takes its
 reference pin. The top's model reads the partition's model of the same
 corner. No model is written for mode shift.
 
+The models leave the SDC's 5% early and late derates out: the
+partition's FF model written with them equals, byte for byte, the one
+written with them unset. Setup and hold constraints at the input pins
+are therefore those of an underated path inside the level, while an
+integrator's derates reach only the model's delay arcs. At the
+partition's link input ``link_rx_flit[44]`` at FF the model's hold
+constraint is 137.9 ps where flat timing asks for 154.0 ps, 16.1 ps more
+(``runs/15_top_eco4.rst``). ``flow/are_port/view_derate.tcl`` measures,
+for each input, how much slack the derates take inside the partition
+(20.8 to 24.2 ps of hold at FF) and ``scripts/view_derate.py`` adds it to
+a model's constraints; the models that ``make handoff`` writes are made without
+it. Each port budget's reference pin is the register nearest the mean
+clock arrival of the netlist at hand, so a budget timed on the flat
+netlist (partitions' registers included) starts later than on the top's
+netlist alone: 18.8 ps at FF for the link inputs.
+
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 are equal and the corners differ in the cell libraries alone. The register
 file has a typical timing view only, which all corners use, so figures

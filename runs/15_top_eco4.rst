@@ -184,4 +184,43 @@ without its spread), and ``route_all.tcl`` puts fill in and routes every
 net from those guides, at most 16 iterations (``eco3_route.tcl`` with the
 stage names as settings).
 
-GRT_RESULTS
+The edit session, run again without its incremental global route,
+gave the same repairs and the same 188 taps. The global route of every
+net (``build/are_top/logs/5_eco4_grt.log``, 13.9 min) has no overflow on
+any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1496196        470582           31.45%             0 /  0 /  0
+   M3             2414555        568650           23.55%             0 /  0 /  0
+   M4             2484119        825271           33.22%             0 /  0 /  0
+   M5             2433509        445699           18.32%             0 /  0 /  0
+   M6             1804215        451837           25.04%             0 /  0 /  0
+   M7             2036960        208581           10.24%             0 /  0 /  0
+   Total         12669554       2970620           23.45%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1935367 um
+   5_eco4_grt: setup WNS -105.1 ps, TNS -313.0 ps, hold WNS 4.1 ps
+
+against run 21's 1,938,479 um and 23.47%. On global-route parasitics
+setup reads -105.1 ps at ``link_zp_rx_credit`` and -98.4 ps at
+``link_zp_tx_valid``, from the core reset synchroniser through ten wire
+buffers along the spine to an AND2x6 (129.1 ps) ahead of the port's
+buffer; run 21's global route read the same endpoint at -41.5 ps, and
+its route then met it (sign-off's worst setup path was elsewhere). The
+path was not read further. Hold reads +4.1 ps.
+
+The detailed route of every net (``route_all.tcl``, 12 threads,
+``build/are_top/logs/5_eco4.log``) was started on this global route and
+stopped during its iteration 1:
+
+.. code-block:: text
+
+   iteration   this route                    run 21
+   0           56,083 (34.0 min)             56,992 (26.9 min)
+   1           28,147 at 80% (33.1 min)      28,192 at 80%, 21,240 at its end (34.7 min)
+
+with a peak of 34.5 GB in iteration 0 and 38.6 GB when it was stopped.
+Its first iterations follow those of run 21's route, which came to one
+marker after 16 iterations (202 min). This one was not run to its end,
+so the fourth round has no final database and no sign-off run yet.

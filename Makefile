@@ -63,7 +63,8 @@ signoff:
 	  "four_state=scripts/four_state.sh build/signoff/are_top/layout/final.v build/signoff/are_port/layout/final.v" \
 	  "scan_shift=scripts/scan_shift.sh" \
 	  "mbist_netlist=scripts/mbist_netlist.sh build/signoff/are_top/layout/final.v build/signoff/are_port/layout/final.v" \
-	  "flat_timing=sta -no_init -no_splash -exit scripts/flat_timing.tcl"
+	  "flat_timing=sta -no_init -no_splash -exit scripts/flat_timing.tcl" \
+	  "band_wires=$(MAKE) --no-print-directory bands-are_top"
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -59,7 +59,7 @@ endef
 
 .PHONY: synth-are_top floorplan-are_top place-are_top ir-are_top \
         congestion-are_top bumps-are_top image-are_top check-are_top early-are_top \
-        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top eco4-are_top final-are_top gds-are_top signoff-are_top route-image-are_top \
+        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top eco4-are_top final-are_top gds-are_top signoff-are_top route-image-are_top bands-are_top \
         timing-are_top
 
 # ----------------------------------------------------------------------------
@@ -430,6 +430,15 @@ $(ARE_TOP_BUILD)/reports/6_final_%.timing.rpt: $(ARE_TOP_BUILD)/6_final.odb $(AR
 	  TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	  TIMING_PORT_LIB=$(if $(filter FF,$(word 2,$(subst _, ,$*))),$(abspath $(ARE_PORT_LIB_FF)),$(abspath $(ARE_PORT_LIB))) \
 	  TIMING_SDC=$(CURDIR)/constraints/are_top.$(word 1,$(subst _, ,$*)).sdc,6_timing_$*)
+
+# Routed tracks that the wires passing the keep-out take in the bands
+# beside it (design review R7), on the final DEF
+bands-are_top: $(ARE_TOP_BUILD)/reports/6_final_bands.txt
+$(ARE_TOP_BUILD)/reports/6_final_bands.txt: $(ARE_TOP_BUILD)/6_final.def scripts/band_wires.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/band_wires.py $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 route-image-are_top: $(ARE_TOP_BUILD)/6_final.png
 $(ARE_TOP_BUILD)/6_final.png: $(ARE_TOP_BUILD)/6_final.odb flow/are_top/route_image.tcl

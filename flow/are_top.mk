@@ -59,7 +59,7 @@ endef
 
 .PHONY: synth-are_top floorplan-are_top place-are_top ir-are_top \
         congestion-are_top bumps-are_top image-are_top check-are_top early-are_top \
-        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top eco4-are_top final-are_top gds-are_top signoff-are_top route-image-are_top bands-are_top \
+        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top eco4-are_top eco5-are_top final-are_top gds-are_top signoff-are_top route-image-are_top bands-are_top \
         timing-are_top
 
 # ----------------------------------------------------------------------------
@@ -376,6 +376,33 @@ $(ARE_TOP_BUILD)/5_eco4.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco4.odb: $(ARE_TOP_BUILD)/5_eco4.stamp
 	$(call run_top,flow/are_top/route_all.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
 	  ROUTE_STAGE_IN=5_eco4_grt ROUTE_STAGE_OUT=5_eco4 ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco4)
+
+# Fifth round, a small patch on the fourth round's route (eco5.tcl): that
+# route is extracted, the repairs take small margins on its wires, and the
+# changed nets are routed with every other wire kept (eco_route.tcl). Not
+# yet on the final stage's path.
+eco5-are_top: $(ARE_TOP_BUILD)/5_eco5.odb
+
+$(ARE_TOP_BUILD)/5_eco4_spef.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
+	$(call write_stamp,eco4_spef)
+
+$(ARE_TOP_BUILD)/5_eco4.spef: $(ARE_TOP_BUILD)/5_eco4_spef.stamp
+	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco4.odb EXTRACT_SPEF=$@,5_eco4_spef)
+
+$(ARE_TOP_BUILD)/5_eco5_edit.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_BUILD)/5_eco4.spef $(ARE_TOP_ECO3) \
+    $(ARE_TOP_SDC) flow/are_top/taps.tcl flow/are_top/eco5.tcl FORCE
+	$(call write_stamp,eco5_edit ECO_SECOND_CORNER=FF)
+
+$(ARE_TOP_BUILD)/5_eco5_edit.odb: $(ARE_TOP_BUILD)/5_eco5_edit.stamp
+	$(call run_top,flow/are_top/eco5.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco5_edit)
+
+$(ARE_TOP_BUILD)/5_eco5.stamp: $(ARE_TOP_BUILD)/5_eco5_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
+	$(call write_stamp,eco5 $(ARE_TOP_ECO3_END_ITER))
+
+$(ARE_TOP_BUILD)/5_eco5.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
+$(ARE_TOP_BUILD)/5_eco5.odb: $(ARE_TOP_BUILD)/5_eco5.stamp
+	$(call run_top,flow/are_top/eco_route.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
+	  ECO_STAGE=5_eco5 ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco5)
 
 $(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE

@@ -390,7 +390,7 @@ $(ARE_TOP_BUILD)/5_eco4.spef: $(ARE_TOP_BUILD)/5_eco4_spef.stamp
 	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco4.odb EXTRACT_SPEF=$@,5_eco4_spef)
 
 $(ARE_TOP_BUILD)/5_eco5_edit.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_BUILD)/5_eco4.spef $(ARE_TOP_ECO3) \
-    $(ARE_TOP_SDC) flow/are_top/taps.tcl flow/are_top/eco5.tcl FORCE
+    $(ARE_TOP_SDC) flow/are_top/taps.tcl flow/are_top/eco_feed.tcl flow/are_top/eco5.tcl FORCE
 	$(call write_stamp,eco5_edit ECO_SECOND_CORNER=FF)
 
 $(ARE_TOP_BUILD)/5_eco5_edit.odb: $(ARE_TOP_BUILD)/5_eco5_edit.stamp

@@ -18,14 +18,16 @@
 # then places the new and resized cells with every other cell held, puts
 # fill back, takes the wires off each changed net and each net of a cell
 # beside a changed one, and gives them guides by an incremental global
-# route among every other net's guides. eco_route.tcl then routes them in
-# a session of its own, with every other wire kept.
+# route among every other net's guides; the feed of u_port_xp then takes
+# guides of its own (eco_feed.tcl). eco_route.tcl routes them in a
+# session of its own, with every other wire kept.
 
 source $::env(FLOW_DIR)/are_top/eco_corner.tcl
 source $::env(FLOW_DIR)/are_top/eco_track.tcl
 source $::env(FLOW_DIR)/are_top/eco_insert.tcl
 source $::env(FLOW_DIR)/are_top/eco_repair.tcl
 source $::env(FLOW_DIR)/are_top/taps.tcl
+source $::env(FLOW_DIR)/are_top/eco_feed.tcl
 
 set spef $build_dir/5_eco4.spef
 eco_open $build_dir/5_eco4.odb $sdc_file $spef
@@ -103,7 +105,8 @@ set neighbours [eco_unroute_neighbours]
 # at (94.9, 302.0) um, where the other five feeds rise on M7 within 4 um
 # of their pin; the pin read 194.7 ps of slew at SS against 57 to 81 ps,
 # and a clock 40 ps later than the other partitions'. M7 there holds the
-# grid's straps and five signal wires. The net is routed again.
+# grid's straps and five signal wires. The net is routed again, on guides
+# of its own (below).
 foreach name {port_clock_feed_xp_net} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -117,5 +120,10 @@ foreach name {port_clock_feed_xp_net} {
 puts "eco5: $changed_cells new, resized or moved cells; $changed changed nets and $neighbours nets beside them to route again"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco5_congestion.rpt
+
+# The global route gives the feed of u_port_xp the same guide along M2 as
+# run 23's did; its guides are replaced by a straight rise on M7
+# (eco_feed.tcl).
+eco_feed_guides port_clock_feed_xp_net
 write_db $build_dir/5_eco5_edit.odb
 puts "eco5: written after [elapsed]"

@@ -114,7 +114,11 @@ The findings are listed in the table below.
      - global route of the top, M4 and M6 usage at most 50% and no overflow
        in the bands beside the keep-out
      - run 07: no overflow, M6 18.5% and 18.2%, M4 55.0% and 55.3%; open,
-       M4 over half
+       M4 over half. Run 23's final DEF, routed tracks
+       (``scripts/band_wires.py``): M4 64.3% and 64.0%, M6 55.8% and
+       56.9% at the keep-out's west edge, and M4 37.0% and 34.5%, M6
+       31.0% and 32.6% at the median cut line across it; the route has no
+       marker; open, over half at the edge
    * - R8
      - Node 0 of an X ring of 4 serves steps 0 and 1 on +X. Its step 1
        partner sends flit f first, which is written into the slot. The step

@@ -33,6 +33,8 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 20   are_top    f642903     9c5afc2      route     n/a        n/a      n/a      703   n/a          13_top_eco3_route.rst
 21   are_top    f642903     6056756      signoff   -78.5      -853.5   -5.9     1     100,218      14_top_eco3_full_route.rst
 22   are_top    f642903     73e5987      eco sess. 3.9        0        5.4      1,287 100,298      15_top_eco4.rst
+23   are_top    f642903     d4db9f0      signoff   -7.4       -26.1    -14.8    0     100,304      16_top_eco4_route.rst
+24   are_top    f642903     90e16ab      eco sess. 12.7       0        -9.4     n/a   100,314      16_top_eco4_route.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -40,7 +42,9 @@ dominated by scan inputs, which the func SDC now bounds. Global route of
 run 05 had no overflow on any layer. Area is the
 standard-cell area that OpenROAD reports (``Design area``), macros
 excluded; run 01 gives Yosys's area of the mapped netlist, macros
-included.
+included. At the top, OpenROAD's figure counts the six partitions as
+well: of run 23's 100,304 um2, sign-off's figures give 86,933 um2 to the
+partitions and 13,165 um2 to the top's own cells.
 
 Runs 08 and 10 are whole sign-off runs, whose slack is signoff's on
 extracted parasitics (setup at SS, hold at FF). Run 09 placed the top on
@@ -102,6 +106,17 @@ extracted wires: its slack is the edit session's after its repairs
 column counts the router's markers after iteration 8 of the route of
 the changed nets with every other wire kept, which was stopped
 unfinished; it has no final database or sign-off run.
+
+Run 23 is the fourth repair round's route of every net from a fresh
+global route, run to its end (no marker after 14 iterations), its final
+database and GDS, and the top's fifth whole sign-off run; its DRC column
+counts the router's markers after its last iteration, and its slack is
+sign-off's (setup at SS, hold at FF, mode func).
+
+Run 24 is the edit session of a fifth repair round on run 23's routed
+database and its extracted wires: its slack is the session's after its
+repairs (setup at SS, hold at the worse of SS and FF, mode func); its
+route has not run.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -13,29 +13,28 @@ registers, the local stream endpoint and the TAP with memory BIST.
 its whole run on the routed database of run 10 gave SIGNOFF PASS, and a
 whole run on the same database under the current lock, which holds the
 die-area goal, passes again and records the GDS that the top merges. The
-top (`are_top`) is routed to GDS with three repair rounds; its best
-routed database is run 21's (`runs/14_top_eco3_full_route.rst`), whose
-third round was routed from no wires to one router marker and whose
-whole sign-off run passes routing, LVS, clocks and shift-mode hold at
-SS. Open there: setup -78.5 ps on the stream output's data registers,
-hold -5.9 ps at FF on 8 endpoints, slew on 209 pins at SS, and 187 cells
-over 30 um from a tap. A fourth repair round (`make eco4-are_top`, run
-22, `runs/15_top_eco4.rst`) mends these on run 21's routed database in
-its edit session (setup +3.9 ps, hold +5.4 ps, 9 of 215 slew pins left,
-188 taps, none far from one), but its route of the changed nets alone
-stalled at 1,287 markers and was stopped; the stage now routes every
-net again, as the third round did (global route without overflow, and
-a detailed route whose first iterations follow run 21's), and that route
-has not run to its end, so no figure below comes from the fourth
-round's layout. Flat
-timing reads the partitions' edge differently from the top for two
+top (`are_top`) is routed to GDS with four repair rounds; its best
+routed database is run 23's (`runs/16_top_eco4_route.rst`): the fourth
+round's route of every net came to no router marker, and its whole
+sign-off run passes placement (the taps), routing, LVS and IR, with
+shift-mode hold at SS met. Open there: setup -7.4 ps at SS on 4 stream
+output endpoints and -27.1 ps on 2 link outputs, hold -14.8 ps at FF (89
+endpoints in mode func, 124 in shift), slew on 61 pins at SS, and clock
+pin slew of 63.9 ps at TT on 2 registers (against 60 ps); the
+route took the clock feed of one partition (`u_port_xp`) 32 um along M2,
+which slows its clock edge. A fifth repair round (`make eco5-are_top`,
+run 24) repairs these on run 23's wires in its edit session (setup
++12.7 ps, hold -9.4 ps at the `xp` link inputs, no slew pin left) and
+routes that feed again; its route of 2,060 nets with every other wire
+kept has not run, and the final stage still reads the fourth round.
+Flat timing reads the partitions' edge differently from the top for two
 reasons that run 22 measured: the partition's timing view leaves the
 5% derates out (16.1 ps of hold at a link input), and the port budgets'
 mean clock arrival is taken over a different netlist. The DRC's M4.W.3
 markers are a limit of sign-off itself, with
 `scripts/drc_blackbox_pins.py` standing in. Every figure below names its
-run; the flow at the head of the repository holds the fourth round,
-which run 21 (flow `6056756`) did not have. The design as a whole is
+run; the flow at the head of the repository holds the fifth round's
+stages, off the final stage's path. The design as a whole is
 open; every miss is a row of `signoff/pending`.
 
 **RTL freeze** is declared at commit `f642903`: the RTL (`rtl/`) and the
@@ -53,7 +52,7 @@ both long edges. The placed partition is in `runs/are_port_placed.png`.
 
 ![Routed top](runs/are_top_routed.png)
 
-The routed top of run 21, signal wires only (supply straps and fill
+The routed top of run 23, signal wires only (supply straps and fill
 hidden): the six partitions as outlines, three in each row with the south
 row mirrored, the link ports along the north and south edges with the
 rows of their buffers in the outer channels, and the spine's routing
@@ -66,12 +65,12 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
-| Core clock, top | the same | setup -78.5 ps (func, SS; 29 endpoints, the stream output's data registers behind the read select), hold -5.9 ps (func and shift, FF; 8 endpoints), shift hold at SS met (run 18: setup -64.7 ps, hold -41.4 ps at FF, shift hold -155.1 ps at SS) | run 21 (signoff, whole run); RTL f642903, flow 6056756 | open |
-| Clock pin slew, top | at most 60 ps at TT at every register | 58.6 ps worst of 14,697 registers (run 18: 55.8 ps; run 17: 179.7 ps on 3 pins) | run 21 (signoff clocks) | met |
-| Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 209 pins at SS, 12 at TT, 14 at FF (_083342_/A 648.3 ps worst; run 18: 9 pins); 3,504 port buffers, none missing | run 21 (signoff electrical) | slew open, buffers met |
+| Core clock, top | the same | setup -7.4 ps (func, SS; 4 endpoints from `m_axis_tready`), output setup -27.1 ps (2 link outputs from the core reset synchronizer), hold -14.8 ps (FF; 89 endpoints in func, 124 in shift), shift hold at SS met (run 21: setup -78.5 ps, hold -5.9 ps on 8 endpoints; run 18: hold -41.4 ps at FF, shift hold -155.1 ps at SS) | run 23 (signoff, whole run); RTL f642903, flow d4db9f0 | open |
+| Clock pin slew, top | at most 60 ps at TT at every register | 63.9 ps on 2 of 14,697 registers (`spine_flit[231]` of source 2; run 21: 58.6 ps worst, run 17: 179.7 ps on 3 pins) | run 23 (signoff clocks) | open |
+| Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 61 pins at SS, 17 at TT, 5 at FF (`u_xbar.entry_tag[280]/SI` 579.5 ps worst; run 21: 209 pins at SS); 3,504 port buffers, none missing | run 23 (signoff electrical) | slew open, buffers met |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
 | Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
-| Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 74,934 placed cells without fill, decaps, taps and the partitions, 353,012 placed instances with them | run 21 (signoff size, final stage) | off the estimate |
+| Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 75,770 placed cells without fill, decaps, taps and the partitions, 354,161 placed instances with them | run 23 (signoff size, final stage) | off the estimate |
 | Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,893 placed | run 10 | off the estimate (runs/01), within the plan's limit |
 | Partition shape | 2:1 at 54% starting utilization | 2.0:1 at 54.0% | run 03; flow/check_floorplan.tcl | met |
 | Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.568%, VSS 0.587% at 30.01 mW | run 10 (signoff ir) | met |
@@ -79,17 +78,17 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Static IR drop at 1.25 times peak power | 3% per rail, both levels added | VDD 2.875%, VSS 2.780% (partition 0.568% and 0.587% plus the top's 1.729% and 1.634% with the partitions' current, times 1.25 at the measured peak-to-workload ratio of 1.0012); `make ir-reports` on the final databases of runs 10 and 18 gives 2.880% and 2.783% (runs/11_ir_reports.rst) | scripts/peak_activity.py and scripts/ir_peak.py on the partition's whole run and run 18 | met |
 | Peak-to-workload power ratio | every lane and macro busy each cycle | 1.0012 (adder lanes busy 0.9975 at least, macro reads 0.50 and writes 0.48 at the 4-lane ceiling of 0.5 flit a cycle, in sign-off's power window) | scripts/peak_activity.py on the workload run | measured |
 | Macro power | each macro counted at 3.0 mW | 12.07 mW for four (3.0 mW each plus 16 to 18 uW of output switching) | run 10 (signoff power) | met within 0.07 mW |
-| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 21 | met |
-| Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | no overflow; M4 75.3% and 69.5%, M6 54.5% and 55.6% | run 15 global route; flow d4b549e | open |
+| SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 23 | met |
+| Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | routed tracks at the keep-out's west edge: M4 64.3% and 64.0%, M6 55.8% and 56.9%; at the median cut line across it M4 37.0% and 34.5%, M6 31.0% and 32.6% (run 15's global route, by guides: M4 75.3% and 69.5%, no overflow) | scripts/band_wires.py on run 23's final DEF | open |
 | Strap track shares | partition M5 and M6 at most 15%; top spine M5 and M6 10%, M7 20% | partition within (M5 6.7%, M6 11.4%); top spine M5 6.5%, M6 11.2%, M7 18.2%, M7 over the partitions 36.7% | make ir-reports (scripts/grid_tracks.py) on runs 10 and 18 | open (top M6 and M7) |
 | Testbench | every run passes | 12 of 12 runs | signoff bench at both levels | met |
 | Coverage | 90% of lines and branches | passes | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition passes both | signoff mutants | met |
-| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 21 | met |
-| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 21 | met |
-| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: sign-off's routing and LVS pass, and the DRC's spacing rules too; the router's own count left one M4 spacing marker between VDD and a clock net at (235.71, 150.40) um, which sign-off's routing check does not report; DRC leaves only 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit; `scripts/drc_blackbox_pins.py` passes); run 18: 232 routing markers and 55 LVS shorts | run 10; run 21 (flow 6056756) | partition met, top met but for the M4.W.3 tool row |
-| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 21 | met |
-| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -78.5 ps (SS), hold -6.9 ps (SS) and -8.9 ps (FF); shift: hold -9.2 ps (SS) and -11.3 ps (FF); inside the partitions all met (every boundary net joined by scripts/spef_stitch.py); on `link_xp_rx_flit[44]` at FF the partition's view reads hold 16.1 ps too well and the flat port budget starts 18.8 ps later than the top's (run 22's comparison, runs/15_top_eco4.rst); run 18: func setup -64.7 ps, hold -41.4 ps (FF), shift hold -196.5 ps (SS) | scripts/flat_timing.tcl on run 21's files | open |
+| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 23 | met |
+| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 23 | met |
+| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: the router's last iteration has no marker, sign-off's routing and LVS pass, and the DRC's spacing rules too; DRC leaves only the 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit, tried again on this GDS; `scripts/drc_blackbox_pins.py` stands in); run 21 left one router marker, run 18 232 routing markers and 55 LVS shorts | run 10; run 23 (flow d4db9f0) | partition met, top met but for the M4.W.3 tool row |
+| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 23 | met |
+| Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -54.5 ps (SS; the core reset synchronizer to `link_zp_rx_credit`), hold -8.1 ps (SS) and -32.6 ps (FF); shift: hold -11.2 ps (SS) and -32.6 ps (FF); every hold miss at FF and every miss inside a partition is in `u_port_xp`, whose clock pin sees 194.7 ps of slew at SS from its detoured feed (inside: setup -1.9 ps at SS, hold -3.4 ps at FF); the other five partitions meet inside; run 21: setup -78.5 ps, hold -8.9 ps (FF), shift hold -11.3 ps (FF) | scripts/flat_timing.tcl on run 23's files | open |
 
 ## Using the repository
 
@@ -101,16 +100,17 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83 |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
 | `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
 | `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF with SS loaded as well, so that hold buffers keep setup at SS (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every signal wire is dropped, the cells of the densest 10 um bins take a site of padding a side, every net is routed globally (`eco3_grt.tcl`) and then in detail (`eco3_route.tcl`, at most 16 iterations), and clock gates whose enable misses setup take their LVT twin where hold at FF allows (`eco3_vt.tcl`); the final stage reads it |
 | `make eco4-are_top` | the fourth repair round on the third round's routed top and its extracted wires, SS and FF loaded (`eco4.tcl`): slew and capacitance repair, setup repair, a second delay cell behind each link input short of 15 ps of hold, 15 ps of hold uncertainty at the spine registers that take the partitions' outputs during hold repair, and a tap beside every cell over 28 um from one of its row (`taps.tcl`); then every net is routed globally (`eco4_grt.tcl`) and in detail (`route_all.tcl`, at most 16 iterations); the final stage reads it |
+| `make eco5-are_top` | the fifth repair round on the fourth round's route and its extracted wires (`eco5.tcl`, SS and FF loaded, small margins): slew, setup and hold repair, the `xp` partition's clock feed routed again, and a route of the changed nets and their neighbours with every other wire kept (`eco_route.tcl`); not yet on the final stage's path |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
-| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21) at 12 threads, and the fourth round routes every net once more (not yet run to its end; its route of the changed nets alone ran 2 h 55 min before it was stopped), and the top's open items make the run fail |
+| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21, and the fourth round's, run 23, 202.8 min) at 12 threads, and the top's open items make the run fail; `make bands-are_top` gives the routed band use |
 | `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 20 minutes) |
 | `tests/unit/run.sh`, `tests/port/run.sh` | unit benches of the lanes and BIST, and the partition's development bench |
 

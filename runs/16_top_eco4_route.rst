@@ -227,17 +227,33 @@ x = 132 to 144 um), so the session replaces that net's guides
 from the driver's routing cell to M6, along M6 to the nearest M7 column
 clear of the supply straps (free between x = 95.378 and 97.294 um, right
 above the driver), up M7 to the pin's row and along M6 to the pin on
-M5. Its 2,060 nets have not been
-routed: that is ``eco_route.tcl``, with every other wire kept, and the
-routes of that kind in runs 18 to 20 and 22 were of 4,000 to 10,000 nets
-and did not converge. The final stage still reads the fourth round.
+M5.
+
+Its route (``eco_route.tcl``, 12 threads, every other wire kept;
+``build/are_top/logs/5_eco5.run24.log``) took up 2,164 nets and ended
+its first iteration with many markers:
+
+.. code-block:: text
+
+   eco_route: 2164 nets to route after 0 min
+   [INFO DRT-0199]   Number of violations = 37580.
+   [INFO DRT-0267] cpu time = 06:28:34, elapsed time = 00:36:40, memory = 33869.27 (MB), peak = 37647.73 (MB)
+
+It was stopped at the start of its second iteration, since the session
+had to end: it had not converged, and it has no database. Routes that
+keep every other wire have now failed to converge or been stopped five
+times (runs 18 to 20, 22 and 24), at 2,000 to 10,000 nets; their first
+iterations end with about ten markers for each net routed. The final
+stage still reads the fourth round.
 
 Next
 ====
 
-- Route the fifth round's 2,060 nets with every other wire kept
-  (``make eco5-are_top``); if it converges, put it on the final stage's
-  path and run sign-off, and read the ``xp`` feed's route and its slew
-  at the pin.
+- Find why the routes that keep wires make so many markers (the
+  first iteration's marker report of a small patch, by rule and by
+  net: kept wires against new ones, or the fill placed again), or
+  route the fifth round's nets another way; then put the round on the
+  final stage's path, run sign-off, and read the ``xp`` feed's route and
+  its slew at the pin.
 - Hold in mode ``shift`` at FF (124 endpoints against 89 in ``func``) has
   no session of its own in the fifth round yet.

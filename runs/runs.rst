@@ -8,34 +8,34 @@ in mode ``func`` with 5% OCV and 30 ps setup uncertainty, on estimated
 parasitics before routing. A dash means the stage did not produce the
 figure.
 
-==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
-Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) DRC   Area (um2)   Record
-==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
-01   are_port   f0fc79e     uncommitted  synthesis n/a        n/a      n/a      n/a   7,333        01_first_synthesis.rst
-02   are_port   f0fc79e     uncommitted  placement -220.1     -177,520 16.5     n/a   n/a          02_port_placement.rst
-03   are_port   28f1bcb     453d64a      placement 7.9        0        7.4      n/a   7,530        02_port_placement.rst
-04   are_port   28f1bcb     453d64a      clock     1.0        0        4.7      n/a   8,404        02_port_placement.rst
-05   are_top    28f1bcb     b33b345      placement -140.9     n/a      11.5     n/a   n/a          03_top_placement.rst
-06   are_port   43382a3     next commit  sign-off  3.4        0        1.8      1,206 6,938        04_port_signoff.rst
-07   are_top    f642903     e5856c2      placement 0.7        0        11.6     n/a   n/a          03_top_placement.rst
-08   are_port   f642903     3616e9f      sign-off  0.03       0        2.8      0     7,012        05_port_eco.rst
-09   are_top    f642903     f2aaf13      placement 0.9        0        11.6     n/a   n/a          this page
-10   are_port   f642903     f2aaf13      sign-off  0.6        0        3.3      0     7,012        05_port_eco.rst
-11   are_top    f642903     502c34b      global rt -63.8      -79.3    -13.4    n/a   n/a          06_top_route.rst
-12   are_top    f642903     502c34b      route     n/a        n/a      n/a      6,655 n/a          06_top_route.rst
-13   are_top    f642903     927aff9      global rt -56.4      -90.6    -21.9    n/a   n/a          06_top_route.rst
-14   are_top    f642903     927aff9      route     n/a        n/a      n/a      270   n/a          07_top_hot_spot.rst
-15   are_top    f642903     d4b549e      global rt -43.9      -95.1    -61.8    n/a   n/a          07_top_hot_spot.rst
-16   are_top    f642903     4582f5f      signoff   -54.1      -904.2   -24.2    52    99,764       08_top_routed.rst
-17   are_top    f642903     6dd66d1      signoff   -71.5      -799.2   -23.9    1     99,784       09_top_eco.rst
-18   are_top    f642903     08fd0a1      signoff   -64.7      -414.5   -41.4    232   100,160      10_top_eco2.rst
-19   are_top    f642903     1740a28      eco sess. -42.7      -49.1    10.0     n/a   100,217      12_top_eco3.rst
-20   are_top    f642903     9c5afc2      route     n/a        n/a      n/a      703   n/a          13_top_eco3_route.rst
-21   are_top    f642903     6056756      signoff   -78.5      -853.5   -5.9     1     100,218      14_top_eco3_full_route.rst
-22   are_top    f642903     73e5987      eco sess. 3.9        0        5.4      1,287 100,298      15_top_eco4.rst
-23   are_top    f642903     d4db9f0      signoff   -7.4       -26.1    -14.8    0     100,304      16_top_eco4_route.rst
-24   are_top    f642903     90e16ab      eco sess. 12.7       0        -9.4     n/a   100,314      16_top_eco4_route.rst
-==== ========== =========== ============ ========= ========== ======== ======== ===== ============ ==========================
+==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
+Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) DRC    Area (um2)   Record
+==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
+01   are_port   f0fc79e     uncommitted  synthesis n/a        n/a      n/a      n/a    7,333        01_first_synthesis.rst
+02   are_port   f0fc79e     uncommitted  placement -220.1     -177,520 16.5     n/a    n/a          02_port_placement.rst
+03   are_port   28f1bcb     453d64a      placement 7.9        0        7.4      n/a    7,530        02_port_placement.rst
+04   are_port   28f1bcb     453d64a      clock     1.0        0        4.7      n/a    8,404        02_port_placement.rst
+05   are_top    28f1bcb     b33b345      placement -140.9     n/a      11.5     n/a    n/a          03_top_placement.rst
+06   are_port   43382a3     next commit  sign-off  3.4        0        1.8      1,206  6,938        04_port_signoff.rst
+07   are_top    f642903     e5856c2      placement 0.7        0        11.6     n/a    n/a          03_top_placement.rst
+08   are_port   f642903     3616e9f      sign-off  0.03       0        2.8      0      7,012        05_port_eco.rst
+09   are_top    f642903     f2aaf13      placement 0.9        0        11.6     n/a    n/a          this page
+10   are_port   f642903     f2aaf13      sign-off  0.6        0        3.3      0      7,012        05_port_eco.rst
+11   are_top    f642903     502c34b      global rt -63.8      -79.3    -13.4    n/a    n/a          06_top_route.rst
+12   are_top    f642903     502c34b      route     n/a        n/a      n/a      6,655  n/a          06_top_route.rst
+13   are_top    f642903     927aff9      global rt -56.4      -90.6    -21.9    n/a    n/a          06_top_route.rst
+14   are_top    f642903     927aff9      route     n/a        n/a      n/a      270    n/a          07_top_hot_spot.rst
+15   are_top    f642903     d4b549e      global rt -43.9      -95.1    -61.8    n/a    n/a          07_top_hot_spot.rst
+16   are_top    f642903     4582f5f      signoff   -54.1      -904.2   -24.2    52     99,764       08_top_routed.rst
+17   are_top    f642903     6dd66d1      signoff   -71.5      -799.2   -23.9    1      99,784       09_top_eco.rst
+18   are_top    f642903     08fd0a1      signoff   -64.7      -414.5   -41.4    232    100,160      10_top_eco2.rst
+19   are_top    f642903     1740a28      eco sess. -42.7      -49.1    10.0     n/a    100,217      12_top_eco3.rst
+20   are_top    f642903     9c5afc2      route     n/a        n/a      n/a      703    n/a          13_top_eco3_route.rst
+21   are_top    f642903     6056756      signoff   -78.5      -853.5   -5.9     1      100,218      14_top_eco3_full_route.rst
+22   are_top    f642903     73e5987      eco sess. 3.9        0        5.4      1,287  100,298      15_top_eco4.rst
+23   are_top    f642903     d4db9f0      signoff   -7.4       -26.1    -14.8    0      100,304      16_top_eco4_route.rst
+24   are_top    f642903     90e16ab      eco sess. 12.7       0        -9.4     37,580 100,314      16_top_eco4_route.rst
+==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
 dominated by scan inputs, which the func SDC now bounds. Global route of
@@ -116,7 +116,8 @@ sign-off's (setup at SS, hold at FF, mode func).
 Run 24 is the edit session of a fifth repair round on run 23's routed
 database and its extracted wires: its slack is the session's after its
 repairs (setup at SS, hold at the worse of SS and FF, mode func); its
-route has not run.
+route of 2,164 nets with every other wire kept ended its first
+iteration at 37,580 markers and was stopped; it has no final database.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

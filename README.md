@@ -25,8 +25,9 @@ route took the clock feed of one partition (`u_port_xp`) 32 um along M2,
 which slows its clock edge. A fifth repair round (`make eco5-are_top`,
 run 24) repairs these on run 23's wires in its edit session (setup
 +12.7 ps, hold -9.4 ps at the `xp` link inputs, no slew pin left) and
-routes that feed again; its route of 2,060 nets with every other wire
-kept has not run, and the final stage still reads the fourth round.
+gives that feed guides straight up M7; its route of 2,164 nets with
+every other wire kept ended its first iteration at 37,580 markers and
+was stopped, and the final stage still reads the fourth round.
 Flat timing reads the partitions' edge differently from the top for two
 reasons that run 22 measured: the partition's timing view leaves the
 5% derates out (16.1 ps of hold at a link input), and the port budgets'

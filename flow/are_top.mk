@@ -379,9 +379,9 @@ $(ARE_TOP_BUILD)/5_eco4.odb: $(ARE_TOP_BUILD)/5_eco4.stamp
 
 # Fifth round, a small patch on the fourth round's route (eco5.tcl): that
 # route is extracted, the repairs take small margins on its wires, and the
-# changed nets are routed with every other wire kept (eco_route.tcl). Not
-# yet on the final stage's path.
-eco5-are_top: $(ARE_TOP_BUILD)/5_eco5.odb
+# changed nets are routed with every other wire held (eco_route_held.py),
+# in two passes. The final stage reads the second pass's database.
+eco5-are_top: $(ARE_TOP_BUILD)/5_eco5b.odb
 
 $(ARE_TOP_BUILD)/5_eco4_spef.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
 	$(call write_stamp,eco4_spef)
@@ -396,15 +396,35 @@ $(ARE_TOP_BUILD)/5_eco5_edit.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_BUILD)
 $(ARE_TOP_BUILD)/5_eco5_edit.odb: $(ARE_TOP_BUILD)/5_eco5_edit.stamp
 	$(call run_top,flow/are_top/eco5.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco5_edit)
 
-$(ARE_TOP_BUILD)/5_eco5.stamp: $(ARE_TOP_BUILD)/5_eco5_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route.tcl FORCE
-	$(call write_stamp,eco5 $(ARE_TOP_ECO3_END_ITER))
+# The round's nets are routed with every other wire held as special wiring
+# (eco_route_held.py), since run 24's route with the other wires kept as
+# ordinary wiring (eco_route.tcl) ended its first iteration at 37,580
+# markers for 2,164 nets. Run 25's held route of the same nets came to
+# 1,980 markers at its eighth iteration and 950 at its sixteenth, nearly
+# all between a new wire and a held one: the first held route stops at the
+# eighth, and a second frees the held nets that its markers name.
+ARE_TOP_HELD_END_ITER := 8
+
+$(ARE_TOP_BUILD)/5_eco5.stamp: $(ARE_TOP_BUILD)/5_eco5_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route_held.py FORCE
+	$(call write_stamp,eco5 $(ARE_TOP_HELD_END_ITER))
 
 $(ARE_TOP_BUILD)/5_eco5.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco5.odb: $(ARE_TOP_BUILD)/5_eco5.stamp
-	$(call run_top,flow/are_top/eco_route.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
-	  ECO_STAGE=5_eco5 ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco5)
+	$(call run_top,-python flow/are_top/eco_route_held.py,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
+	  ECO_STAGE=5_eco5 ROUTE_END_ITER=$(ARE_TOP_HELD_END_ITER),5_eco5)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+# A second held route of the fifth round takes the wires off every net that
+# a marker of the first names, held or new, and routes them among the rest.
+$(ARE_TOP_BUILD)/5_eco5b.stamp: $(ARE_TOP_BUILD)/5_eco5.odb $(ARE_TOP_LATE) flow/are_top/eco_route_held.py FORCE
+	$(call write_stamp,eco5b $(ARE_TOP_ECO3_END_ITER))
+
+$(ARE_TOP_BUILD)/5_eco5b.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
+$(ARE_TOP_BUILD)/5_eco5b.odb: $(ARE_TOP_BUILD)/5_eco5b.stamp
+	$(call run_top,-python flow/are_top/eco_route_held.py,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
+	  ECO_STAGE=5_eco5b ECO_HELD_IN=$(ARE_TOP_BUILD)/5_eco5.odb ECO_HELD_MARKERS=$(ARE_TOP_BUILD)/reports/5_eco5_drc.rpt \
+	  ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco5b)
+
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco5b.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
 	$(call write_stamp,final)
 

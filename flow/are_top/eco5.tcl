@@ -10,6 +10,7 @@
 # on that route's own extracted wires (5_eco4.spef), in functional mode
 # with SS and FF loaded, with small margins and a small cap on new cells,
 # so that the patch stays in the tens of nets:
+#   - a leaf buffer beside each register clock pin over 65 ps of slew at SS;
 #   - repair_design for slew and capacitance, 5% margin;
 #   - repair_timing for setup at SS, 5 ps margin;
 #   - the fourth round's 15 ps of hold uncertainty at the spine registers
@@ -19,8 +20,8 @@
 # fill back, takes the wires off each changed net and each net of a cell
 # beside a changed one, and gives them guides by an incremental global
 # route among every other net's guides; the feed of u_port_xp then takes
-# guides of its own (eco_feed.tcl). eco_route.tcl routes them in a
-# session of its own, with every other wire kept.
+# guides of its own (eco_feed.tcl). eco_route_held.py routes them in a
+# session of its own, with every other wire held.
 
 source $::env(FLOW_DIR)/are_top/eco_corner.tcl
 source $::env(FLOW_DIR)/are_top/eco_track.tcl
@@ -50,6 +51,14 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Slew, setup, hold
 # ----------------------------------------------------------------------------
+
+# Run 23's sign-off read 63.9 and 60.5 ps of clock slew at TT (limit 60)
+# on two spine registers that hang 35 and 54 um from the other loads of
+# their clock nets; on the same wires they read 77.1 and 71.1 ps at SS, and
+# the next register clock pin 63.8 ps (an ICG, under 50 ps at TT). Each
+# register clock pin over 65 ps at SS gets a leaf buffer beside it.
+set leaves [eco_clock_leaves 65.0 eco5_clock_leaf]
+puts "eco5: $leaves clock leaf buffers"
 
 repair_design -slew_margin 5 -cap_margin 5
 report_stage 5_eco5_design

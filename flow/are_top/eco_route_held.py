@@ -1,0 +1,232 @@
+# ============================================================================
+# eco_route_held.py  Route of an ECO round's changed nets, every other wire held
+# ============================================================================
+#
+# The routes that kept every other wire as ordinary wiring (eco_route.tcl;
+# runs 18 to 20, 22 and 24) did not converge: the router counts those wires
+# as its own, rips them up beside the changed nets and ended its first
+# iteration at about ten markers for each net routed. Here each kept net is
+# made special for the route, its wire's shapes copied into special wiring
+# that the router can only route around, its own wire detached from it and
+# its instance pins taken off it. After the route each kept net takes its
+# pins and its own wire back, unchanged, and loses the special wiring, so
+# that only the changed nets have new wires.
+#
+# A second pass (ECO_HELD_IN, ECO_HELD_MARKERS) reads a routed database and
+# the marker report of its route: every net that a marker names loses its
+# wire, the nets to route get guides from a global route among the held
+# wires, and the rest is as above.
+#
+# Run by openroad -python. Environment: FLOW_DIR, ECO_STAGE (reads
+# ECO_STAGE_edit.odb, writes ECO_STAGE.odb), ROUTE_END_ITER (optional),
+# ECO_HELD_IN and ECO_HELD_MARKERS (optional, together), ECO_HELD_DRY=1
+# (holds and gives back without a route, and writes nothing).
+# A Tcl error, a held net that ends the route with a wire of its own, or a
+# net left unrouted stops the script with a non-zero exit.
+
+import os
+import sys
+import time
+
+import odb
+import openroad
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+started = time.time()
+
+
+def tcl(command):
+    """Evaluate a Tcl command; a Tcl error raises, since evalTclString
+    drops it silently."""
+    design.evalTclString("set ::eco_held_code [catch {%s} ::eco_held_msg]" % command)
+    if design.evalTclString("set ::eco_held_code") not in ("0", "2"):
+        raise RuntimeError("Tcl error in {%s}: %s"
+                           % (command[:120], design.evalTclString("set ::eco_held_msg")))
+    return design.evalTclString("set ::eco_held_msg")
+
+
+def say(text):
+    print("eco_route_held: %s after %d min" % (text, (time.time() - started) // 60), flush=True)
+
+
+def main():
+    # No timing is loaded, which leaves the router the memory.
+    tcl("set ::flow_corners {SS}")
+    tcl("source $::env(FLOW_DIR)/are_top/late_setup.tcl")
+    build_dir = tcl("set ::build_dir")
+    report_dir = tcl("set ::report_dir")
+    stage = os.environ["ECO_STAGE"]
+    markers = os.environ.get("ECO_HELD_MARKERS", "")
+    source = os.environ.get("ECO_HELD_IN", "")
+    if bool(markers) != bool(source):
+        raise RuntimeError("ECO_HELD_IN and ECO_HELD_MARKERS go together")
+    tcl("read_db %s" % (source or "%s/%s_edit.odb" % (build_dir, stage)))
+    block = design.getBlock()
+
+    if markers:
+        names = set()
+        with open(markers) as handle:
+            for line in handle:
+                if line.strip().startswith("srcs:"):
+                    # names are written as the database holds them, escapes
+                    # and all
+                    names.update(token[4:] for token in line.split() if token.startswith("net:"))
+        if not names:
+            # a clean first route: its database passes on unchanged
+            say("%s names no net" % os.path.basename(markers))
+            tcl("write_db %s/%s.odb" % (build_dir, stage))
+            return
+        cleared = 0
+        for name in sorted(names):
+            net = block.findNet(name)
+            if net is None:
+                raise RuntimeError("no net %s in the database" % name)
+            if not net.isSpecial() and net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+                cleared += 1
+        say("%d nets named by %s's markers lose their wires" % (cleared, os.path.basename(markers)))
+
+    # A pin that the router found without access point in an earlier round
+    # (DRT-1231) loses its net's wires too.
+    reroute = "%s/%s.reroute" % (build_dir, stage)
+    if os.path.exists(reroute):
+        with open(reroute) as handle:
+            for pin_name in handle.read().split():
+                iterm = block.findITerm(pin_name)
+                if iterm is None:
+                    raise RuntimeError("cannot find pin %s" % pin_name)
+                wire = iterm.getNet().getWire()
+                if wire is not None:
+                    odb.dbWire.destroy(wire)
+
+    # Every routed signal net is held: its shapes become special wiring and
+    # its wire is detached. Nets without a wire and with two pins or more are
+    # the ones to route; they keep the guides of the edit session.
+    held = []
+    shapes = 0
+    to_route = 0
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    path_itr = odb.dbWirePathItr()
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is None:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                to_route += 1
+            continue
+        swire = odb.dbSWire.create(net, "ROUTED")
+        path_itr.begin(wire)
+        while path_itr.getNextPath(path):
+            while path_itr.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    if via is None:
+                        raise RuntimeError("net %s has a via that is not the kit's" % net.getName())
+                    x, y = shape.getViaXY()
+                    odb.dbSBox.create(swire, via, x, y, "NONE")
+                else:
+                    odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                      shape.xMax(), shape.yMax(), "NONE")
+                shapes += 1
+        wire.detach()
+        net.clearGuides()
+        net.setSpecial()
+        # The net's instance pins are taken off it for the route, and their
+        # shapes stay obstructions: run 25's first route, with them on the
+        # special net, routed for 67 minutes and then stopped in writing pin
+        # access back (DRT-0300), and a route of 40 swapped cells on the
+        # partition's database crashed there (dbITerm::setAccessPoint).
+        # A dont_touch net (the clock and reset feeds, the link nets) lets
+        # no pin off it, so the mark is lifted for the route and put back.
+        dont_touch = net.isDoNotTouch()
+        if dont_touch:
+            net.setDoNotTouch(False)
+        iterms = list(net.getITerms())
+        for iterm in iterms:
+            inst = iterm.getInst()
+            if inst.isDoNotTouch():
+                inst.setDoNotTouch(False)
+                iterm.disconnect()
+                inst.setDoNotTouch(True)
+            else:
+                iterm.disconnect()
+        held.append((net, wire, iterms, dont_touch))
+    if not held or not to_route:
+        raise RuntimeError("%d nets held and %d to route" % (len(held), to_route))
+    say("%d nets held as %d special shapes, %d nets to route" % (len(held), shapes, to_route))
+
+    if markers:
+        # Guides for the nets that have none, as the edit sessions give
+        # them. The global route gives every net to route new guides, so
+        # those of a net that had guides (the edit session's, or eco_feed's
+        # own for a clock feed) are put back after it.
+        kept_guides = {}
+        for net in block.getNets():
+            if not net.isSpecial() and net.getWire() is None:
+                guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                          for guide in net.getGuides()]
+                if guides:
+                    kept_guides[net.getName()] = guides
+        tcl("set_routing_layers -signal $::min_routing_layer-$::guide_top_layer"
+            " -clock $::min_clock_layer-$::guide_top_layer")
+        tcl("set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $::route_adjustment")
+        tcl("set_global_routing_layer_adjustment $::min_routing_layer $::route_adjustment_m2")
+        tcl("set_global_routing_layer_adjustment M3 $::route_adjustment_m3")
+        tcl("set_global_routing_layer_adjustment $::guide_top_layer 1.0")
+        tcl("global_route -allow_congestion -congestion_report_file %s/%s_held_congestion.rpt"
+            % (report_dir, stage))
+        for name, guides in kept_guides.items():
+            net = block.findNet(name)
+            net.clearGuides()
+            for layer, via_layer, box, congested in guides:
+                odb.dbGuide.create(net, layer, via_layer, box, congested)
+        say("guides made; %d nets keep the guides they had" % len(kept_guides))
+
+    tcl("set_routing_layers -signal $::min_routing_layer-$::max_routing_layer"
+        " -clock $::min_clock_layer-$::max_routing_layer")
+    end_iter = os.environ.get("ROUTE_END_ITER", "")
+    end_iter_args = "-droute_end_iter %s" % end_iter if end_iter else ""
+    dry = os.environ.get("ECO_HELD_DRY", "") == "1"
+    if dry:
+        say("dry run: no route")
+    else:
+        tcl("detailed_route %s -output_drc %s/%s_drc.rpt -verbose 1" % (end_iter_args, report_dir, stage))
+        say("detailed route done")
+
+    # Each held net takes its own wire back.
+    for net, wire, iterms, dont_touch in held:
+        if net.getWire() is not None:
+            raise RuntimeError("held net %s came out of the route with a wire" % net.getName())
+        net.destroySWires()
+        net.clearSpecial()
+        for iterm in iterms:
+            inst = iterm.getInst()
+            if inst.isDoNotTouch():
+                inst.setDoNotTouch(False)
+                iterm.connect(net)
+                inst.setDoNotTouch(True)
+            else:
+                iterm.connect(net)
+        if dont_touch:
+            net.setDoNotTouch(True)
+        wire.attach(net)
+    say("%d held nets have their wires back" % len(held))
+
+    if dry:
+        return
+    if tcl("design_is_routed") != "1":
+        raise RuntimeError("nets are left unrouted")
+    tcl("write_db %s/%s.odb" % (build_dir, stage))
+    say("written")
+
+
+try:
+    main()
+except Exception as error:  # any failure ends the run with a non-zero exit
+    print("eco_route_held: ERROR: %s" % error, flush=True)
+    sys.exit(1)
+sys.exit(0)

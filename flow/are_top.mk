@@ -380,7 +380,7 @@ $(ARE_TOP_BUILD)/5_eco4.odb: $(ARE_TOP_BUILD)/5_eco4.stamp
 # Fifth round, a small patch on the fourth round's route (eco5.tcl): that
 # route is extracted, the repairs take small margins on its wires, and the
 # changed nets are routed with every other wire held (eco_route_held.py),
-# in two passes. The final stage reads the second pass's database.
+# in two passes. The final stage reads it with ARE_TOP_FINAL_SOURCE=5_eco5b.
 eco5-are_top: $(ARE_TOP_BUILD)/5_eco5b.odb
 
 $(ARE_TOP_BUILD)/5_eco4_spef.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
@@ -414,23 +414,30 @@ $(ARE_TOP_BUILD)/5_eco5.odb: $(ARE_TOP_BUILD)/5_eco5.stamp
 	  ECO_STAGE=5_eco5 ROUTE_END_ITER=$(ARE_TOP_HELD_END_ITER),5_eco5)
 
 # A second held route of the fifth round takes the wires off every net that
-# a marker of the first names, held or new, and routes them among the rest.
-$(ARE_TOP_BUILD)/5_eco5b.stamp: $(ARE_TOP_BUILD)/5_eco5.odb $(ARE_TOP_LATE) flow/are_top/eco_route_held.py FORCE
-	$(call write_stamp,eco5b $(ARE_TOP_ECO3_END_ITER))
+# a marker of the first names, held or new, and routes them among the rest
+# on the edit session's guides.
+$(ARE_TOP_BUILD)/5_eco5b.stamp: $(ARE_TOP_BUILD)/5_eco5.odb $(ARE_TOP_BUILD)/5_eco5_edit.odb $(ARE_TOP_LATE) \
+    flow/are_top/eco_route_held.py FORCE
+	$(call write_stamp,eco5b $(ARE_TOP_HELD_END_ITER))
 
 $(ARE_TOP_BUILD)/5_eco5b.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco5b.odb: $(ARE_TOP_BUILD)/5_eco5b.stamp
 	$(call run_top,-python flow/are_top/eco_route_held.py,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
 	  ECO_STAGE=5_eco5b ECO_HELD_IN=$(ARE_TOP_BUILD)/5_eco5.odb ECO_HELD_MARKERS=$(ARE_TOP_BUILD)/reports/5_eco5_drc.rpt \
-	  ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco5b)
+	  ECO_HELD_GUIDES=$(ARE_TOP_BUILD)/5_eco5_edit.odb ROUTE_END_ITER=$(ARE_TOP_HELD_END_ITER),5_eco5b)
 
-$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/5_eco5b.odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
+# The final stage reads the fourth round's route (run 23), the best routed
+# database that has passed sign-off's routing; ARE_TOP_FINAL_SOURCE=5_eco5b
+# makes it read the fifth round's held routes instead.
+ARE_TOP_FINAL_SOURCE ?= 5_eco4
+
+$(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/$(ARE_TOP_FINAL_SOURCE).odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \
     flow/are_top/final.tcl FORCE
-	$(call write_stamp,final)
+	$(call write_stamp,final $(ARE_TOP_FINAL_SOURCE))
 
 $(ARE_TOP_BUILD)/6_final.odb $(ARE_TOP_BUILD)/6_final.def $(ARE_TOP_BUILD)/6_final.v \
     $(ARE_TOP_BUILD)/6_final.spef &: $(ARE_TOP_BUILD)/6_final.stamp
-	$(call run_top,flow/are_top/final.tcl,$(ARE_TOP_LATE_ENV),6_final)
+	$(call run_top,flow/are_top/final.tcl,$(ARE_TOP_LATE_ENV) FINAL_SOURCE=$(ARE_TOP_FINAL_SOURCE),6_final)
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -12,14 +12,15 @@
 # pins and its own wire back, unchanged, and loses the special wiring, so
 # that only the changed nets have new wires.
 #
-# A second pass (ECO_HELD_IN, ECO_HELD_MARKERS) reads a routed database and
-# the marker report of its route: every net that a marker names loses its
-# wire, the nets to route get guides from a global route among the held
-# wires, and the rest is as above.
+# A second pass (ECO_HELD_IN, ECO_HELD_MARKERS, ECO_HELD_GUIDES) reads a
+# routed database and the marker report of its route: every net that a
+# marker names loses its wire, a net to route without guides takes those
+# of the edit session's database, and the rest is as above.
 #
 # Run by openroad -python. Environment: FLOW_DIR, ECO_STAGE (reads
 # ECO_STAGE_edit.odb, writes ECO_STAGE.odb), ROUTE_END_ITER (optional),
-# ECO_HELD_IN and ECO_HELD_MARKERS (optional, together), ECO_HELD_DRY=1
+# ECO_HELD_IN, ECO_HELD_MARKERS and ECO_HELD_GUIDES (optional, together),
+# ECO_HELD_DRY=1
 # (holds and gives back without a route, and writes nothing).
 # A Tcl error, a held net that ends the route with a wire of its own, or a
 # net left unrouted stops the script with a non-zero exit.
@@ -160,31 +161,37 @@ def main():
     say("%d nets held as %d special shapes, %d nets to route" % (len(held), shapes, to_route))
 
     if markers:
-        # Guides for the nets that have none, as the edit sessions give
-        # them. The global route gives every net to route new guides, so
-        # those of a net that had guides (the edit session's, or eco_feed's
-        # own for a clock feed) are put back after it.
-        kept_guides = {}
+        # A net to route that has no guides takes its guides from the edit
+        # session's database (ECO_HELD_GUIDES), whose incremental global
+        # route gave every net guides among every other net's. A global
+        # route among the held wires, tried first in run 26, gave 798 such
+        # nets guides that the router's first iteration met with 43,794
+        # markers (1,105 nets), where the first pass, on the edit session's
+        # guides, had 22,348 for 2,198 nets.
+        guide_source = os.environ.get("ECO_HELD_GUIDES", "")
+        if not guide_source:
+            raise RuntimeError("ECO_HELD_MARKERS wants ECO_HELD_GUIDES")
+        guide_db = odb.dbDatabase.create()
+        odb.read_db(guide_db, guide_source)
+        guide_block = guide_db.getChip().getBlock()
+        db_tech = block.getDb().getTech()
+        given = 0
         for net in block.getNets():
-            if not net.isSpecial() and net.getWire() is None:
-                guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
-                          for guide in net.getGuides()]
-                if guides:
-                    kept_guides[net.getName()] = guides
-        tcl("set_routing_layers -signal $::min_routing_layer-$::guide_top_layer"
-            " -clock $::min_clock_layer-$::guide_top_layer")
-        tcl("set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $::route_adjustment")
-        tcl("set_global_routing_layer_adjustment $::min_routing_layer $::route_adjustment_m2")
-        tcl("set_global_routing_layer_adjustment M3 $::route_adjustment_m3")
-        tcl("set_global_routing_layer_adjustment $::guide_top_layer 1.0")
-        tcl("global_route -allow_congestion -congestion_report_file %s/%s_held_congestion.rpt"
-            % (report_dir, stage))
-        for name, guides in kept_guides.items():
-            net = block.findNet(name)
-            net.clearGuides()
-            for layer, via_layer, box, congested in guides:
-                odb.dbGuide.create(net, layer, via_layer, box, congested)
-        say("guides made; %d nets keep the guides they had" % len(kept_guides))
+            if net.isSpecial() or net.getWire() is not None or len(net.getGuides()):
+                continue
+            if len(net.getITerms()) + len(net.getBTerms()) < 2:
+                continue
+            source_net = guide_block.findNet(net.getName())
+            if source_net is None or not len(source_net.getGuides()):
+                raise RuntimeError("net %s has no guides in %s" % (net.getName(), guide_source))
+            for guide in source_net.getGuides():
+                via_layer = guide.getViaLayer()
+                odb.dbGuide.create(net, db_tech.findLayer(guide.getLayer().getName()),
+                                   db_tech.findLayer(via_layer.getName()) if via_layer else None,
+                                   guide.getBox(), guide.isCongested())
+            given += 1
+        odb.dbDatabase.destroy(guide_db)
+        say("%d nets take their guides from %s" % (given, os.path.basename(guide_source)))
 
     tcl("set_routing_layers -signal $::min_routing_layer-$::max_routing_layer"
         " -clock $::min_clock_layer-$::max_routing_layer")

@@ -5,7 +5,7 @@
 set flow_corners {SS}
 source $::env(FLOW_DIR)/are_top/late_setup.tcl
 
-read_db $build_dir/5_eco5b.odb
+read_db $build_dir/$::env(FINAL_SOURCE).odb
 
 # A net may not share its name with an instance of the same module, which
 # Verilog forbids and Verilator refuses. Databases placed before the reset

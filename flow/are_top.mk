@@ -404,14 +404,18 @@ $(ARE_TOP_BUILD)/5_eco5_edit.odb: $(ARE_TOP_BUILD)/5_eco5_edit.stamp
 # all between a new wire and a held one: the first held route stops at the
 # eighth, and a second frees the held nets that its markers name.
 ARE_TOP_HELD_END_ITER := 8
+# Run 26's first held pass left 1,227 of its 1,610 markers between a new
+# wire and a held one within 0.3 um of the round's own cells: the first
+# pass frees the held nets whose M2 or M3 wires come that close to them.
+ARE_TOP_HELD_FREE_NEAR := 0.3
 
 $(ARE_TOP_BUILD)/5_eco5.stamp: $(ARE_TOP_BUILD)/5_eco5_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route_held.py FORCE
-	$(call write_stamp,eco5 $(ARE_TOP_HELD_END_ITER))
+	$(call write_stamp,eco5 $(ARE_TOP_HELD_END_ITER) $(ARE_TOP_HELD_FREE_NEAR))
 
 $(ARE_TOP_BUILD)/5_eco5.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco5.odb: $(ARE_TOP_BUILD)/5_eco5.stamp
 	$(call run_top,-python flow/are_top/eco_route_held.py,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
-	  ECO_STAGE=5_eco5 ROUTE_END_ITER=$(ARE_TOP_HELD_END_ITER),5_eco5)
+	  ECO_STAGE=5_eco5 ECO_HELD_FREE_NEAR=$(ARE_TOP_HELD_FREE_NEAR) ROUTE_END_ITER=$(ARE_TOP_HELD_END_ITER),5_eco5)
 
 # A second held route of the fifth round takes the wires off every net that
 # a marker of the first names, held or new, and routes them among the rest

@@ -35,6 +35,8 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 22   are_top    f642903     73e5987      eco sess. 3.9        0        5.4      1,287  100,298      15_top_eco4.rst
 23   are_top    f642903     d4db9f0      signoff   -7.4       -26.1    -14.8    0      100,304      16_top_eco4_route.rst
 24   are_top    f642903     90e16ab      eco sess. 12.7       0        -9.4     37,580 100,314      16_top_eco4_route.rst
+25   are_top    f642903     uncommitted  route     n/a        n/a      n/a      950    n/a          17_top_eco5_held_route.rst
+26   are_top    f642903     b39fdbf      eco sess. 12.7       0        -9.4     14,435 100,314      17_top_eco5_held_route.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -118,6 +120,18 @@ database and its extracted wires: its slack is the session's after its
 repairs (setup at SS, hold at the worse of SS and FF, mode func); its
 route of 2,164 nets with every other wire kept ended its first
 iteration at 37,580 markers and was stopped; it has no final database.
+
+Run 25 is the fifth round's changed nets (run 24's edit) routed with
+every other wire held as special wiring (``eco_route_held.py``, its
+first form); its DRC column counts the router's markers after iteration
+16, and it stopped before writing its database (DRT-0300).
+
+Run 26 is the fifth round's edit session again, with two clock leaf
+buffers, and its held routes: its slack is the edit session's after its
+repairs (setup at SS, hold at the worse of SS and FF, mode func), and
+its DRC column counts the router's markers after the fifth iteration
+of the second held pass, which was stopped; it has no final database or
+sign-off run.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

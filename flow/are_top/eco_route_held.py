@@ -51,6 +51,62 @@ def say(text):
     print("eco_route_held: %s after %d min" % (text, (time.time() - started) // 60), flush=True)
 
 
+# ECO_HELD_FREE_NEAR (um): a signal net that would be held is routed again
+# instead where a wire of it on M2 or M3 comes within that distance of one
+# of the round's own cells (every signal pin on a net to route); clock and
+# dont_touch nets stay held.
+# Run 26's first held pass left 1,610 markers between a new wire and a held
+# one, 1,227 of them within 0.3 um of such a cell.
+FREE_LAYERS = ("M2", "M3")
+BIN = 2000
+
+
+def near_cell_boxes(block):
+    """Boxes of the round's own cells, grown by
+    ECO_HELD_FREE_NEAR, in bins of BIN database units; None when unset."""
+    near = os.environ.get("ECO_HELD_FREE_NEAR", "")
+    if not near:
+        return None
+    grow = int(round(float(near) * block.getDbUnitsPerMicron()))
+    # The round's own cells: the new, resized and moved ones and those
+    # beside them, whose every signal pin (clock pins aside) the edit left
+    # on a net to route. A cell at the far end of such a net keeps its
+    # other nets' wires and is not one of them.
+    cells = set()
+    for inst in block.getInsts():
+        pins = [iterm for iterm in inst.getITerms()
+                if iterm.getNet() is not None and not iterm.getNet().isSpecial()
+                and iterm.getNet().getSigType() != "CLOCK"]
+        if pins and all(iterm.getNet().getWire() is None for iterm in pins):
+            cells.add(inst.getId())
+    bins = {}
+    for inst_id in cells:
+        box = odb.dbInst.getInst(block, inst_id).getBBox()
+        grown = (box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow)
+        for i in range(grown[0] // BIN, grown[2] // BIN + 1):
+            for j in range(grown[1] // BIN, grown[3] // BIN + 1):
+                bins.setdefault((i, j), []).append(grown)
+    if not bins:
+        raise RuntimeError("ECO_HELD_FREE_NEAR: no cell has every signal pin on a net to route")
+    say("%d cells with every signal pin on a net to route, grown by %s um" % (len(cells), near))
+    return bins
+
+
+def frees_near(net, net_shapes, bins):
+    if net.getSigType() == "CLOCK" or net.isDoNotTouch():
+        return False
+    for item in net_shapes:
+        if len(item) == 3 or item[0].getName() not in FREE_LAYERS:
+            continue
+        _, x0, y0, x1, y1 = item
+        for i in range(x0 // BIN, x1 // BIN + 1):
+            for j in range(y0 // BIN, y1 // BIN + 1):
+                for a0, b0, a1, b1 in bins.get((i, j), ()):
+                    if x1 > a0 and x0 < a1 and y1 > b0 and y0 < b1:
+                        return True
+    return False
+
+
 def main():
     # No timing is loaded, which leaves the router the memory.
     tcl("set ::flow_corners {SS}")
@@ -107,6 +163,8 @@ def main():
     held = []
     shapes = 0
     to_route = 0
+    freed = 0
+    near_boxes = near_cell_boxes(block)
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
     path_itr = odb.dbWirePathItr()
@@ -118,7 +176,7 @@ def main():
             if len(net.getITerms()) + len(net.getBTerms()) > 1:
                 to_route += 1
             continue
-        swire = odb.dbSWire.create(net, "ROUTED")
+        net_shapes = []
         path_itr.begin(wire)
         while path_itr.getNextPath(path):
             while path_itr.getNextShape(path_shape):
@@ -128,11 +186,24 @@ def main():
                     if via is None:
                         raise RuntimeError("net %s has a via that is not the kit's" % net.getName())
                     x, y = shape.getViaXY()
-                    odb.dbSBox.create(swire, via, x, y, "NONE")
+                    net_shapes.append((via, x, y))
                 else:
-                    odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
-                shapes += 1
+                    net_shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                       shape.xMax(), shape.yMax()))
+        if near_boxes is not None and frees_near(net, net_shapes, near_boxes):
+            if not len(net.getGuides()):
+                raise RuntimeError("net %s to free has no guides" % net.getName())
+            odb.dbWire.destroy(wire)
+            freed += 1
+            to_route += 1
+            continue
+        swire = odb.dbSWire.create(net, "ROUTED")
+        for item in net_shapes:
+            if len(item) == 3:
+                odb.dbSBox.create(swire, item[0], item[1], item[2], "NONE")
+            else:
+                odb.dbSBox.create(swire, item[0], item[1], item[2], item[3], item[4], "NONE")
+            shapes += 1
         wire.detach()
         net.clearGuides()
         net.setSpecial()
@@ -158,6 +229,8 @@ def main():
         held.append((net, wire, iterms, dont_touch))
     if not held or not to_route:
         raise RuntimeError("%d nets held and %d to route" % (len(held), to_route))
+    if near_boxes is not None:
+        say("%d held nets freed for crossing a cell of a net to route" % freed)
     say("%d nets held as %d special shapes, %d nets to route" % (len(held), shapes, to_route))
 
     if markers:

@@ -23,11 +23,17 @@ endpoints in mode func, 124 in shift), slew on 61 pins at SS, and clock
 pin slew of 63.9 ps at TT on 2 registers (against 60 ps); the
 route took the clock feed of one partition (`u_port_xp`) 32 um along M2,
 which slows its clock edge. A fifth repair round (`make eco5-are_top`,
-run 24) repairs these on run 23's wires in its edit session (setup
-+12.7 ps, hold -9.4 ps at the `xp` link inputs, no slew pin left) and
-gives that feed guides straight up M7; its route of 2,164 nets with
-every other wire kept ended its first iteration at 37,580 markers and
-was stopped, and the final stage still reads the fourth round.
+runs 24 to 26) repairs these on run 23's wires in its edit session
+(setup +12.7 ps, hold -9.4 ps at the `xp` link inputs, no slew pin
+left, a leaf buffer beside each of the two clock pins), gives that feed
+guides straight up M7, and routes its changed nets with every other wire
+held as special wiring (`flow/are_top/eco_route_held.py`,
+`runs/17_top_eco5_held_route.rst`): where routes that kept the other
+wires as ordinary wiring did not converge, the held route's first pass
+came from 22,348 markers to 2,450 in nine iterations, and its second
+pass, on the 1,105 nets those markers name, stood at 14,435 after five
+and was stopped. The fifth round is not
+routed clean, and the final stage still reads the fourth round's route.
 Flat timing reads the partitions' edge differently from the top for two
 reasons that run 22 measured: the partition's timing view leaves the
 5% derates out (16.1 ps of hold at a link input), and the port budgets'
@@ -35,7 +41,8 @@ mean clock arrival is taken over a different netlist. The DRC's M4.W.3
 markers are a limit of sign-off itself, with
 `scripts/drc_blackbox_pins.py` standing in. Every figure below names its
 run; the flow at the head of the repository holds the fifth round's
-stages, off the final stage's path. The design as a whole is
+stages, off the final stage's path (`ARE_TOP_FINAL_SOURCE=5_eco5b`
+puts them on it). The design as a whole is
 open; every miss is a row of `signoff/pending`.
 
 **RTL freeze** is declared at commit `f642903`: the RTL (`rtl/`) and the
@@ -67,7 +74,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 |---|---|---|---|---|
 | Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
 | Core clock, top | the same | setup -7.4 ps (func, SS; 4 endpoints from `m_axis_tready`), output setup -27.1 ps (2 link outputs from the core reset synchronizer), hold -14.8 ps (FF; 89 endpoints in func, 124 in shift), shift hold at SS met (run 21: setup -78.5 ps, hold -5.9 ps on 8 endpoints; run 18: hold -41.4 ps at FF, shift hold -155.1 ps at SS) | run 23 (signoff, whole run); RTL f642903, flow d4db9f0 | open |
-| Clock pin slew, top | at most 60 ps at TT at every register | 63.9 ps on 2 of 14,697 registers (`spine_flit[231]` of source 2; run 21: 58.6 ps worst, run 17: 179.7 ps on 3 pins) | run 23 (signoff clocks) | open |
+| Clock pin slew, top | at most 60 ps at TT at every register | 63.9 ps on 2 of 14,697 registers (`spine_flit[231]` of source 2; run 21: 58.6 ps worst, run 17: 179.7 ps on 3 pins); the fifth round's edit puts a leaf buffer beside each (run 26), not yet routed clean | run 23 (signoff clocks) | open |
 | Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 61 pins at SS, 17 at TT, 5 at FF (`u_xbar.entry_tag[280]/SI` 579.5 ps worst; run 21: 209 pins at SS); 3,504 port buffers, none missing | run 23 (signoff electrical) | slew open, buffers met |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
 | Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
@@ -101,14 +108,14 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
 | `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
 | `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF with SS loaded as well, so that hold buffers keep setup at SS (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every signal wire is dropped, the cells of the densest 10 um bins take a site of padding a side, every net is routed globally (`eco3_grt.tcl`) and then in detail (`eco3_route.tcl`, at most 16 iterations), and clock gates whose enable misses setup take their LVT twin where hold at FF allows (`eco3_vt.tcl`); the final stage reads it |
-| `make eco4-are_top` | the fourth repair round on the third round's routed top and its extracted wires, SS and FF loaded (`eco4.tcl`): slew and capacitance repair, setup repair, a second delay cell behind each link input short of 15 ps of hold, 15 ps of hold uncertainty at the spine registers that take the partitions' outputs during hold repair, and a tap beside every cell over 28 um from one of its row (`taps.tcl`); then every net is routed globally (`eco4_grt.tcl`) and in detail (`route_all.tcl`, at most 16 iterations); the fifth round starts from it |
-| `make eco5-are_top` | the fifth repair round on the fourth round's route and its extracted wires (`eco5.tcl`, SS and FF loaded, small margins): a leaf buffer beside each register clock pin over 65 ps at SS, slew, setup and hold repair, the `xp` partition's clock feed given guides straight up M7, and the changed nets and their neighbours routed with every other wire held as special wiring (`eco_route_held.py`), in two passes: the first stops at its eighth iteration, and the second frees every held net that its markers name; the final stage reads the second pass |
+| `make eco4-are_top` | the fourth repair round on the third round's routed top and its extracted wires, SS and FF loaded (`eco4.tcl`): slew and capacitance repair, setup repair, a second delay cell behind each link input short of 15 ps of hold, 15 ps of hold uncertainty at the spine registers that take the partitions' outputs during hold repair, and a tap beside every cell over 28 um from one of its row (`taps.tcl`); then every net is routed globally (`eco4_grt.tcl`) and in detail (`route_all.tcl`, at most 16 iterations); the final stage reads it, and the fifth round starts from it |
+| `make eco5-are_top` | the fifth repair round on the fourth round's route and its extracted wires (`eco5.tcl`, SS and FF loaded, small margins): a leaf buffer beside each register clock pin over 65 ps at SS, slew, setup and hold repair, the `xp` partition's clock feed given guides straight up M7, and the changed nets and their neighbours routed with every other wire held as special wiring (`eco_route_held.py`), in two passes that stop at their eighth iteration, the second freeing every held net that the first's markers name and routing them on the edit session's guides; the final stage reads it with `ARE_TOP_FINAL_SOURCE=5_eco5b` (by default it reads the fourth round's route) |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
 | `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21, and the fourth round's, run 23, 202.8 min) at 12 threads, and the top's open items make the run fail; `make bands-are_top` gives the routed band use |

@@ -1,6 +1,6 @@
-=====================================================================
-Runs 25 and 26: the fifth round routed with every other wire held
-=====================================================================
+==========================================================================
+Runs 25 to 27: the fifth round routed with every other wire held
+==========================================================================
 
 Run 24 (``16_top_eco4_route.rst``) made the fifth repair round's edits
 on run 23's routed top; its route of the changed nets with every other
@@ -10,7 +10,8 @@ such route that did not converge (runs 18 to 20, 22 and 24). Run 25
 routes the same nets with every other wire held as special wiring
 (``flow/are_top/eco_route_held.py``); run 26 is the round again, with
 two clock leaf buffers added to its edits, routed that way in two
-passes, then the final stage, the GDS and a whole sign-off run.
+passes; run 27 is its first pass again, freeing the held nets that cross
+the round's own cells.
 
 Why the kept wires did not hold
 ===============================
@@ -204,11 +205,39 @@ starts from more markers a net than the first (26 against 10).
 
 The markers of the first pass point at the cause: three in four of
 those between a new wire and a held one lie at the cells whose nets are
-routed, on the wires of nets that cross those cells. The next step is to
-free those nets in the first pass itself: each held net with a shape on
-M1 to M3 within a few tenths of a micron of a cell that has a pin on a
-net to route, with guides from the edit session's database, so that the
-router meets the round's cells with their tracks open.
+routed, on the wires of nets that cross those cells.
+
+Run 27: the first pass, freeing the nets that cross the round's cells
+=====================================================================
+
+``ECO_HELD_FREE_NEAR = 0.3`` (``ARE_TOP_HELD_FREE_NEAR``) frees, in the
+first pass, every held signal net with an M2 or M3 wire within 0.3 um of
+one of the round's own cells, the cells whose every signal pin (clock
+pins aside) the edit left on a net to route: the new, resized and moved
+cells and those beside them. Clock and dont_touch nets stay held. The
+freed nets keep their guides from the edit session. (Counting every cell
+with a pin on a net to route instead took in 11,631 cells and would have
+freed 38,866 nets.)
+
+.. code-block:: text
+
+   eco_route_held: 890 cells with every signal pin on a net to route, grown by 0.3 um after 0 min
+   eco_route_held: 4352 held nets freed for crossing a cell of a net to route after 0 min
+   eco_route_held: 74408 nets held as 1928254 special shapes, 6550 nets to route after 0 min
+
+   iteration   markers   minutes
+   0            62,159      20.9
+   1            40,708      22.2
+   2            39,342      15.3
+
+   [INFO DRT-0267] cpu time = 02:34:04, elapsed time = 00:15:16, memory = 28747.41 (MB), peak = 33084.48 (MB)
+
+It was stopped in its fourth iteration, at the session's end, with
+31,582 markers counted at 60% of that iteration. Its first iteration
+made 9.5 markers a net, about as run 26's first pass did (10.2), on three
+times the nets; whether freeing the crossing nets leaves fewer markers
+at the end than run 26's 2,450 is not known from these iterations. Each
+of its iterations takes 15 to 22 minutes, where run 26's took 4 to 14.
 
 The fifth round has no routed database, final stage or sign-off run.
 The final stage reads the fourth round's route (run 23) by default;

@@ -37,6 +37,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 24   are_top    f642903     90e16ab      eco sess. 12.7       0        -9.4     37,580 100,314      16_top_eco4_route.rst
 25   are_top    f642903     uncommitted  route     n/a        n/a      n/a      950    n/a          17_top_eco5_held_route.rst
 26   are_top    f642903     b39fdbf      eco sess. 12.7       0        -9.4     14,435 100,314      17_top_eco5_held_route.rst
+27   are_top    f642903     06b00d3      route     n/a        n/a      n/a      39,342 n/a          17_top_eco5_held_route.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -132,6 +133,11 @@ repairs (setup at SS, hold at the worse of SS and FF, mode func), and
 its DRC column counts the router's markers after the fifth iteration
 of the second held pass, which was stopped; it has no final database or
 sign-off run.
+
+Run 27 is the fifth round's first held pass again, freeing the held
+nets whose M2 or M3 wires cross the round's own cells; its DRC column
+counts the router's markers after iteration 2, and it was stopped in
+iteration 3.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -23,7 +23,7 @@ endpoints in mode func, 124 in shift), slew on 61 pins at SS, and clock
 pin slew of 63.9 ps at TT on 2 registers (against 60 ps); the
 route took the clock feed of one partition (`u_port_xp`) 32 um along M2,
 which slows its clock edge. A fifth repair round (`make eco5-are_top`,
-runs 24 to 26) repairs these on run 23's wires in its edit session
+runs 24 to 27) repairs these on run 23's wires in its edit session
 (setup +12.7 ps, hold -9.4 ps at the `xp` link inputs, no slew pin
 left, a leaf buffer beside each of the two clock pins), gives that feed
 guides straight up M7, and routes its changed nets with every other wire
@@ -32,7 +32,9 @@ held as special wiring (`flow/are_top/eco_route_held.py`,
 wires as ordinary wiring did not converge, the held route's first pass
 came from 22,348 markers to 2,450 in nine iterations, and its second
 pass, on the 1,105 nets those markers name, stood at 14,435 after five
-and was stopped. The fifth round is not
+and was stopped; a first pass that also frees the 4,352 nets crossing
+the round's own cells (run 27) stood at 39,342 after three and was
+stopped at the session's end. The fifth round is not
 routed clean, and the final stage still reads the fourth round's route.
 Flat timing reads the partitions' edge differently from the top for two
 reasons that run 22 measured: the partition's timing view leaves the
@@ -115,7 +117,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make eco2-are_top` | the second repair round on the routed top: shift-mode hold on extracted wires, link port buffers in the outer channels, clock leaf buffers, slew repeaters and functional repair, then a route of the changed nets in a session of its own that keeps every other wire; the final stage reads it |
 | `make eco3-are_top` | the third repair round on the second round's routed top and its extracted wires, with the kit's clock gates timed as sign-off times them: functional mode at SS (slew repeaters, a delay cell ahead of the stream output's clock gate, setup and hold repair), at FF with SS loaded as well, so that hold buffers keep setup at SS (the link inputs' delay cells by their hold slack, hold repair), shift-mode hold at SS and at FF; then every signal wire is dropped, the cells of the densest 10 um bins take a site of padding a side, every net is routed globally (`eco3_grt.tcl`) and then in detail (`eco3_route.tcl`, at most 16 iterations), and clock gates whose enable misses setup take their LVT twin where hold at FF allows (`eco3_vt.tcl`); the final stage reads it |
 | `make eco4-are_top` | the fourth repair round on the third round's routed top and its extracted wires, SS and FF loaded (`eco4.tcl`): slew and capacitance repair, setup repair, a second delay cell behind each link input short of 15 ps of hold, 15 ps of hold uncertainty at the spine registers that take the partitions' outputs during hold repair, and a tap beside every cell over 28 um from one of its row (`taps.tcl`); then every net is routed globally (`eco4_grt.tcl`) and in detail (`route_all.tcl`, at most 16 iterations); the final stage reads it, and the fifth round starts from it |
-| `make eco5-are_top` | the fifth repair round on the fourth round's route and its extracted wires (`eco5.tcl`, SS and FF loaded, small margins): a leaf buffer beside each register clock pin over 65 ps at SS, slew, setup and hold repair, the `xp` partition's clock feed given guides straight up M7, and the changed nets and their neighbours routed with every other wire held as special wiring (`eco_route_held.py`), in two passes that stop at their eighth iteration, the second freeing every held net that the first's markers name and routing them on the edit session's guides; the final stage reads it with `ARE_TOP_FINAL_SOURCE=5_eco5b` (by default it reads the fourth round's route) |
+| `make eco5-are_top` | the fifth repair round on the fourth round's route and its extracted wires (`eco5.tcl`, SS and FF loaded, small margins): a leaf buffer beside each register clock pin over 65 ps at SS, slew, setup and hold repair, the `xp` partition's clock feed given guides straight up M7, and the changed nets and their neighbours routed with every other wire held as special wiring (`eco_route_held.py`), in two passes that stop at their eighth iteration, the first also freeing the held nets whose M2 or M3 wires cross the round's own cells, the second freeing every held net that the first's markers name and routing them on the edit session's guides; the final stage reads it with `ARE_TOP_FINAL_SOURCE=5_eco5b` (by default it reads the fourth round's route) |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
 | `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21, and the fourth round's, run 23, 202.8 min) at 12 threads, and the top's open items make the run fail; `make bands-are_top` gives the routed band use |

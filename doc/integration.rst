@@ -133,30 +133,15 @@ round changed only the ``pclk`` and ``tck`` trees.
 Port budgets
 ------------
 
-Each budget below is the delay outside the block, set as both the input
-and the output delay (``constraints/are_top.func.sdc`` and
-``constraints/are_top.shift.sdc``). It counts from the port register nearest
-the mean clock arrival of its clock (``at_mean_arrival``), not from the
-clock pin, so a launch or capture outside the block must be aligned with
-the arrivals above. The minimum delay is 0 on all ports.
-
-======================================== ========= ========== ============================================
-Ports                                    Clock     Budget     Note
-======================================== ========= ========== ============================================
-``link_*``                               ``clk``   400 ps     link layer at the die edge
-``s_axis_*``, ``m_axis_*``               ``clk``   560 ps
-``apb_*``                                ``pclk``  4.5 ns
-``tms``, ``tdi``                         ``tck``   4.0 ns
-``tdo``                                  ``tck``   2.0 ns     launched on the falling edge of ``tck``
-``scan_in``, ``scan_out``                ``tck``   4.0 ns     carry no data in mode func
-all data ports, mode shift               ``tck``   4.0 ns
-``rst_n``, ``presetn``, ``trst_n``       none      1,111 ps   to the synchronizers (10 ns in mode shift),
-                                                              hold not checked
-======================================== ========= ========== ============================================
-
-The partition's budgets are 440 ps on its link pins (the die's 400 ps,
-plus 40 ps for the channel wire and a port buffer), 400 ps on the other
-pins in mode func and 4.0 ns in mode shift (``constraints/are_port.*.sdc``).
+The port budgets of both levels, with their basis, are listed in the
+Abaco-ARE Specification (Clocking). They are set as both the input and the
+output delay (``constraints/are_top.*.sdc`` and ``constraints/are_port.*.sdc``),
+with a minimum delay of 0 on every port. Each counts from the port register
+nearest the mean clock arrival of its clock (``at_mean_arrival``), not from
+the clock pin, so a launch or capture outside the block must be aligned with
+the arrivals above. The resets ``rst_n``, ``presetn`` and ``trst_n`` are
+bounded at 1,111 ps to their synchronizers (10 ns in mode shift), and their
+hold is not checked.
 
 Timing views
 ============
@@ -356,13 +341,13 @@ run as follows.
    and move to Run-Test/Idle.
 #. Load MBIST_CTRL into the instruction register, shift a 1 into its data
    register and pass Update-DR.
-#. Load MBIST_STATUS and scan it, LSB first, until ``done`` (bit 0) is 1.
-   A one-bit scan reads ``done`` alone. The test takes about 2,700 core
+#. Load MBIST_STATUS and scan it, LSB first, until ``done`` (bit 0) or
+   ``refused`` (bit 1) is 1. A two-bit scan reads both. The test takes about 2,700 core
    cycles.
 #. Scan all 26 bits. With ``done`` at 1 and all fail bits at 0, the 24
    macros passed. Fail bit 2 + 4p + k names macro k of the partition of
    port p. ``refused`` (bit 1) means that the request met a running
-   collective.
+   collective, and a refused request leaves ``done`` at 0.
 
 ``done`` stays at 1 until the next request, and a START while the test
 runs is refused. The test overwrites the partial-sum buffers.

@@ -98,13 +98,15 @@ Credits
 The link pins join the port to its adjacent link layer at the die edge, not
 to the partner node. The link layer forwards each flit to the partner by the
 routing of the torus, and credits run only between the port and its link
-layer. The link layer shares the core reset ``rst_n``.
+layer. The link layer shares the core reset ``rst_n``. The network keeps the
+order of the flits of one source. Flits of different sources may reach a
+port in any order and after any delay.
 
 * Receive side. The port has an 8-entry receive queue. The link layer holds
   no credit after reset. Once the port's logic has left reset, the port
-  returns its 8 credits by pulsing ``link_<p>_rx_credit`` in 8 cycles, and
-  the link layer may present a flit only while it holds a credit.
-  The port pulses ``link_<p>_rx_credit`` for one cycle for each flit that
+  returns its 8 credits by pulsing ``link_<p>_rx_credit`` in 8 consecutive
+  cycles, and the link layer may present a flit only while it holds a
+  credit. The port pulses ``link_<p>_rx_credit`` for one cycle for each flit that
   leaves the queue, and for each flit that it drops or consumes at the input
   register (grant-only flits, stale flits).
 * Transmit side. The port holds 8 credits after reset, one for each entry of
@@ -144,7 +146,8 @@ Collective identifier
 ---------------------
 
 Software writes the same collective identifier on every node, and a new one
-for each collective. While a collective runs, a port drops every flit whose
+for each collective that runs. A refused START, or one whose configuration
+is rejected, does not change which identifier the ports take as stale. While a collective runs, a port drops every flit whose
 ``id`` differs from the running collective's. While idle, a port drops every
 flit whose ``id`` equals that of the collective it last finished or aborted,
 and keeps the grants of every other flit for the collective that starts
@@ -256,11 +259,13 @@ cycle
 MBIST request while the BIST runs                ignored, the running test goes on
 ABORT while idle                                 no effect
 ABORT written with or after START                acts once the START handshake has closed
-flit of a step that the port does not serve, a   dropped, credit returned, ``STATUS.error``
-flit index at or beyond ``LENGTH``, a BF16 flit
-on a step other than 0 or with FORMAT FP32, an
-FP32 flit on step 0 with FORMAT BF16, or a BF16
-flit with an odd index
+data flit of a step that the port does not       dropped, credit returned, ``STATUS.error``
+serve, a flit index at or beyond ``LENGTH``, a
+BF16 flit on a step other than 0 or with FORMAT
+FP32, an FP32 flit on step 0 with FORMAT BF16,
+or a BF16 flit with an odd index
+grant-only flit of a step that the port does     consumed without error, credit returned
+not serve
 ================================================ ===============================================
 
 Local stream
@@ -272,7 +277,9 @@ while idle, and while the flit at the input cannot yet enter its step 0
 slot. A flit whose ``tuser`` differs from ``COLL_ID`` is accepted and dropped,
 and counted in ``STATUS.dropped``. A ``tlast`` on any flit but the last sets
 ``STATUS.error``; the engine still takes exactly ``LENGTH`` FP32 flits of
-data.
+data. A missing ``tlast`` on the last flit, and ``tlast`` on a flit whose
+``tuser`` differs, are not checked. Once ``LENGTH`` flits of data have been
+taken, ``s_axis_tready`` stays 0 until the next START.
 
 The reduced vector leaves on ``m_axis`` as ``LENGTH`` FP32 flits in index
 order, with ``tlast`` on the last one and ``tuser`` equal to ``COLL_ID``.
@@ -283,8 +290,9 @@ APB registers
 
 The register file is in the ``pclk`` domain. Reads and writes complete in
 the access phase with no wait states. An address that is not listed, or a
-write to a read-only register, gives ``apb_pslverr`` and has no effect. The
-registers are listed below. Offsets are in bytes.
+write to a read-only register, gives ``apb_pslverr`` and has no effect.
+Bits not listed read as 0 and ignore writes. The registers are listed
+below. Offsets are in bytes.
 
 ======== ========== ==== ========== ====================================================
 Offset   Name       Type Reset      Fields
@@ -304,6 +312,10 @@ START copies the configuration to the core and starts the collective. The
 core rejects a configuration with no step, a ring exponent above 4, a
 coordinate outside its ring, a zero length or an odd length in BF16: the
 collective does not start, and ``STATUS.error`` and ``STATUS.done`` are set.
+A START that is not refused is accepted, even when its configuration is
+then rejected. ``done`` rises once the last result has left ``m_axis``. The
+core sets it within 8 clk cycles after the last result and the last own
+partial have left the block.
 ``done``, ``error``, ``refused`` and ``dropped`` clear on the next START that
 is accepted. A refused START sets ``refused`` and leaves ``done`` and
 ``error`` as they were. While a START handshake is open, ``STATUS`` reads
@@ -354,7 +366,8 @@ Reset       Minimum length   Effect of this reset alone
 ``rst_n``   16 clk cycles    aborts the collective and the BIST, clears every
                              queue, slot, credit and grant, and drops a START or
                              MBIST request that is pending in the core; the
-                             link layers reset with it
+                             link layers reset with it; ``STATUS`` then reads
+                             busy, done, error and dropped as 0
 ``presetn`` 4 pclk cycles    returns the registers to their reset values; a
                              START that has not yet reached the core is dropped
 ``trst_n``  4 tck cycles     resets the TAP to Test-Logic-Reset with IDCODE; a
@@ -365,8 +378,10 @@ Reset       Minimum length   Effect of this reset alone
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and every ``rx_credit`` are 0 and no ``tx_valid`` or
 ``m_axis_tvalid`` is 1 during ``rst_n`` and for the cycles of the reset
-pipeline after it. An access in the first cycle after a reset ends is
-served normally.
+pipeline after it. ``apb_pready`` rises at the third rising edge of ``pclk``
+after ``presetn`` rises, and an access whose setup phase comes earlier gets
+wait states. An access in the first cycle after a reset ends is served
+normally.
 
 Partition interface
 ===================

@@ -136,7 +136,8 @@ are gated with the output of the core reset synchronizer, which falls with
 ``rst_n`` at once, and the registers that drive them are held at 0 by the
 reset pipeline until the partitions and the local endpoint leave reset.
 ``apb_pready`` is gated with the output of the ``presetn`` synchronizer in
-the same way, and ``tdo`` is 0 while the TAP is in reset. An access in the
+the same way, and ``tdo`` is 0 from the first falling edge of ``tck``
+after ``trst_n`` falls. An access in the
 first cycle after a reset ends is served normally.
 
 Clock domain crossings
@@ -835,8 +836,9 @@ drives the TAP directly and both trees through the multiplexers in mode
 ``shift``, where all trees run at 100 MHz.
 
 The port budgets are listed below. Each budget is the delay outside the
-level, applied as both the input and the output delay. The die's budgets for
-the link, stream and APB ports are the project's targets, and the others
+level, applied as both the input and the output delay, and counted from the
+port register nearest the mean clock arrival of its clock. The die's budgets
+for the link, stream and APB ports are the project's targets, and the others
 follow from them.
 
 ====================================== ========= ========== =================================
@@ -844,16 +846,18 @@ Ports                                  Clock     Budget     Basis
 ====================================== ========= ========== =================================
 die ``link_*``                         ``clk``   400 ps     link layer at the die edge
 die ``s_axis_*``, ``m_axis_*``         ``clk``   560 ps     local endpoint
-die ``apb_*``                          ``pclk``  4.5 ns
-die ``tms``, ``tdi``                   ``tck``   4.5 ns
-die ``tdo``                            ``tck``   2.5 ns     launched on the falling edge,
-                                                            leaves 2.5 ns inside the die
-die ``scan_in``, ``scan_out``          ``tck``   4.5 ns     mode ``shift``
-partition ``link_*``                   ``clk``   450 ps     die budget and the 10 um channel
-partition ``xbar_*``, ``cfg_*``        ``clk``   555 ps     half the period, registers at
-                                                            both ends
-partition ``ctl_*``, ``mbist_*``       ``clk``   555 ps     as above
-partition ``scan_in``, ``scan_out``    ``clk``   4.5 ns     mode ``shift``
+die ``apb_*``                          ``pclk``  4.5 ns     APB target
+die ``tms``, ``tdi``                   ``tck``   4.0 ns     4 ns of the 10 ns cycle outside
+die ``tdo``                            ``tck``   2.0 ns     launched on the falling edge,
+                                                            leaves 3.0 ns inside the die
+die ``scan_in``, ``scan_out``          ``tck``   4.0 ns     as ``tdi``, no data in mode func
+die data ports, mode ``shift``         ``tck``   4.0 ns     as ``tdi``
+partition ``link_*``                   ``clk``   440 ps     die budget and 40 ps for the
+                                                            channel wire and port buffer
+partition ``xbar_*``, ``cfg_*``,       ``clk``   400 ps     kept for the top's register,
+``ctl_*``, ``mbist_*``, ``rst_n``,                          port buffer and wire
+``scan_*``, ``test_mode``
+partition every port, mode ``shift``   ``clk``   4.0 ns     4 ns of the 10 ns shift cycle
 ====================================== ========= ========== =================================
 
 ``test_mode`` and ``scan_en`` are constant in each mode. The resets are

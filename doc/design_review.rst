@@ -290,8 +290,9 @@ run 18, whose route stopped before it finished (``runs/10_top_eco2.rst``).
      - The specification's floorplan and grid sections follow the change
        once it is signed off. The stacks' clearance is judged by LVS.
      - LVS of run 18
-     - open: as E3; the specification's floorplan and grid sections are
-       not yet changed
+     - open: as E3; the specification's floorplan and grid sections say
+       what the outer channels hold and that they miss the target of plain
+       channels
 
 The reviewer found sound the rows' place (2.16 um clear of the
 partitions, channels within 12 um), the rails' nets by row orientation,

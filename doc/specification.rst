@@ -742,8 +742,13 @@ The top places three partitions along the north edge (``xp``, ``yp``,
 ``zp``, west to east) and three along the south (``xn``, ``yn``, ``zn``).
 The south row is mirrored about the horizontal axis, so that each outer long
 edge faces the die edge and the partitions of one dimension face each other
-across the spine. The plain channels between partitions and from a
-partition to the die edge are 10 um, within the limit of 12 um. The spine
+across the spine. The channels between partitions and from a partition to
+the die edge are 10 um wide. The channels between partitions are plain,
+within the limit of 12 um. The outer channels, between each row and the
+north or south die edge, are not plain. They hold rows of cells with the
+3,504 link port buffers and the 328 link delay cells at the buffers'
+outputs, with their rails, taps and strap stacks, so they miss the target
+of plain channels and are listed as open. The spine
 between the rows holds the top's logic, with the local endpoint, register
 file, TAP and clock multiplexers at its west end. The crossbar's
 multiplexers are placed near the mean position of the seven ports that
@@ -1007,7 +1012,11 @@ In the top (``flow/are_top/grid.tcl``), the same rails follow the spine's
 rows, M5 pairs cover the spine and the channels between the columns, M6 and
 M7 pairs (M7 at 6.40 um) cover the spine and every channel, and M8 and M9
 pairs cover the whole die. M5 is kept out of the channels at the north and
-south die edges, where the link wires run on M5. Over each partition, M7
+south die edges, where the link wires run on M5. The cell rows in those
+channels take M1 and M2 rails on every row boundary, which rise on M3 straps
+and reach the M6 straps that cross the channel through short stacks on M5
+tracks clear of the link wires, and a tap at each end of a row and every
+25 um between (``flow/are_top/port_buffers.tcl``). Over each partition, M7
 pairs at 3.20 um join the partition's M6 pins. The V6 and V8 arrays are set
 to cut pitches of 0.078 and 0.114 um, because the default arrays break the
 cut spacing of the DRC deck.

@@ -77,11 +77,12 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
 | Core clock, top | the same | setup -7.4 ps (func, SS; 4 endpoints from `m_axis_tready`), output setup -27.1 ps (2 link outputs from the core reset synchronizer), hold -14.8 ps (FF; 89 endpoints in func, 124 in shift), shift hold at SS met (run 21: setup -78.5 ps, hold -5.9 ps on 8 endpoints; run 18: hold -41.4 ps at FF, shift hold -155.1 ps at SS) | run 23 (signoff, whole run); RTL f642903, flow d4db9f0 | open |
 | Clock pin slew, top | at most 60 ps at TT at every register | 63.9 ps on 2 of 14,697 registers (`spine_flit[231]` of source 2; run 21: 58.6 ps worst, run 17: 179.7 ps on 3 pins); the fifth round's edit puts a leaf buffer beside each (run 26), not yet routed clean | run 23 (signoff clocks) | open |
-| Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 61 pins at SS, 17 at TT, 5 at FF (`u_xbar.entry_tag[280]/SI` 579.5 ps worst; run 21: 209 pins at SS); 3,504 port buffers, none missing | run 23 (signoff electrical) | slew open, buffers met |
+| Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 61 pins at SS, 17 at TT, 5 at FF (`u_xbar.entry_tag[280]/SI` 579.5 ps worst; run 21: 209 pins at SS); 3,504 port buffers, none missing, placed in the outer channels (see the channels row) | run 23 (signoff electrical) | slew open, buffers met |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
 | Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
 | Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 75,770 placed cells without fill, decaps, taps and the partitions, 354,161 placed instances with them | run 23 (signoff size, final stage) | off the estimate |
 | Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,893 placed | run 10 | off the estimate (runs/01), within the plan's limit |
+| Plain channels, top | plain channels of at most 12 um | the channels between partitions are 10 um and plain; the outer channels (10 um, between each row and the north or south die edge) hold cell rows with the 3,504 link port buffers and the 328 link delay cells at the buffers' outputs, with their rails, taps and strap stacks | run 23 (`flow/are_top/port_buffers.tcl`, `flow/are_top/eco4.tcl`; runs/15_top_eco4.rst) | open |
 | Partition shape | 2:1 at 54% starting utilization | 2.0:1 at 54.0% | run 03; flow/check_floorplan.tcl | met |
 | Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.568%, VSS 0.587% at 30.01 mW | run 10 (signoff ir) | met |
 | Static IR drop, top | 1.8% | VDD 1.73%, VSS 1.63% at 213.4 mW, the six partitions' 180.0 mW included | run 21 (signoff ir; run 18 the same); flow 6056756 | met |

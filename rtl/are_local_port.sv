@@ -119,7 +119,7 @@ module are_local_port
       pin_valid     <= s_axis_tvalid & s_axis_tready;
       s_axis_tready <= input_run & ~ctl_start & ~ctl_abort & length_room & queue_room;
       error         <= take & pin_last & ~last_data;
-      drop          <= pin_valid & input_run & (pin_user != cfg_id);
+      drop          <= pin_valid & (pin_user != cfg_id);
 
       if (ctl_start) begin
         input_run <= 1'b1;

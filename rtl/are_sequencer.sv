@@ -212,7 +212,6 @@ module are_sequencer (
             status_done    <= 1'b0;
             status_error   <= 1'b0;
             status_refused <= 1'b0;
-            dropped        <= 8'h0;
           end else if (start_act) begin
             status_refused <= 1'b1;
           end
@@ -270,14 +269,18 @@ module are_sequencer (
         end
       endcase
 
-      // errors and drops of the running collective
+      // errors of the running collective
       if (state == RUN) begin
         if ((holdoff_expired && (ctl_error_q != 6'h0)) || local_error) begin
           status_error <= 1'b1;
         end
-        if (local_drop) begin
-          dropped <= dropped_next;
-        end
+      end
+
+      // drops of the collective, also those still in flight at an ABORT
+      if (start_accept) begin
+        dropped <= 8'h0;
+      end else if (local_drop) begin
+        dropped <= dropped_next;
       end
 
       // ABORT stops whatever runs and reports done with error

@@ -111,14 +111,20 @@ set_false_path -hold -from $reset_ports
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# APB requests, status and MBIST start and done cross through two-flop
-# synchronizers and a four-phase handshake. The bound of one core cycle keeps
-# each crossing's delay below the handshake's settling time, and hold across
-# unrelated clocks has no meaning.
+# APB requests and MBIST start and done cross through two-flop synchronizers
+# and a four-phase handshake. The bound of one core cycle keeps each
+# crossing's delay below the handshake's settling time.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck]  -to [get_clocks clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks tck]
+
+# STATUS crosses to pclk with the START and ABORT acknowledges, as a code and
+# a Gray count that change at most one bit on a core clock edge. A read sees
+# each bit old or new only while the skew between the bits stays below one
+# core cycle, so the bound is half a cycle, with room for the capture window.
+set_max_delay 555 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
+# Hold across unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks tck]  -to [get_clocks clk]

@@ -270,9 +270,10 @@ The input vector enters on ``s_axis`` as ``LENGTH`` FP32 flits, or
 ``LENGTH / 2`` BF16 flits, in index order. ``s_axis_tready`` is 0 in reset,
 while idle, and while the flit at the input cannot yet enter its step 0
 slot. A flit whose ``tuser`` differs from ``COLL_ID`` is accepted and dropped,
-and counted in ``STATUS.dropped``. A ``tlast`` on any flit but the last sets
-``STATUS.error``; the engine still takes exactly ``LENGTH`` FP32 flits of
-data.
+and counted in ``STATUS.dropped``, also when it is taken after an ABORT
+and before ``s_axis_tready`` falls. A ``tlast`` on any flit but the last
+sets ``STATUS.error``; the engine still takes exactly ``LENGTH`` FP32 flits
+of data.
 
 The reduced vector leaves on ``m_axis`` as ``LENGTH`` FP32 flits in index
 order, with ``tlast`` on the last one and ``tuser`` equal to ``COLL_ID``.
@@ -312,10 +313,14 @@ ABORT stops the running collective, frees every slot and sets ``done`` and
 ``error``. Writes to COORD, RING, FORMAT, LENGTH and COLL_ID while busy are
 ignored with ``apb_pslverr``.
 
-``STATUS`` reaches the APB side through two-flop synchronizers, so a
-change in the core shows in ``STATUS`` within four ``pclk`` cycles. START
-and ABORT cross as a four-phase request and acknowledge, and ``busy`` is
-set from the moment START is written.
+``STATUS`` crosses from the core to the APB side as one value. From an
+accepted START on, each read shows either ``busy`` as 1, or ``done`` as 1
+with the collective's final ``error`` and ``dropped``, never a mix of two
+states of the core. While
+``busy`` is 1, ``error`` and ``dropped`` can still change. A change in the
+core shows in ``STATUS`` within four ``pclk`` cycles. START and ABORT cross
+as a four-phase request and acknowledge, and ``busy`` is set from the
+moment START is written.
 
 TAP and memory BIST
 ===================

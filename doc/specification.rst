@@ -118,8 +118,9 @@ Interface (section Resets). The design carries them out as follows.
   MBIST requests on the core side are not reset, and the receiver acts only
   on a request that it has seen low since the reset. A request that is held
   across a core reset is therefore acknowledged without acting, and the
-  sending side closes its handshake normally. The APB side sees ``busy``
-  fall through the status synchronizers.
+  sending side closes its handshake normally. The reset clears the
+  sequencer's flags and count, and the status code then steps to idle
+  through busy, so the APB side sees ``busy`` and then 0.
 * ``presetn`` alone returns the registers to their reset values. A running
   collective continues with the configuration that it copied at START, and
   ``STATUS`` shows the core's state again within four ``pclk`` cycles. A
@@ -152,13 +153,47 @@ START, ABORT request            pclk to clk  four-phase request and acknowledge 
                                              receiving synchronizer not reset
 configuration registers         pclk to clk  held stable while ``busy``, copied by the core after the
                                              request is synchronized
-``STATUS`` flags                clk to pclk  ``are_sync`` on each of busy, done, error and refused
+``STATUS`` busy, done, error    clk to pclk  3-bit status code, one bit changed a step, ``are_sync`` on
+                                             each bit
 ``STATUS.dropped``              clk to pclk  Gray-coded saturating count, ``are_sync`` on each bit
+``STATUS.refused``              clk to pclk  ``are_sync``
 MBIST request                   tck to clk   four-phase request and acknowledge through ``are_sync``,
                                              receiving synchronizer not reset
 MBIST done, refused             clk to tck   ``are_sync``
 MBIST fail flags                clk to tck   held stable once done, read after done is synchronized
 =============================== ============ =======================================================
+
+The sequencer shows busy, done and error as one of the five status codes
+listed below. The code moves at most one step a core cycle along two
+paths, from idle through busy to done, and from busy through busy with
+error to done with error, so each step alters one bit. The dropped count is a Gray code, which an increment alters
+in one bit, and it is held while the code shows done. The constraints bound
+every path from ``clk`` to ``pclk`` at 555 ps, half a core cycle, so bits
+that change on successive core edges reach their synchronizers in that
+order, and each read takes every bit either before or after its change.
+The register file decodes the synchronized code, and reads an unused code
+as busy.
+
+=========== ====== ======== ======== =========
+State       Code   ``busy`` ``done`` ``error``
+=========== ====== ======== ======== =========
+idle        000    0        0        0
+busy        001    1        0        0
+done        011    0        1        0
+busy, error 101    1        0        1
+done, error 100    0        1        1
+=========== ====== ======== ======== =========
+
+The code shows busy for four core cycles after the collective ends or is
+aborted. The local endpoint may take flits up to the cycle after an ABORT,
+and their drops reach the count up to three cycles after the sequencer
+acts, so the code steps to done only when the count is final, at least one
+core cycle after its last change. Neither the code nor the count register
+is reset. A core reset clears the sequencer's flags and count, and the
+code then steps to idle through busy like any other change. A START or a
+core reset clears the count in one step while the code shows busy, and
+after a START the register file shows ``STATUS`` as busy alone until the
+handshake has closed, which takes longer than the count's crossing.
 
 Operation
 =========
@@ -616,8 +651,9 @@ Abaco-ARE Interface leaves to the design or states only at the pins.
   running collective sends ``ctl_abort`` to them.
 * Partition done, error and ``mbist_done`` are ignored for seven cycles
   after a start, because the levels of the previous run can still be high.
-* ``STATUS.dropped`` crosses to ``pclk`` as an 8-bit Gray code, one
-  synchronizer for each bit, and saturates at 255.
+* ``STATUS.dropped`` counts every drop of the local endpoint from an
+  accepted START to the next, including those of flits taken after an
+  ABORT, and saturates at 255.
 * ``tdo`` is launched on the falling edge of ``tck`` and is 0 outside the
   Shift-IR and Shift-DR states.
 

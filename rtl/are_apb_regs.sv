@@ -2,7 +2,9 @@
 // are_apb_regs.sv  APB3 register file, pclk domain
 // ============================================================================
 
-module are_apb_regs (
+module are_apb_regs
+  import are_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
 
@@ -34,9 +36,7 @@ module are_apb_regs (
   input  logic abort_acknowledge,
 
   // status from the core
-  input  logic       core_busy,
-  input  logic       core_done,
-  input  logic       core_error,
+  input  logic [2:0] core_status_code,
   input  logic       core_refused,
   input  logic [7:0] core_dropped_gray
 );
@@ -60,6 +60,7 @@ module are_apb_regs (
   // Status synchronizers
   // ==========================================================================
 
+  logic [2:0] code_sync;
   logic       busy_sync;
   logic       done_sync;
   logic       error_sync;
@@ -67,26 +68,42 @@ module are_apb_regs (
   logic [7:0] dropped_gray_sync;
   logic [7:0] dropped;
 
-  are_sync u_sync_busy (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_busy),
-    .q     (busy_sync)
-  );
+  // The code and the count change at most one bit on a core clock edge,
+  // and the constraints hold the skew between their bits below one core
+  // cycle, so the synchronized bits form a value that the core had.
+  for (genvar i = 0; i < 3; i++) begin : g_sync_code
+    are_sync u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (core_status_code[i]),
+      .q     (code_sync[i])
+    );
+  end
 
-  are_sync u_sync_done (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_done),
-    .q     (done_sync)
-  );
-
-  are_sync u_sync_error (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_error),
-    .q     (error_sync)
-  );
+  always_comb begin
+    busy_sync  = 1'b0;
+    done_sync  = 1'b0;
+    error_sync = 1'b0;
+    case (code_sync)
+      STATUS_IDLE: begin
+      end
+      STATUS_DONE: begin
+        done_sync = 1'b1;
+      end
+      STATUS_BUSY_ERROR: begin
+        busy_sync  = 1'b1;
+        error_sync = 1'b1;
+      end
+      STATUS_DONE_ERROR: begin
+        done_sync  = 1'b1;
+        error_sync = 1'b1;
+      end
+      // BUSY, and the unused codes, which show no outcome
+      default: begin
+        busy_sync = 1'b1;
+      end
+    endcase
+  end
 
   are_sync u_sync_refused (
     .clk   (clk),
@@ -95,7 +112,6 @@ module are_apb_regs (
     .q     (refused_sync)
   );
 
-  // the dropped count crosses as a Gray code, one bit per synchronizer
   for (genvar i = 0; i < 8; i++) begin : g_sync_dropped
     are_sync u_sync (
       .clk   (clk),

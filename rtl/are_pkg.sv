@@ -47,6 +47,13 @@ package are_pkg;
   localparam int TAG_STEP_LSB  = 16;
   localparam int TAG_BF16_BIT  = 20;
 
+  // STATUS code from the sequencer to the register file
+  localparam logic [2:0] STATUS_IDLE       = 3'b000;
+  localparam logic [2:0] STATUS_BUSY       = 3'b001;
+  localparam logic [2:0] STATUS_DONE       = 3'b011;
+  localparam logic [2:0] STATUS_BUSY_ERROR = 3'b101;
+  localparam logic [2:0] STATUS_DONE_ERROR = 3'b100;
+
   // canonical quiet NaN
   localparam logic [31:0] FP32_QNAN = 32'h7FC0_0000;
 

@@ -2,7 +2,9 @@
 // are_sequencer.sv  Collective and memory BIST sequencer
 // ============================================================================
 
-module are_sequencer (
+module are_sequencer
+  import are_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
 
@@ -22,9 +24,7 @@ module are_sequencer (
   output logic       start_acknowledge,
   input  logic       abort_request,
   output logic       abort_acknowledge,
-  output logic       status_busy,
-  output logic       status_done,
-  output logic       status_error,
+  output logic [2:0] status_code,
   output logic       status_refused,
   output logic [7:0] status_dropped_gray,
 
@@ -127,6 +127,9 @@ module are_sequencer (
   } state_t;
 
   state_t     state;
+  logic       status_busy;
+  logic       status_done;
+  logic       status_error;
   logic [3:0] coord [3];
   logic [2:0] ring  [3];
   logic [1:0] plan_dim;
@@ -188,7 +191,6 @@ module are_sequencer (
       status_error        <= 1'b0;
       status_refused      <= 1'b0;
       dropped             <= 8'h0;
-      status_dropped_gray <= 8'h0;
       ctl_start           <= 1'b0;
       ctl_abort           <= 1'b0;
       plan_dim            <= 2'd0;
@@ -200,9 +202,6 @@ module are_sequencer (
     end else begin
       ctl_start <= 1'b0;
       ctl_abort <= 1'b0;
-
-      // status Gray code follows the saturating count
-      status_dropped_gray <= dropped ^ (dropped >> 1);
 
       case (state)
         IDLE: begin
@@ -293,6 +292,89 @@ module are_sequencer (
         status_done  <= 1'b1;
         status_error <= 1'b1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Status code
+  // ==========================================================================
+
+  // The code and the Gray count each change at most one bit on a clock
+  // edge, and the count is held while the code shows done, so a read in the
+  // pclk domain takes every bit old or new and never mixes two states.
+
+  localparam logic [2:0] DRAIN_CYCLES = 3'd4;
+
+  logic [2:0] drain;
+  logic       drained;
+  logic [7:0] dropped_gray;
+  logic       count_settled;
+  logic       show_busy;
+  logic       code_done;
+  logic [2:0] code_target;
+  logic [2:0] code_step;
+
+  // Drops of the flits that the local endpoint takes up to the cycle after
+  // an ABORT reach the count up to three cycles after busy falls, so the
+  // code goes on showing busy for four cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain <= DRAIN_CYCLES;
+    end else if (status_busy) begin
+      drain <= 3'd0;
+    end else if (!drained) begin
+      drain <= drain + 3'd1;
+    end
+  end
+
+  assign drained       = (drain == DRAIN_CYCLES);
+  assign dropped_gray  = dropped ^ (dropped >> 1);
+  assign count_settled = (status_dropped_gray == dropped_gray);
+  assign show_busy     = status_busy | ~drained | ~count_settled;
+  assign code_done     = (status_code == STATUS_DONE) | (status_code == STATUS_DONE_ERROR);
+
+  always_comb begin
+    if (show_busy) begin
+      code_target = status_error ? STATUS_BUSY_ERROR : STATUS_BUSY;
+    end else if (status_done) begin
+      code_target = status_error ? STATUS_DONE_ERROR : STATUS_DONE;
+    end else begin
+      code_target = STATUS_IDLE;
+    end
+  end
+
+  // one step along IDLE, BUSY, DONE or BUSY, BUSY_ERROR, DONE_ERROR
+  // Unused codes, which only a power-up can give, go straight to IDLE.
+  always_comb begin
+    case (status_code)
+      STATUS_IDLE: begin
+        code_step = (code_target == STATUS_IDLE) ? STATUS_IDLE : STATUS_BUSY;
+      end
+      STATUS_BUSY: begin
+        code_step = (code_target == STATUS_DONE_ERROR) ? STATUS_BUSY_ERROR : code_target;
+      end
+      STATUS_DONE: begin
+        code_step = (code_target == STATUS_DONE) ? STATUS_DONE : STATUS_BUSY;
+      end
+      STATUS_BUSY_ERROR: begin
+        code_step = (code_target == STATUS_IDLE || code_target == STATUS_DONE) ? STATUS_BUSY : code_target;
+      end
+      STATUS_DONE_ERROR: begin
+        code_step = (code_target == STATUS_DONE_ERROR) ? STATUS_DONE_ERROR : STATUS_BUSY_ERROR;
+      end
+      default: begin
+        code_step = STATUS_IDLE;
+      end
+    endcase
+  end
+
+  // Neither register is reset. A core reset clears the flags and the count,
+  // and the code then steps to IDLE like any other change, so no read shows
+  // an outcome that the core did not have.
+  always_ff @(posedge clk) begin
+    status_code <= code_step;
+    if (!code_done) begin
+      status_dropped_gray <= dropped_gray;
     end
   end
 

@@ -218,9 +218,7 @@ module are_top (
   logic        start_acknowledge;
   logic        abort_request;
   logic        abort_acknowledge;
-  logic        status_busy;
-  logic        status_done;
-  logic        status_error;
+  logic [2:0]  status_code;
   logic        status_refused;
   logic [7:0]  status_dropped_gray;
 
@@ -626,9 +624,7 @@ module are_top (
     .start_acknowledge   (start_acknowledge),
     .abort_request       (abort_request),
     .abort_acknowledge   (abort_acknowledge),
-    .status_busy         (status_busy),
-    .status_done         (status_done),
-    .status_error        (status_error),
+    .status_code         (status_code),
     .status_refused      (status_refused),
     .status_dropped_gray (status_dropped_gray),
     .bist_request        (bist_request),
@@ -683,9 +679,7 @@ module are_top (
     .start_acknowledge (start_acknowledge),
     .abort_request     (abort_request),
     .abort_acknowledge (abort_acknowledge),
-    .core_busy         (status_busy),
-    .core_done         (status_done),
-    .core_error        (status_error),
+    .core_status_code  (status_code),
     .core_refused      (status_refused),
     .core_dropped_gray (status_dropped_gray)
   );

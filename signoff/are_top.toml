@@ -97,8 +97,8 @@ to_ns = "steady_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["abort_acknowledge", "abort_request", "bist_acknowledge", "bist_done", "bist_refused", "bist_request", "start_acknowledge", "start_request", "status_busy", "status_done", "status_error", "status_refused", "u_apb_regs.g_sync_dropped[*].u_sync.d"]
-reason = "request and acknowledge levels of the start, abort and BIST handshakes, the sequencer's status levels and the dropped-flit counts (Gray coded), each into a two-stage synchroniser of the receiving clock"
+from = ["abort_acknowledge", "abort_request", "bist_acknowledge", "bist_done", "bist_refused", "bist_request", "start_acknowledge", "start_request", "status_refused", "u_apb_regs.g_sync_code[*].u_sync.d", "u_apb_regs.g_sync_dropped[*].u_sync.d"]
+reason = "request and acknowledge levels of the start, abort and BIST handshakes, the sequencer's refused level, its status code (one bit changed a step) and the dropped-flit count (Gray coded), each bit into a two-stage synchroniser of the receiving clock; the functional SDC bounds clk to pclk at half a core cycle, so the bits of the code and the count keep their order"
 
 [[crossing]]
 scheme = "reset"

@@ -59,9 +59,17 @@ set_output_delay {*}$outside -min 0   $link_outputs
 # Crossbar, configuration, control and MBIST ports (inner edge)
 # ----------------------------------------------------------------------------
 
-# These ports and rst_n run to registers of the top at the partition's edge
-# of the spine. The top keeps 400 ps of the cycle for its register, port
-# buffer and wire, and the partition has the rest.
+# These ports run to registers of the top at the partition's edge of the
+# spine. The top keeps 400 ps of the cycle for its register, port buffer and
+# wire, and the partition has the rest.
+#
+# rst_n shares the budget but not the edge: its pin sits at the middle of
+# the outer edge, beside clk. The top's reset pipeline register drives it
+# through the reset tree and a buffer of its own at the spine's edge,
+# straight under the pin, and from there one wire crosses the partition's
+# 86 um on M7, where no cell stands. By the kit's RC figures that wire is
+# about 1.1 kOhm and 13 fF, under 20 ps behind the buffer by an Elmore
+# estimate, so the 400 ps are spent in the spine as for the inner ports.
 set inner_inputs [get_ports {rst_n xbar_in_valid xbar_in_flit[*] xbar_in_tag[*] xbar_out_credit
                              cfg_* ctl_start ctl_abort ctl_grant_valid[*] ctl_grant_step[*]
                              mbist_start}]

@@ -58,9 +58,10 @@ set_output_delay {*}$tap_outside -min 0    $shift_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously; in this mode the synchronizers hold
-# the core and APB resets released, so only the TAP's reset acts. The bound
-# keeps every reset within one shift cycle, and hold is not checked on a
-# signal that no clock launches.
+# In this mode test_mode holds the outputs of all three reset synchronizers
+# released, the TAP's included, so a reset pin reaches only its
+# synchronizer's two flops and no reset acts on the logic. The bound keeps
+# each reset within one shift cycle to its synchronizer, and hold is not
+# checked on a signal that no clock launches.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n presetn trst_n}]

@@ -30,6 +30,7 @@ module are_link_rx
   output logic                  grant_valid,
   output logic [STEP_BITS-1:0]  grant_step,
   output logic [3:0]            grant_count,
+  output logic [ID_BITS-1:0]    grant_id,
   output logic                  error,
 
   // operand to S1
@@ -80,6 +81,7 @@ module are_link_rx
   assign id          = s0_meta[META_ID_LSB +: ID_BITS];
   assign grant_step  = s0_meta[META_GSTEP_LSB +: STEP_BITS];
   assign grant_count = s0_meta[META_GCOUNT_LSB +: 4];
+  assign grant_id    = id;
 
   logic       id_ok;
   logic [3:0] match;
@@ -123,7 +125,7 @@ module are_link_rx
 
   assign accept = s0_valid && running && !abort && id_ok && data_kind && served && range_ok && format_ok;
 
-  // grants that arrive while idle count for the next collective
+  // grants that arrive while idle are kept with their identifier
   assign grant_valid = s0_valid && !abort && id_ok
                     && (running ? ((kind == KIND_GRANT) || accept) : (kind != 2'd3));
 

@@ -25,6 +25,7 @@ module are_link_tx
   input  logic                  grant_valid,
   input  logic [STEP_BITS-1:0]  grant_step,
   input  logic [3:0]            grant_count,
+  input  logic [ID_BITS-1:0]    grant_id,
 
   // own reservations
   input  logic                  resv_valid,
@@ -42,6 +43,7 @@ module are_link_tx
 
   localparam int STEPS         = 12;
   localparam int TOTAL_BITS    = INDEX_BITS + 1;
+  localparam int KEPT_BITS     = SLOT_BITS + 1;
   localparam int PENDING_BITS  = SLOT_BITS + 1;
   localparam int CREDIT_BITS   = $clog2(LINK_CREDITS + 1);
 
@@ -64,27 +66,60 @@ module are_link_tx
   end
 
   // --------------------------------------------------------------------------
-  // Granted totals by step
+  // Kept totals by step
   // --------------------------------------------------------------------------
 
-  logic [TOTAL_BITS-1:0] granted [STEPS];
+  // Each step keeps the grants of the last identifier that reached it. A
+  // grant of another identifier starts the total again, so that a late flit
+  // of an older collective adds nothing to the next one. Only a start reads
+  // the totals, and before it the partner can reserve at most its 128 slots,
+  // so 8 bits are enough even though a running collective wraps them.
+  logic [KEPT_BITS-1:0] granted    [STEPS];
+  logic [ID_BITS-1:0]   granted_id [STEPS];
+  logic [STEPS-1:0]     step_grant;
+  logic [STEPS-1:0]     same_id;
+  logic [STEPS-1:0]     current_id;
+
+  always_comb begin
+    for (int s = 0; s < STEPS; s++) begin
+      step_grant[s] = grant_valid && (grant_step == STEP_BITS'(s));
+      same_id[s]    = (grant_id == granted_id[s]);
+      current_id[s] = (granted_id[s] == cfg_id);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STEPS; s++) begin
       if (!rst_n || clear_granted) begin
         granted[s] <= '0;
-      end else if (grant_valid && (grant_step == STEP_BITS'(s))) begin
-        granted[s] <= granted[s] + TOTAL_BITS'(grant_count);
+      end else if (step_grant[s] && same_id[s]) begin
+        granted[s] <= granted[s] + KEPT_BITS'(grant_count);
+      end else if (step_grant[s]) begin
+        granted[s] <= KEPT_BITS'(grant_count);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STEPS; s++) begin
+      if (!rst_n) begin
+        granted_id[s] <= '0;
+      end else if (step_grant[s]) begin
+        granted_id[s] <= grant_id;
       end
     end
   end
 
   // Per-entry copies of the totals, loaded at start, keep the step
-  // multiplexer off the send decision.
+  // multiplexer off the send decision. A total of another identifier
+  // loads as zero.
   logic [TOTAL_BITS-1:0] entry_granted [PORT_STEPS];
   logic [TOTAL_BITS-1:0] entry_start   [PORT_STEPS];
   logic [STEP_BITS-1:0]  entry_step    [PORT_STEPS];
   logic [PORT_STEPS-1:0] entry_grant;
+  logic                  grant_current;
+
+  assign grant_current = (grant_id == cfg_id);
 
   always_comb begin
     for (int r = 0; r < PORT_STEPS; r++) begin
@@ -92,8 +127,8 @@ module are_link_tx
       entry_grant[r] = grant_valid && (grant_step == entry_step[r]);
       entry_start[r] = '0;
       for (int s = 0; s < STEPS; s++) begin
-        if (entry_step[r] == STEP_BITS'(s)) begin
-          entry_start[r] = granted[s];
+        if ((entry_step[r] == STEP_BITS'(s)) && current_id[s]) begin
+          entry_start[r] = TOTAL_BITS'(granted[s]);
         end
       end
     end
@@ -104,7 +139,7 @@ module are_link_tx
       if (!rst_n || clear_granted) begin
         entry_granted[r] <= '0;
       end else if (start) begin
-        entry_granted[r] <= entry_start[r] + (entry_grant[r] ? TOTAL_BITS'(grant_count) : '0);
+        entry_granted[r] <= entry_start[r] + ((entry_grant[r] && grant_current) ? TOTAL_BITS'(grant_count) : '0);
       end else if (entry_grant[r]) begin
         entry_granted[r] <= entry_granted[r] + TOTAL_BITS'(grant_count);
       end

@@ -125,6 +125,7 @@ module are_port
   logic                  grant_in_valid;
   logic [STEP_BITS-1:0]  grant_in_step;
   logic [3:0]            grant_in_count;
+  logic [ID_BITS-1:0]    grant_in_id;
   logic                  resv_valid;
   logic [1:0]            resv_entry;
 
@@ -190,6 +191,7 @@ module are_port
     .grant_valid    (grant_in_valid),
     .grant_step     (grant_in_step),
     .grant_count    (grant_in_count),
+    .grant_id       (grant_in_id),
     .error          (rx_error),
     .operand_valid  (link_valid),
     .operand_entry  (link_entry),
@@ -322,6 +324,7 @@ module are_port
     .grant_valid    (grant_in_valid),
     .grant_step     (grant_in_step),
     .grant_count    (grant_in_count),
+    .grant_id       (grant_in_id),
     .resv_valid     (resv_valid),
     .resv_entry     (resv_entry),
     .partial_valid  (partial_valid),

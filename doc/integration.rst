@@ -394,8 +394,8 @@ the Abaco-ARE Interface (section Resets), and the testbench run ``resets``
 applies each alone and all three together at their minimum lengths. The
 link layers at the die edge must share ``rst_n``, since the port returns
 its receive credits only after its own reset. After a core reset of any
-node, software aborts the collective on every node and starts the next one
-only when no flit of the aborted one remains in the network.
+node, software aborts the collective on every node before it starts the
+next one, as the Abaco-ARE Interface (section Collective identifier) asks.
 
 Open items
 ==========

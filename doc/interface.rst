@@ -111,6 +111,11 @@ layer. The link layer shares the core reset ``rst_n``.
   the link layer's queue, sends a flit only while it holds a credit, and
   gains one for each cycle in which ``link_<p>_tx_credit`` is 1.
 
+The network between the link layers delivers the flits that one node sends
+to another in the order sent, and flits from different nodes in any order.
+A flit may stay in the network for any time, so a flit of an aborted
+collective can arrive after later collectives have run.
+
 Grants
 ------
 
@@ -143,22 +148,32 @@ lowest goes first. A grant-only flit carries ``step`` equal to ``gstep`` and
 Collective identifier
 ---------------------
 
-Software writes the same collective identifier on every node, and a new one
-for each collective. While a collective runs, a port drops every flit whose
-``id`` differs from the running collective's. While idle, a port drops every
-flit whose ``id`` equals that of the collective it last finished or aborted,
-and keeps the grants of every other flit for the collective that starts
-next. Granted totals are cleared when a collective finishes or is aborted.
-After a core reset no identifier counts as stale until the first collective
-has finished or been aborted. A dropped flit returns its credit.
+Software writes the same collective identifier on every node, and gives each
+collective an identifier different from that of the collective before it.
+While a collective runs, a port drops every flit whose ``id`` differs from
+the running collective's. While idle, a port drops every flit whose ``id``
+equals that of the collective it last finished or aborted (after a core
+reset, none until a collective has ended). It keeps the grants of every
+other flit, for each step only those of the identifier that reached it last
+for that step, and a grant of another identifier replaces them. At START a
+collective takes the kept grants of its own identifier and ignores the
+others. Granted totals are cleared when a collective finishes or is aborted.
+A dropped flit returns its credit.
+
+Kept grants cannot be told from those of a later collective with the same
+identifier. An identifier may therefore be used again only when no flit of
+its earlier collective is left in the network once the collective before
+the new one has ended on every node. A kept grant of the next collective is
+lost if a flit of an older collective with the same step reaches the idle
+port after it, and the next collective then waits for that grant forever.
+The order that the network keeps (section Credits) rules this out while
+each step has the same partner in both collectives.
 
 A node must not start a collective before every node of the torus has
-finished the previous one (a barrier in software). After a core reset of
-any node, software aborts the collective on every node and starts the next
-one only when no flit of the aborted collective remains in the network,
-because a port that has just left reset knows no stale identifier. A grant of the next
-collective that reaches a port still running the previous one is dropped,
-and the next collective would then wait for it forever.
+finished the previous one (a barrier in software), because a grant of the
+next collective that reaches a port still running the previous one is
+dropped. After a core reset of any node, software aborts the collective on
+every node before it starts the next one.
 
 Collective operation
 ====================

@@ -110,11 +110,12 @@ A reset of one domain alone has the effects stated in the Abaco-ARE
 Interface (section Resets). The design carries them out as follows.
 
 * ``rst_n`` alone clears the queues, slots, credits, grant counts and the
-  sequencer. The link layers reset with the core and hold no credit
-  toward the port until the port, once out of reset, returns its 8 credits,
-  so no flit reaches a port whose reset pipeline has not yet released it.
-  Software then waits until no flit of the aborted collective remains in the
-  network before it starts the next collective. The synchronizers of the START, ABORT and
+  sequencer. The link layers reset with the core and hold no credit toward
+  the port until the port, once out of reset, returns its 8 credits, so no
+  flit reaches a port whose reset pipeline has not yet released it. Software
+  then aborts the collective on every other node before it starts the next
+  one, and late flits of the aborted collective are dropped or their grants
+  ignored by their identifier. The synchronizers of the START, ABORT and
   MBIST requests on the core side are not reset, and the receiver acts only
   on a request that it has seen low since the reset. A request that is held
   across a core reset is therefore acknowledged without acting, and the
@@ -220,11 +221,15 @@ counts are kept separately for each step in flits of that step, so two
 partners that serve different sets of steps agree on each slot. The
 receiving port adds each count to its granted total for the step and sends
 the own partial of flit f once that total exceeds f (f + 1 for a BF16 flit).
-The transmitter keeps 12 granted totals, one for each step number, so that
-grants of the next collective that arrive while the port is idle are kept.
-At START it copies the totals of its own steps into one counter for each
-entry, which the send decision compares, and both sets are cleared when the
-collective finishes or is aborted.
+The transmitter keeps 12 totals of the grants that arrive while the port
+is idle, one for each step number, each with the identifier of the flits
+that it counts. A grant of another identifier starts the total again from
+its own count. At START the totals of the port's steps that carry the new
+collective's identifier are copied into one counter for each entry, which
+the send decision compares, and the other entries start from zero. Both
+sets are cleared when the collective finishes or is aborted. A partner can
+reserve at most its 128 slots before this port starts, so a kept total is
+held in 8 bits.
 
 Reservations reach the other partitions and the local endpoint through the
 top. Each partition reports one reservation a cycle on ``ctl_resv_valid``
@@ -291,14 +296,17 @@ stays at one flit every four cycles.
 Collective identifier and abort
 -------------------------------
 
-Software writes the same collective identifier on all nodes and a new one
-for each collective. A port drops a link flit whose identifier does not
-belong to the running collective and returns its credit, without setting
-``ctl_error``. While the port is idle, only flits with the identifier of
-the collective that it last finished or aborted are stale, and grants
-carried by other flits are kept, so a node that starts later than its
-partner loses no grants. After a core reset no identifier is stale until
-the first collective has finished or been aborted.
+Software writes the same collective identifier on all nodes and changes it
+from one collective to the next. A port drops a link flit whose identifier
+does not belong to the running collective and returns its credit, without
+setting ``ctl_error``. While the port is idle, it drops flits with the
+identifier of the collective that it last finished or aborted, and keeps the
+grants of other flits with their identifier. A node that starts later than
+its partner therefore loses no grants, and a late flit of an older
+collective gives the next one no grant. After a core reset no flit is
+dropped while idle until the first collective has finished or been aborted.
+The limits on reusing an identifier and on the order of late flits are given
+in the Abaco-ARE Interface (section Collective identifier).
 
 A data flit of the running collective that is malformed in one of the ways
 listed in the Abaco-ARE Interface (section Crossing and resource conflicts)

@@ -98,20 +98,23 @@ Credits
 The link pins join the port to its adjacent link layer at the die edge, not
 to the partner node. The link layer forwards each flit to the partner by the
 routing of the torus, and credits run only between the port and its link
-layer. The link layer shares the core reset ``rst_n``. The network keeps the
-order of the flits of one source. Flits of different sources may reach a
-port in any order and after any delay.
+layer. The link layer shares the core reset ``rst_n``.
 
 * Receive side. The port has an 8-entry receive queue. The link layer holds
   no credit after reset. Once the port's logic has left reset, the port
   returns its 8 credits by pulsing ``link_<p>_rx_credit`` in 8 consecutive
   cycles, and the link layer may present a flit only while it holds a
-  credit. The port pulses ``link_<p>_rx_credit`` for one cycle for each flit that
-  leaves the queue, and for each flit that it drops or consumes at the input
-  register (grant-only flits, stale flits).
+  credit. The port pulses ``link_<p>_rx_credit`` for one cycle for each
+  flit that leaves the queue, and for each flit that it drops or consumes
+  at the input register (grant-only flits, stale flits).
 * Transmit side. The port holds 8 credits after reset, one for each entry of
   the link layer's queue, sends a flit only while it holds a credit, and
   gains one for each cycle in which ``link_<p>_tx_credit`` is 1.
+
+The network between the link layers keeps the order of the flits of one
+source, the flits that one node sends to another. Flits of different
+sources may reach a port in any order and after any delay, so a flit of an
+aborted collective can arrive after later collectives have run.
 
 Grants
 ------
@@ -147,21 +150,32 @@ Collective identifier
 
 Software writes the same collective identifier on every node, and a new one
 for each collective that runs. A refused START, or one whose configuration
-is rejected, does not change which identifier the ports take as stale. While a collective runs, a port drops every flit whose
-``id`` differs from the running collective's. While idle, a port drops every
-flit whose ``id`` equals that of the collective it last finished or aborted,
-and keeps the grants of every other flit for the collective that starts
-next. Granted totals are cleared when a collective finishes or is aborted.
-After a core reset no identifier counts as stale until the first collective
-has finished or been aborted. A dropped flit returns its credit.
+is rejected, does not change which identifier the ports take as stale.
+While a collective runs, a port drops every flit whose ``id`` differs from
+the running collective's. While idle, a port drops every flit whose ``id``
+equals that of the collective it last finished or aborted (after a core
+reset, none until a collective has ended). It keeps the grants of every
+other flit, for each step only those of the identifier that reached it last
+for that step, and a grant of another identifier replaces them. At START a
+collective takes the kept grants of its own identifier and ignores the
+others. Granted totals are cleared when a collective finishes or is aborted.
+A dropped flit returns its credit.
+
+Kept grants cannot be told from those of a later collective with the same
+identifier. An identifier may therefore be used again only when no flit of
+its earlier collective is left in the network once the collective before
+the new one has ended on every node. A kept grant of the next collective is
+lost if a flit of an older collective with the same step reaches the idle
+port after it, and the next collective then waits for that grant forever.
+The order that the network keeps (section Credits) rules this out while
+each step has the same partner in both collectives.
 
 A node must not start a collective before every node of the torus has
-finished the previous one (a barrier in software). After a core reset of
-any node, software aborts the collective on every node and starts the next
-one only when no flit of the aborted collective remains in the network,
-because a port that has just left reset knows no stale identifier. A grant of the next
-collective that reaches a port still running the previous one is dropped,
-and the next collective would then wait for it forever.
+finished the previous one (a barrier in software), because a grant of the
+next collective that reaches a port still running the previous one is
+dropped. After a core reset of any node, software aborts the collective on
+every node and starts the next one only when no flit of the aborted
+collective remains in the network.
 
 Collective operation
 ====================

@@ -99,10 +99,15 @@ module are_link_peer
     return running() && (heard || !partners_wait_for_dut);
   endfunction
 
+  // a partner that starts late neither grants nor sends
+  function automatic bit step_active(input int unsigned step);
+    return granting() && cycle >= step_start_at[step];
+  endfunction
+
   // a partner grants a window of slots ahead of the partials it has taken
   function automatic int pending_grants(input int unsigned step);
     int target;
-    if (!granting() || cycle < grant_hold_until) return 0;
+    if (!step_active(step) || cycle < grant_hold_until) return 0;
     if (grant_wait_count > 0 && dut_granted[step] < ((grant_wait_count < int'(cfg_length)) ? grant_wait_count : int'(cfg_length))) begin
       return 0;
     end
@@ -115,7 +120,7 @@ module are_link_peer
     int unsigned position;
     int unsigned need;
     position = sent[step];
-    if (!granting() || position >= link_flits(step)) return 0;
+    if (!step_active(step) || position >= link_flits(step)) return 0;
     need = slot_of(step, position) + ((cfg_bf16 && step == 0) ? 1 : 0);
     if (dut_granted[step] <= int'(need)) return 0;
     if (cycle < ready_at[step]) return 0;
@@ -212,6 +217,11 @@ module are_link_peer
     int          urgent_step;
 
     if (down_flit.size() >= LINK_QUEUE) return;
+    if (planted[port]) begin
+      push_down({8{noise}}, planted_meta[port]);
+      planted[port] = 0;
+      return;
+    end
     if (stale_flits[port] > 0) begin
       send_stale();
       return;

@@ -352,8 +352,11 @@ package are_ref_pkg;
   longint tx_hold_until;
   int     step_lag [MAX_STEPS];
   bit     step_prompt [MAX_STEPS];
+  longint step_start_at [MAX_STEPS];
   int     stale_flits [PORTS];
   logic [3:0] stale_id;
+  bit     planted [PORTS];
+  logic [33:0] planted_meta [PORTS];
   longint release_at [];
   int     inject_kind [PORTS];
   bit     peer_done [PORTS];
@@ -383,10 +386,12 @@ package are_ref_pkg;
     for (int step = 0; step < MAX_STEPS; step++) begin
       step_lag[step] = 0;
       step_prompt[step] = 0;
+      step_start_at[step] = 0;
     end
     for (int port = 0; port < PORTS; port++) begin
       inject_kind[port] = 0;
       stale_flits[port] = 0;
+      planted[port] = 0;
     end
   endfunction
 

@@ -750,6 +750,54 @@ module are_top_tb;
     end
   endtask
 
+  task automatic abort_running(input string what);
+    logic [31:0] status;
+    apb_write(REG_CTRL, 32'd2);
+    for (int poll = 0; poll < 16; poll++) begin
+      read_status(status);
+      if (status[STATUS_DONE]) break;
+    end
+    if (!status[STATUS_DONE] || !status[STATUS_ERROR] || status[STATUS_BUSY]) begin
+      fail($sformatf("%s: STATUS %08h after ABORT, expected done and error", what, status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Grants of an earlier collective
+  // ==========================================================================
+
+  // a grant-only flit that the link layer presents next, whatever runs
+  function automatic void plant_grant(input int port, input int unsigned step, input logic [3:0] id,
+                                      input int unsigned count);
+    planted_meta[port] = {4'(count), 4'(step), id, 16'd0, 4'(step), 2'd0};
+    planted[port] = 1;
+  endfunction
+
+  task automatic await_planted(input int port);
+    for (int wait_cycles = 0; wait_cycles < 400 && (planted[port] || peer_backlog[port] != 0); wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (planted[port] || peer_backlog[port] != 0) fail($sformatf("port %0d: the planted flit was never presented", port));
+  endtask
+
+  // Node 0 of a ring of 2 starts the collective, and its partner starts
+  // 300 cycles later and grants one flit at a time. Port xp must send no
+  // data flit before the partner's grant of its slot.
+  localparam int LATE_START_CYCLES = 300;
+
+  task automatic late_partner_collective(input logic [3:0] id);
+    setup(1, 0, 0, 0, 0, 0, 0, 20, id);
+    program_registers();
+    prepare();
+    grant_window = 1;
+    step_start_at[0] = 64'h7FFF_FFFF_FFFF;
+    launch();
+    step_start_at[0] = cycle + LATE_START_CYCLES;
+    finish();
+    grant_window = 128;
+    step_start_at[0] = 0;
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1251,11 +1299,39 @@ module are_top_tb;
     finish();
   endtask
 
+  // Collective P is aborted 100 cycles after START and C runs to its end.
+  // A grant-only flit of P that was still in the network then reaches the
+  // idle port, and N starts with a partner that grants late.
+  task automatic grants_after_abort(input logic [3:0] aborted, input logic [3:0] between, input logic [3:0] next);
+    $display("grant-only flit of aborted collective %0d after collective %0d, then collective %0d", aborted,
+             between, next);
+    setup(1, 0, 0, 0, 0, 0, 0, 300, aborted);
+    program_registers();
+    prepare();
+    launch();
+    repeat (100) @(posedge clk);
+
+    // the vector stops at a whole flit, so none of P is offered to C
+    host_on = 0;
+    for (int wait_cycles = 0; wait_cycles < 200 && s_axis_tvalid; wait_cycles++) @(posedge clk);
+    if (s_axis_tvalid) fail("s_axis flit of the collective to abort was never taken");
+    abort_running("collective to abort");
+    forget_collective();
+    repeat (40) @(posedge clk);
+    tolerate_stale = 0;
+
+    collective(1, 0, 0, 0, 0, 0, 0, 1, between);
+    plant_grant(0, 0, aborted, 15);
+    await_planted(0);
+    late_partner_collective(next);
+  endtask
+
   task automatic run_slot_protocol();
     grants_before_data(1, 0, 256, 128, 0, 4'd1);
     grants_before_data(2, 0, 128, 64, 10, 4'd2);
     grants_before_data(2, 1, 128, 64, 10, 4'd3);
     held_first_writes(4'd4);
+    grants_after_abort(4'd5, 4'd6, 4'd7);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1476,6 +1552,30 @@ module are_top_tb;
     finish();
   endtask
 
+  // A core reset 150 cycles after START of P. The partner, not yet aborted,
+  // delivers a grant-only flit of P in the cycle after the port's first
+  // credit. ABORT then finds the core idle, and N starts.
+  task automatic grants_after_core_reset();
+    logic [3:0] aborted;
+    aborted = fresh_id();
+    $display("grant-only flit of collective %0d in the first cycle after a core reset", aborted);
+    setup(1, 0, 0, 0, 0, 0, 0, 200, aborted);
+    program_registers();
+    prepare();
+    launch();
+    repeat (150) @(posedge clk);
+    #(period_ns * 0.37);
+    forget_collective();
+    plant_grant(0, 0, aborted, 15);
+    core_reset(CORE_RESET_CYCLES);
+    await_planted(0);
+    await_idle();
+    apb_write(REG_CTRL, 32'd2);
+    repeat (40) @(posedge clk);
+    tolerate_stale = 0;
+    late_partner_collective(fresh_id());
+  endtask
+
   task automatic run_resets();
     next_id = 4'd0;
     reset_core_mid_traffic();
@@ -1489,6 +1589,7 @@ module are_top_tb;
     for (int offset = 0; offset < 2; offset++) reset_during_mbist(2, offset);
     reset_core_stale_flits(0);
     reset_core_stale_flits(1);
+    grants_after_core_reset();
   endtask
 
   // --------------------------------------------------------------------------

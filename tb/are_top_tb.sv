@@ -281,6 +281,7 @@ module are_top_tb;
   bit          host_stray_done;
   bit          host_stray_now;
   int          host_early_last_at;
+  int          host_handshakes;
   longint      host_done_at;
   longint      host_at [];
   longint      host_taken [];
@@ -324,6 +325,7 @@ module are_top_tb;
       free = !s_axis_tvalid;
       if (s_axis_tvalid && s_axis_tready) begin
         free = 1;
+        host_handshakes++;
         if (host_stray_now) begin
           host_stray_now = 0;
         end else begin
@@ -570,6 +572,7 @@ module are_top_tb;
     host_stray_count = 1;
     host_stray_done = 0;
     host_early_last_at = -1;
+    host_handshakes = 0;
     host_done_at = -1;
     host_at = new[host_total];
     host_taken = new[host_total];
@@ -1770,6 +1773,32 @@ module are_top_tb;
     tolerate_stale = 0;
   endtask
 
+  // s_axis offers a foreign tuser in every cycle, and ABORT is written
+  // while the engine takes them. Every flit taken must be counted.
+  task automatic dropped_at_abort();
+    logic [31:0] status;
+    $display("ABORT while s_axis offers a foreign tuser in every cycle");
+    setup(1, 0, 0, 0, 0, 0, 0, 200, 4'd3);
+    program_registers();
+    prepare();
+    host_stray_at = 0;
+    host_stray_count = 1 << 30;
+    launch();
+    repeat (80) @(posedge clk);
+    abort_running("ABORT with foreign flits on s_axis");
+    forget_collective();
+    repeat (8) @(posedge pclk);
+    read_status(status);
+    $display("s_axis took %0d flits of a foreign tuser, STATUS.dropped is %0d", host_handshakes, status[15:8]);
+    if (host_handshakes == 0 || host_handshakes >= 255) begin
+      fail($sformatf("%0d foreign flits taken cannot be judged against a count that saturates at 255",
+                     host_handshakes));
+    end else if (status[15:8] != host_handshakes) begin
+      fail($sformatf("STATUS.dropped is %0d after ABORT, but s_axis took %0d flits of a foreign tuser",
+                     status[15:8], host_handshakes));
+    end
+  endtask
+
   task automatic run_apb();
     logic [31:0] status;
 
@@ -1953,6 +1982,8 @@ module are_top_tb;
     prepare();
     launch();
     finish();
+
+    dropped_at_abort();
   endtask
 
   // ==========================================================================

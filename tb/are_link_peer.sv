@@ -99,7 +99,7 @@ module are_link_peer
     return running() && (heard || !partners_wait_for_dut);
   endfunction
 
-  // a partner that starts late neither grants nor sends
+  // a partner that starts late or has stopped neither grants nor sends
   function automatic bit step_active(input int unsigned step);
     return granting() && cycle >= step_start_at[step];
   endfunction
@@ -113,6 +113,7 @@ module are_link_peer
     end
     target = int'(slot_of(step, received[step])) + grant_window;
     if (target > int'(cfg_length)) target = cfg_length;
+    if (step_limit[step] >= 0 && target > step_limit[step]) target = step_limit[step];
     return (target > grants_given[step]) ? target - grants_given[step] : 0;
   endfunction
 
@@ -121,6 +122,7 @@ module are_link_peer
     int unsigned need;
     position = sent[step];
     if (!step_active(step) || position >= link_flits(step)) return 0;
+    if (step_limit[step] >= 0 && int'(slot_of(step, position)) >= step_limit[step]) return 0;
     need = slot_of(step, position) + ((cfg_bf16 && step == 0) ? 1 : 0);
     if (dut_granted[step] <= int'(need)) return 0;
     if (cycle < ready_at[step]) return 0;

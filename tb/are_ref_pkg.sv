@@ -353,6 +353,7 @@ package are_ref_pkg;
   int     step_lag [MAX_STEPS];
   bit     step_prompt [MAX_STEPS];
   longint step_start_at [MAX_STEPS];
+  int     step_limit [MAX_STEPS];
   int     stale_flits [PORTS];
   logic [3:0] stale_id;
   bit     planted [PORTS];
@@ -387,6 +388,7 @@ package are_ref_pkg;
       step_lag[step] = 0;
       step_prompt[step] = 0;
       step_start_at[step] = 0;
+      step_limit[step] = -1;
     end
     for (int port = 0; port < PORTS; port++) begin
       inject_kind[port] = 0;

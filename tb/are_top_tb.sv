@@ -948,6 +948,44 @@ module are_top_tb;
     step_prompt[2] = 0;
   endtask
 
+  // Ring of 8 at x = 2: xp serves steps 0 and 2, xn step 1. The partner of
+  // step 1 grants and sends flits 0 to 45 only, as one that waits on the
+  // rest of the torus. Every sum that both operands of flits 0 to 45 allow
+  // must still reach m_axis, and the whole vector once the partner goes on.
+  localparam int HOLD_LENGTH = 99;
+  localparam int HOLD_FLITS  = 46;
+  localparam int HOLD_CYCLES = 6000;
+
+  task automatic held_step_partner();
+    $display("ring of 8 at x = 2: the step 1 partner stops at flit %0d for %0d cycles", HOLD_FLITS - 1,
+             HOLD_CYCLES);
+    setup(3, 0, 0, 2, 0, 0, 0, HOLD_LENGTH, 4'd10);
+    grant_window = 128;
+    delay_percent = 50;
+    delay_max = 2;
+    rx_gap_percent = 0;
+    tx_gap_percent = 0;
+    program_registers();
+    prepare();
+    host_gap_percent = 0;
+    step_limit[1] = HOLD_FLITS;
+    launch();
+    repeat (HOLD_CYCLES) @(posedge clk);
+    $display("%0d results on m_axis after %0d cycles", results_taken, HOLD_CYCLES);
+    if (results_taken != HOLD_FLITS) begin
+      print_timeline();
+      fail($sformatf("%0d results left m_axis while the step 1 partner held at flit %0d, expected %0d",
+                     results_taken, HOLD_FLITS - 1, HOLD_FLITS));
+    end
+    step_limit[1] = -1;
+    finish();
+  endtask
+
+  task automatic run_ring8_x2();
+    run_ring8(2);
+    held_step_partner();
+  endtask
+
   task automatic load_pairs(input bit bf16);
     logic [31:0] sum;
     foreach (pair_words[index]) pair_words[index] = '0;
@@ -2037,7 +2075,7 @@ module are_top_tb;
     case (test)
       "workload":         run_workload();
       "ring8_x5":         run_ring8(5);
-      "ring8_x2":         run_ring8(2);
+      "ring8_x2":         run_ring8_x2();
       "bf16":             run_bf16();
       "fp32_special":     run_fp32_special();
       "ring4_same_port":  run_ring4_same_port();

@@ -281,6 +281,7 @@ module are_top_tb;
   bit          host_stray_done;
   bit          host_stray_now;
   int          host_early_last_at;
+  int          host_handshakes;
   longint      host_done_at;
   longint      host_at [];
   longint      host_taken [];
@@ -324,6 +325,7 @@ module are_top_tb;
       free = !s_axis_tvalid;
       if (s_axis_tvalid && s_axis_tready) begin
         free = 1;
+        host_handshakes++;
         if (host_stray_now) begin
           host_stray_now = 0;
         end else begin
@@ -570,6 +572,7 @@ module are_top_tb;
     host_stray_count = 1;
     host_stray_done = 0;
     host_early_last_at = -1;
+    host_handshakes = 0;
     host_done_at = -1;
     host_at = new[host_total];
     host_taken = new[host_total];
@@ -750,6 +753,54 @@ module are_top_tb;
     end
   endtask
 
+  task automatic abort_running(input string what);
+    logic [31:0] status;
+    apb_write(REG_CTRL, 32'd2);
+    for (int poll = 0; poll < 16; poll++) begin
+      read_status(status);
+      if (status[STATUS_DONE]) break;
+    end
+    if (!status[STATUS_DONE] || !status[STATUS_ERROR] || status[STATUS_BUSY]) begin
+      fail($sformatf("%s: STATUS %08h after ABORT, expected done and error", what, status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Grants of an earlier collective
+  // ==========================================================================
+
+  // a grant-only flit that the link layer presents next, whatever runs
+  function automatic void plant_grant(input int port, input int unsigned step, input logic [3:0] id,
+                                      input int unsigned count);
+    planted_meta[port] = {4'(count), 4'(step), id, 16'd0, 4'(step), 2'd0};
+    planted[port] = 1;
+  endfunction
+
+  task automatic await_planted(input int port);
+    for (int wait_cycles = 0; wait_cycles < 400 && (planted[port] || peer_backlog[port] != 0); wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (planted[port] || peer_backlog[port] != 0) fail($sformatf("port %0d: the planted flit was never presented", port));
+  endtask
+
+  // Node 0 of a ring of 2 starts the collective, and its partner starts
+  // 300 cycles later and grants one flit at a time. Port xp must send no
+  // data flit before the partner's grant of its slot.
+  localparam int LATE_START_CYCLES = 300;
+
+  task automatic late_partner_collective(input logic [3:0] id);
+    setup(1, 0, 0, 0, 0, 0, 0, 20, id);
+    program_registers();
+    prepare();
+    grant_window = 1;
+    step_start_at[0] = 64'h7FFF_FFFF_FFFF;
+    launch();
+    step_start_at[0] = cycle + LATE_START_CYCLES;
+    finish();
+    grant_window = 128;
+    step_start_at[0] = 0;
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -895,6 +946,44 @@ module are_top_tb;
     end
     step_lag[0] = 0;
     step_prompt[2] = 0;
+  endtask
+
+  // Ring of 8 at x = 2: xp serves steps 0 and 2, xn step 1. The partner of
+  // step 1 grants and sends flits 0 to 45 only, as one that waits on the
+  // rest of the torus. Every sum that both operands of flits 0 to 45 allow
+  // must still reach m_axis, and the whole vector once the partner goes on.
+  localparam int HOLD_LENGTH = 99;
+  localparam int HOLD_FLITS  = 46;
+  localparam int HOLD_CYCLES = 6000;
+
+  task automatic held_step_partner();
+    $display("ring of 8 at x = 2: the step 1 partner stops at flit %0d for %0d cycles", HOLD_FLITS - 1,
+             HOLD_CYCLES);
+    setup(3, 0, 0, 2, 0, 0, 0, HOLD_LENGTH, 4'd10);
+    grant_window = 128;
+    delay_percent = 50;
+    delay_max = 2;
+    rx_gap_percent = 0;
+    tx_gap_percent = 0;
+    program_registers();
+    prepare();
+    host_gap_percent = 0;
+    step_limit[1] = HOLD_FLITS;
+    launch();
+    repeat (HOLD_CYCLES) @(posedge clk);
+    $display("%0d results on m_axis after %0d cycles", results_taken, HOLD_CYCLES);
+    if (results_taken != HOLD_FLITS) begin
+      print_timeline();
+      fail($sformatf("%0d results left m_axis while the step 1 partner held at flit %0d, expected %0d",
+                     results_taken, HOLD_FLITS - 1, HOLD_FLITS));
+    end
+    step_limit[1] = -1;
+    finish();
+  endtask
+
+  task automatic run_ring8_x2();
+    run_ring8(2);
+    held_step_partner();
   endtask
 
   task automatic load_pairs(input bit bf16);
@@ -1251,11 +1340,39 @@ module are_top_tb;
     finish();
   endtask
 
+  // Collective P is aborted 100 cycles after START and C runs to its end.
+  // A grant-only flit of P that was still in the network then reaches the
+  // idle port, and N starts with a partner that grants late.
+  task automatic grants_after_abort(input logic [3:0] aborted, input logic [3:0] between, input logic [3:0] next);
+    $display("grant-only flit of aborted collective %0d after collective %0d, then collective %0d", aborted,
+             between, next);
+    setup(1, 0, 0, 0, 0, 0, 0, 300, aborted);
+    program_registers();
+    prepare();
+    launch();
+    repeat (100) @(posedge clk);
+
+    // the vector stops at a whole flit, so none of P is offered to C
+    host_on = 0;
+    for (int wait_cycles = 0; wait_cycles < 200 && s_axis_tvalid; wait_cycles++) @(posedge clk);
+    if (s_axis_tvalid) fail("s_axis flit of the collective to abort was never taken");
+    abort_running("collective to abort");
+    forget_collective();
+    repeat (40) @(posedge clk);
+    tolerate_stale = 0;
+
+    collective(1, 0, 0, 0, 0, 0, 0, 1, between);
+    plant_grant(0, 0, aborted, 15);
+    await_planted(0);
+    late_partner_collective(next);
+  endtask
+
   task automatic run_slot_protocol();
     grants_before_data(1, 0, 256, 128, 0, 4'd1);
     grants_before_data(2, 0, 128, 64, 10, 4'd2);
     grants_before_data(2, 1, 128, 64, 10, 4'd3);
     held_first_writes(4'd4);
+    grants_after_abort(4'd5, 4'd6, 4'd7);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1476,6 +1593,30 @@ module are_top_tb;
     finish();
   endtask
 
+  // A core reset 150 cycles after START of P. The partner, not yet aborted,
+  // delivers a grant-only flit of P in the cycle after the port's first
+  // credit. ABORT then finds the core idle, and N starts.
+  task automatic grants_after_core_reset();
+    logic [3:0] aborted;
+    aborted = fresh_id();
+    $display("grant-only flit of collective %0d in the first cycle after a core reset", aborted);
+    setup(1, 0, 0, 0, 0, 0, 0, 200, aborted);
+    program_registers();
+    prepare();
+    launch();
+    repeat (150) @(posedge clk);
+    #(period_ns * 0.37);
+    forget_collective();
+    plant_grant(0, 0, aborted, 15);
+    core_reset(CORE_RESET_CYCLES);
+    await_planted(0);
+    await_idle();
+    apb_write(REG_CTRL, 32'd2);
+    repeat (40) @(posedge clk);
+    tolerate_stale = 0;
+    late_partner_collective(fresh_id());
+  endtask
+
   task automatic run_resets();
     next_id = 4'd0;
     reset_core_mid_traffic();
@@ -1489,6 +1630,7 @@ module are_top_tb;
     for (int offset = 0; offset < 2; offset++) reset_during_mbist(2, offset);
     reset_core_stale_flits(0);
     reset_core_stale_flits(1);
+    grants_after_core_reset();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1667,6 +1809,32 @@ module are_top_tb;
     if (status[STATUS_BUSY]) fail($sformatf("STATUS %08h after a START at the end of a collective", status));
     settle();
     tolerate_stale = 0;
+  endtask
+
+  // s_axis offers a foreign tuser in every cycle, and ABORT is written
+  // while the engine takes them. Every flit taken must be counted.
+  task automatic dropped_at_abort();
+    logic [31:0] status;
+    $display("ABORT while s_axis offers a foreign tuser in every cycle");
+    setup(1, 0, 0, 0, 0, 0, 0, 200, 4'd3);
+    program_registers();
+    prepare();
+    host_stray_at = 0;
+    host_stray_count = 1 << 30;
+    launch();
+    repeat (80) @(posedge clk);
+    abort_running("ABORT with foreign flits on s_axis");
+    forget_collective();
+    repeat (8) @(posedge pclk);
+    read_status(status);
+    $display("s_axis took %0d flits of a foreign tuser, STATUS.dropped is %0d", host_handshakes, status[15:8]);
+    if (host_handshakes == 0 || host_handshakes >= 255) begin
+      fail($sformatf("%0d foreign flits taken cannot be judged against a count that saturates at 255",
+                     host_handshakes));
+    end else if (status[15:8] != host_handshakes) begin
+      fail($sformatf("STATUS.dropped is %0d after ABORT, but s_axis took %0d flits of a foreign tuser",
+                     status[15:8], host_handshakes));
+    end
   endtask
 
   task automatic run_apb();
@@ -1852,6 +2020,8 @@ module are_top_tb;
     prepare();
     launch();
     finish();
+
+    dropped_at_abort();
   endtask
 
   // ==========================================================================
@@ -1905,7 +2075,7 @@ module are_top_tb;
     case (test)
       "workload":         run_workload();
       "ring8_x5":         run_ring8(5);
-      "ring8_x2":         run_ring8(2);
+      "ring8_x2":         run_ring8_x2();
       "bf16":             run_bf16();
       "fp32_special":     run_fp32_special();
       "ring4_same_port":  run_ring4_same_port();

@@ -99,6 +99,17 @@ for fault in "${faults[@]}"; do
   fi
 done
 
+# ----------------------------------------------------------------------------
+# STATUS across the crossing
+# ----------------------------------------------------------------------------
+
+registers=(tests/unit/are_apb_regs_tb.sv rtl/are_sync.sv rtl/are_request_send.sv rtl/are_apb_regs.sv)
+
+verilate regs_verilator are_apb_regs_tb "${registers[@]}" &&
+  bench regs_verilator "$out/regs_verilator/Vare_apb_regs_tb"
+icarus regs_icarus "${registers[@]}" &&
+  bench regs_icarus vvp -n "$out/regs_icarus.vvp"
+
 if [ "$status" -eq 0 ]; then
   echo "unit tests: all passed"
 else

@@ -1183,7 +1183,9 @@ Run                 Checks
 workload            sustained FP32 flits on all six ports with random data, prints
                     ``FIGURE adds_per_cycle`` and ``FIGURE adder_lanes``, activity for power
 ring8_x5            X ring of 8 at x = 5, 256 flits, random partner delays, progress watchdog
-ring8_x2            X ring of 8 at x = 2, 256 flits, random partner delays, progress watchdog
+ring8_x2            X ring of 8 at x = 2, 256 flits, random partner delays, progress watchdog,
+                    then 99 flits with the step 1 partner stopped after flit 45, which must
+                    leave exactly 46 results after 6,000 cycles and all once it goes on
 bf16                BF16 input vectors, widening and the flush after it
 fp32_special        zeros, subnormals, infinities, NaN, overflow and ties against the rules
 ring4_same_port     node 0 of a ring of 4, two consecutive steps on one port
@@ -1191,13 +1193,25 @@ backpressure        ``m_axis_tready`` and link credits withheld at random, a 20-
                     of one crossbar destination, order and ``tlast`` of the results
 latency             the completing-flit latency, at most 14 cycles
 resets              each reset alone and together at its minimum length, in mid-traffic,
-                    from a random start state and in each cycle of a crossing, and an access
-                    in the first cycle after each reset
+                    from a random start state and in each cycle of a crossing, an access
+                    in the first cycle after each reset, and a grant-only flit of the
+                    aborted collective in the cycle after the first credit
 mbist               March C- of all 24 macros through the TAP, done, fail flags, refusal
-apb                 all registers, ``apb_pslverr`` cases, refused START and MBIST requests
+apb                 all registers, ``apb_pslverr`` cases, refused START and MBIST requests,
+                    ``STATUS.dropped`` after an ABORT among flits of a foreign ``tuser``
 slot_protocol       grant-only flits while own data waits, with the partner started late
-                    (G1), and first-operand writes held by write-backs (P1)
+                    (G1), first-operand writes held by write-backs (P1), and a late
+                    grant-only flit of an aborted collective before the next one
 =================== ===========================================================================
+
+In the cases of a late grant-only flit (runs ``slot_protocol`` and
+``resets``) the collective after the aborted one meets a partner that starts
+300 cycles late and grants one flit at a time, and no data flit may leave
+before the partner has granted its slot.
+
+A unit testbench of the register file gives the ``STATUS`` flags arrival
+times 300 ps apart around a ``pclk`` edge, and every read after START must
+show busy, or done with the collective's error.
 
 The workload run must show all ``link_<p>_tx_valid`` high in each cycle
 after fill and a ratio of ``adds_per_cycle`` to ``adder_lanes`` of at least

@@ -37,7 +37,10 @@ module are_link_tx
   input  logic [INDEX_BITS-1:0] partial_index,
   input  logic                  partial_bf16,
   input  logic [FLIT_BITS-1:0]  partial_data,
-  output logic                  partial_take
+  output logic                  partial_take,
+
+  // granted totals of the running collective, by entry
+  output logic [PORT_STEPS-1:0][INDEX_BITS:0] granted_total
 );
 
   localparam int STEPS         = 12;
@@ -108,6 +111,12 @@ module are_link_tx
       end else if (entry_grant[r]) begin
         entry_granted[r] <= entry_granted[r] + TOTAL_BITS'(grant_count);
       end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < PORT_STEPS; r++) begin
+      granted_total[r] = entry_granted[r];
     end
   end
 

@@ -119,6 +119,7 @@ module are_port
   logic                  last_id_valid;
   logic [ID_BITS-1:0]    last_id;
   logic                  clear_granted;
+  logic [PORT_STEPS-1:0][INDEX_BITS:0] link_granted;
   logic                  rx_error;
   logic                  xbar_error;
 
@@ -260,6 +261,7 @@ module are_port
     .last_id_valid   (last_id_valid),
     .last_id         (last_id),
     .clear_granted   (clear_granted),
+    .link_granted    (link_granted),
     .rx_error        (rx_error),
     .xbar_error      (xbar_error),
     .partial_empty   (partial_empty),
@@ -330,7 +332,8 @@ module are_port
     .partial_index  (partial_index),
     .partial_bf16   (partial_bf16),
     .partial_data   (partial_data),
-    .partial_take   (partial_take)
+    .partial_take   (partial_take),
+    .granted_total  (link_granted)
   );
 
   // --------------------------------------------------------------------------

@@ -30,6 +30,7 @@ module are_slot_table
   output logic                      last_id_valid,
   output logic [ID_BITS-1:0]        last_id,
   output logic                      clear_granted,
+  input  logic [PORT_STEPS-1:0][INDEX_BITS:0] link_granted,
   input  logic                      rx_error,
   input  logic                      xbar_error,
   input  logic                      partial_empty,
@@ -212,14 +213,74 @@ module are_slot_table
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Crossbar grants
+  // --------------------------------------------------------------------------
+
+  // A slot is granted to the crossbar only once it is reserved and the link
+  // partner has granted the own partial of its flit. Every own partial in
+  // the crossbar input queue can then leave, so the queue never holds back
+  // the sums that wait behind it in a source buffer.
+  logic [SLOT_BITS:0]    resv_held    [PORT_STEPS];
+  logic [INDEX_BITS-1:0] xbar_granted [PORT_STEPS];
+  logic [PORT_STEPS-1:0] link_ahead;
+  logic [PORT_STEPS-1:0] xbar_ready;
+  logic [1:0]            xbar_entry_pick;
+  logic [1:0]            xbar_turn;
+  logic                  xbar_grant;
+
+  for (genvar r = 0; r < PORT_STEPS; r++) begin : g_link_ahead
+    are_greater #(.WIDTH(INDEX_BITS + 1)) u_compare (
+      .a       (link_granted[r]),
+      .b       ({1'b0, xbar_granted[r]}),
+      .greater (link_ahead[r]),
+      .equal   ()
+    );
+  end
+
+  always_comb begin
+    for (int r = 0; r < PORT_STEPS; r++) begin
+      xbar_ready[r] = active[r] && (resv_held[r] != '0) && link_ahead[r];
+    end
+  end
+
+  // round robin over the entries
+  always_comb begin
+    xbar_entry_pick = xbar_turn;
+    for (int k = PORT_STEPS - 1; k >= 0; k--) begin
+      if (xbar_ready[2'(xbar_turn + 2'(k))]) begin
+        xbar_entry_pick = 2'(xbar_turn + 2'(k));
+      end
+    end
+  end
+
+  assign xbar_grant = running && !abort && (|xbar_ready);
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < PORT_STEPS; r++) begin
+      if (!rst_n || start_go) begin
+        resv_held[r]    <= '0;
+        xbar_granted[r] <= '0;
+      end else begin
+        resv_held[r] <= resv_held[r] + (SLOT_BITS+1)'(resv_valid && (resv_entry == 2'(r)))
+                      - (SLOT_BITS+1)'(xbar_grant && (xbar_entry_pick == 2'(r)));
+        if (xbar_grant && (xbar_entry_pick == 2'(r))) begin
+          xbar_granted[r] <= xbar_granted[r] + 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_resv_valid <= 1'b0;
       ctl_resv_step  <= '0;
+      xbar_turn      <= '0;
     end else begin
-      ctl_resv_valid <= resv_valid;
-      if (resv_valid) begin
-        ctl_resv_step <= entry_step[resv_next_entry];
+      ctl_resv_valid <= xbar_grant;
+      if (xbar_grant) begin
+        ctl_resv_step <= entry_step[xbar_entry_pick];
+        xbar_turn     <= xbar_entry_pick + 1'b1;
       end
     end
   end

@@ -1933,13 +1933,18 @@ module are_top_tb;
     end
 
     // ABORT stops a collective; the next one runs clean
+    // Own partials enter only granted slots, so the step 0 partner grants
+    // the whole vector while the later steps' partners stay silent.
     setup(1, 1, 1, 1, 1, 1, 0, 16, 4'd10);
     program_registers();
     prepare();
-    grant_window = 0;
+    grant_window = 128;
+    step_limit[1] = 0;
+    step_limit[2] = 0;
     launch();
     repeat (150) @(posedge clk);
     if (host_next != host_total) fail("s_axis did not take the vector into reserved slots");
+    if (results_taken != 0) fail("a result left m_axis while the later steps' partners were silent");
     forget_collective();
     apb_write(REG_CTRL, 32'd2);
     for (int poll = 0; poll < 16; poll++) begin
@@ -1952,6 +1957,8 @@ module are_top_tb;
     repeat (40) @(posedge clk);
     tolerate_stale = 0;
     grant_window = 128;
+    step_limit[1] = -1;
+    step_limit[2] = -1;
     setup(1, 1, 1, 1, 1, 1, 0, 16, 4'd11);
     program_registers();
     prepare();

@@ -11,10 +11,15 @@ const
   PAIR           : 0;   -- 1: the step 0 partner (node 4 or node 1) is modelled too
   OLD_XBAR_RULE  : 0;   -- 1: crossbar operands sent without a reservation, lanes stall on S5
   OLD_GRANT_RULE : 0;   -- 1: grant-only flit only while the transmitter holds no data
+  OLD_XBAR_GRANT : 0;   -- 1: a slot is granted to the crossbar once reserved, without its link grant
+  STOP_STEP      : 3;   -- the remote partner of this step stops after STOP_FLIT flits (3: none)
+  STOP_FLIT      : 1;
+  CHECK_LIVENESS : 1;   -- 0: the deadlock check alone
   FLITS          : 3;
   SLOTS          : 2;
   LINK_CREDITS   : 2;
-  TX_DEPTH       : 2;
+  XQ_DEPTH       : 1;
+  SOURCE_DEPTH   : 1;
   MAX_STEPS      : 3;
 
 -- ----------------------------------------------------------------------------
@@ -66,6 +71,24 @@ type
     value : Value;
   end;
 
+  -- Crossbar input queue entry, freed once S1 and the transmitter have taken
+  -- it. The records are kept flat, since Rumur's C doubles with each level.
+  QueueEntry : record
+    step    : StepTarget;
+    flit    : FlitIndex;
+    value   : Value;
+    to_slot : boolean;
+    to_link : boolean;
+  end;
+
+  -- crossbar source buffer entry, a sum for the port of its step or a result
+  SourceEntry : record
+    step  : StepTarget;
+    flit  : FlitIndex;
+    value : Value;
+    dest  : PortIndex;
+  end;
+
   Port : record
     slot       : array [SlotIndex] of Slot;
     reserved   : 0..FLITS*MAX_STEPS;
@@ -77,10 +100,10 @@ type
     xbar_seen  : array [StepIndex] of FlitCount;
     rx         : array [0..LINK_CREDITS-1] of LinkFlit;
     rx_count   : 0..LINK_CREDITS;
-    tx         : array [0..TX_DEPTH-1] of Operand;
-    tx_count   : 0..TX_DEPTH;
-    xbar_in    : Operand;
-    xbar_full  : boolean;
+    xq         : array [0..XQ_DEPTH-1] of QueueEntry;
+    xq_count   : 0..XQ_DEPTH;
+    source     : array [0..SOURCE_DEPTH-1] of SourceEntry;
+    src_count  : 0..SOURCE_DEPTH;
     s5         : Operand;
     s5_full    : boolean;
   end;
@@ -202,6 +225,22 @@ end;
 function reserved_count(n : NodeIndex; p : PortIndex; s : StepIndex) : FlitCount;
 begin
   return node[n].port[p].resv[s];
+end;
+
+-- the crossbar may send flit f of step s to port p
+function xbar_granted(n : NodeIndex; p : PortIndex; s : StepIndex; f : FlitIndex) : boolean;
+begin
+  return reserved_count(n, p, s) > f & (OLD_XBAR_GRANT = 1 | node[n].port[p].granted[s] > f);
+end;
+
+-- flits of every step that the partners let complete
+function target() : FlitCount;
+begin
+  if STOP_STEP < steps() then
+    return STOP_FLIT;
+  else
+    return FLITS;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -379,14 +418,69 @@ begin
   endif;
 end;
 
-function data_ready(n : NodeIndex; p : PortIndex) : boolean;
-var s : StepTarget;
+-- oldest crossbar input entry not yet taken by the transmitter, or -1
+function tx_next(n : NodeIndex; p : PortIndex) : -1..XQ_DEPTH-1;
 begin
-  if node[n].port[p].tx_count = 0 then
+  for k : 0..XQ_DEPTH-1 do
+    if k < node[n].port[p].xq_count then
+      if !node[n].port[p].xq[k].to_link then
+        return k;
+      endif;
+    endif;
+  endfor;
+  return -1;
+end;
+
+-- oldest crossbar input entry not yet taken by S1, or -1
+function s1_next(n : NodeIndex; p : PortIndex) : -1..XQ_DEPTH-1;
+begin
+  for k : 0..XQ_DEPTH-1 do
+    if k < node[n].port[p].xq_count then
+      if !node[n].port[p].xq[k].to_slot then
+        return k;
+      endif;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function data_ready(n : NodeIndex; p : PortIndex) : boolean;
+var k : -1..XQ_DEPTH-1;
+    s : StepTarget;
+begin
+  k := tx_next(n, p);
+  if k < 0 then
     return false;
   endif;
-  s := node[n].port[p].tx[0].step;
-  return node[n].port[p].granted[s] > node[n].port[p].tx[0].flit & link_room(n, s);
+  s := node[n].port[p].xq[k].step;
+  return node[n].port[p].granted[s] > node[n].port[p].xq[k].flit & link_room(n, s);
+end;
+
+-- the head entry leaves once both readers have taken it
+procedure xq_release(n : NodeIndex; p : PortIndex);
+begin
+  while node[n].port[p].xq_count > 0 & node[n].port[p].xq[0].to_slot & node[n].port[p].xq[0].to_link do
+    for k : 0..XQ_DEPTH-1 do
+      if k + 1 < node[n].port[p].xq_count then
+        node[n].port[p].xq[k] := node[n].port[p].xq[k+1];
+      endif;
+    endfor;
+    undefine node[n].port[p].xq[node[n].port[p].xq_count - 1];
+    node[n].port[p].xq_count := node[n].port[p].xq_count - 1;
+  endwhile;
+end;
+
+procedure xq_push(n : NodeIndex; p : PortIndex; x : Operand);
+var c : 0..XQ_DEPTH;
+begin
+  c := node[n].port[p].xq_count;
+  assert c < XQ_DEPTH "crossbar input queue overrun";
+  node[n].port[p].xq[c].step := x.step;
+  node[n].port[p].xq[c].flit := x.flit;
+  node[n].port[p].xq[c].value := x.value;
+  node[n].port[p].xq[c].to_slot := false;
+  node[n].port[p].xq[c].to_link := false;
+  node[n].port[p].xq_count := c + 1;
 end;
 
 function lowest_pending(n : NodeIndex; p : PortIndex) : StepTarget;
@@ -408,6 +502,18 @@ begin
   assert c < LINK_CREDITS "flit sent without a credit";
   node[1-n].port[q].rx[c] := x;
   node[1-n].port[q].rx_count := c + 1;
+end;
+
+-- grants and operands of a remote partner, at most count
+function remote_limit(s : StepIndex; count : 0..FLITS+SLOTS) : FlitCount;
+begin
+  if s = STOP_STEP & count > STOP_FLIT then
+    return STOP_FLIT;
+  elsif count > FLITS then
+    return FLITS;
+  else
+    return count;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -432,10 +538,10 @@ begin
       endfor;
       undefine node[n].port[p].rx;
       node[n].port[p].rx_count := 0;
-      undefine node[n].port[p].tx;
-      node[n].port[p].tx_count := 0;
-      undefine node[n].port[p].xbar_in;
-      node[n].port[p].xbar_full := false;
+      undefine node[n].port[p].xq;
+      node[n].port[p].xq_count := 0;
+      undefine node[n].port[p].source;
+      node[n].port[p].src_count := 0;
       undefine node[n].port[p].s5;
       node[n].port[p].s5_full := false;
     endfor;
@@ -454,7 +560,7 @@ begin
     endfor;
     for s : StepIndex do
       if active(n) & !modelled(s) & s < steps() then
-        node[n].port[port_of(n, s)].granted[s] := SLOTS;
+        node[n].port[port_of(n, s)].granted[s] := remote_limit(s, SLOTS);
       endif;
     endfor;
   endfor;
@@ -469,16 +575,15 @@ ruleset n : NodeIndex do
   rule "s_axis flit to step 0"
     active(n)
     & node[n].input < FLITS
-    & !node[n].port[port_of(n, 0)].xbar_full
-    & (OLD_XBAR_RULE = 1 | reserved_count(n, port_of(n, 0), 0) > node[n].input)
+    & node[n].port[port_of(n, 0)].xq_count < XQ_DEPTH
+    & (OLD_XBAR_RULE = 1 | xbar_granted(n, port_of(n, 0), 0, node[n].input))
   ==>
-  var q : PortIndex;
+  var x : Operand;
   begin
-    q := port_of(n, 0);
-    node[n].port[q].xbar_in.step := 0;
-    node[n].port[q].xbar_in.flit := node[n].input;
-    node[n].port[q].xbar_in.value := partial(node[n].input, 0, node_id(n));
-    node[n].port[q].xbar_full := true;
+    x.step := 0;
+    x.flit := node[n].input;
+    x.value := partial(node[n].input, 0, node_id(n));
+    xq_push(n, port_of(n, 0), x);
     node[n].input := node[n].input + 1;
   end;
 
@@ -492,20 +597,21 @@ ruleset n : NodeIndex; p : PortIndex do
 
   rule "crossbar input to slot"
     active(n)
-    & node[n].port[p].xbar_full
-    & node[n].port[p].tx_count < TX_DEPTH
-    & can_take(n, p, node[n].port[p].xbar_in.step, node[n].port[p].xbar_in.flit, false)
+    & s1_next(n, p) >= 0
+    & can_take(n, p, node[n].port[p].xq[s1_next(n, p)].step, node[n].port[p].xq[s1_next(n, p)].flit, false)
   ==>
-  var x : Operand;
+  var k : -1..XQ_DEPTH-1;
+      x : Operand;
   begin
-    x := node[n].port[p].xbar_in;
+    k := s1_next(n, p);
+    x.step := node[n].port[p].xq[k].step;
+    x.flit := node[n].port[p].xq[k].flit;
+    x.value := node[n].port[p].xq[k].value;
     assert x.step < steps() "own partial of the result";
     assert x.flit = node[n].port[p].xbar_seen[x.step] "own partials of a step out of order";
     node[n].port[p].xbar_seen[x.step] := node[n].port[p].xbar_seen[x.step] + 1;
-    undefine node[n].port[p].xbar_in;
-    node[n].port[p].xbar_full := false;
-    node[n].port[p].tx[node[n].port[p].tx_count] := x;
-    node[n].port[p].tx_count := node[n].port[p].tx_count + 1;
+    node[n].port[p].xq[k].to_slot := true;
+    xq_release(n, p);
     take_operand(n, p, x.step, x.flit, x.value, false);
   end;
 
@@ -540,46 +646,69 @@ ruleset n : NodeIndex; p : PortIndex do
     endif;
   end;
 
-  -- sums of a step leave in flit order, each into a reserved slot
+  -- Sums of a step leave in flit order into the port's source buffer, each
+  -- once its destination has granted its slot to the crossbar.
   ruleset i : SlotIndex do
     rule "sum leaves slot"
       OLD_XBAR_RULE = 0
       & node[n].port[p].slot[i].state = SUM
       & node[n].port[p].sum_next[node[n].port[p].slot[i].step] = node[n].port[p].slot[i].flit
+      & node[n].port[p].src_count < SOURCE_DEPTH
       & (node[n].port[p].slot[i].step + 1 = steps()
-         | (!node[n].port[port_of(n, node[n].port[p].slot[i].step + 1)].xbar_full
-            & reserved_count(n, port_of(n, node[n].port[p].slot[i].step + 1), node[n].port[p].slot[i].step + 1)
-              > node[n].port[p].slot[i].flit))
+         | xbar_granted(n, port_of(n, node[n].port[p].slot[i].step + 1), node[n].port[p].slot[i].step + 1,
+                        node[n].port[p].slot[i].flit))
     ==>
     var s : StepIndex;
-        f : FlitIndex;
-        q : PortIndex;
+        c : 0..SOURCE_DEPTH;
     begin
       s := node[n].port[p].slot[i].step;
-      f := node[n].port[p].slot[i].flit;
-      if s + 1 = steps() then
-        assert f = node[n].result "results out of order";
-        assert node[n].port[p].slot[i].value.level = steps() & node[n].port[p].slot[i].value.group = 0 "result is not the full sum";
-        node[n].result := node[n].result + 1;
-      else
-        q := port_of(n, s + 1);
-        node[n].port[q].xbar_in.step := s + 1;
-        node[n].port[q].xbar_in.flit := f;
-        node[n].port[q].xbar_in.value := node[n].port[p].slot[i].value;
-        node[n].port[q].xbar_full := true;
+      c := node[n].port[p].src_count;
+      node[n].port[p].source[c].step := s + 1;
+      node[n].port[p].source[c].flit := node[n].port[p].slot[i].flit;
+      node[n].port[p].source[c].value := node[n].port[p].slot[i].value;
+      if s + 1 < steps() then
+        node[n].port[p].source[c].dest := port_of(n, s + 1);
       endif;
+      node[n].port[p].src_count := c + 1;
       node[n].port[p].sum_next[s] := node[n].port[p].sum_next[s] + 1;
       clear_slot(n, p, i);
       reserve(n, p);
     end;
   endruleset;
 
+  -- the head of the source buffer waits for room at its destination
+  rule "source buffer head to destination"
+    node[n].port[p].src_count > 0
+    & (node[n].port[p].source[0].step = steps()
+       | node[n].port[node[n].port[p].source[0].dest].xq_count < XQ_DEPTH)
+  ==>
+  var x : Operand;
+  begin
+    x.step := node[n].port[p].source[0].step;
+    x.flit := node[n].port[p].source[0].flit;
+    x.value := node[n].port[p].source[0].value;
+    if x.step = steps() then
+      assert x.flit = node[n].result "results out of order";
+      assert x.value.level = steps() & x.value.group = 0 "result is not the full sum";
+      node[n].result := node[n].result + 1;
+    else
+      xq_push(n, node[n].port[p].source[0].dest, x);
+    endif;
+    for k : 0..SOURCE_DEPTH-1 do
+      if k + 1 < node[n].port[p].src_count then
+        node[n].port[p].source[k] := node[n].port[p].source[k+1];
+      endif;
+    endfor;
+    undefine node[n].port[p].source[node[n].port[p].src_count - 1];
+    node[n].port[p].src_count := node[n].port[p].src_count - 1;
+  end;
+
   rule "S5 sum leaves without reservation"
     active(n)
     & OLD_XBAR_RULE = 1
     & node[n].port[p].s5_full
     & (node[n].port[p].s5.step = steps()
-       | !node[n].port[port_of(n, node[n].port[p].s5.step)].xbar_full)
+       | node[n].port[port_of(n, node[n].port[p].s5.step)].xq_count < XQ_DEPTH)
   ==>
   var x : Operand;
   begin
@@ -589,8 +718,7 @@ ruleset n : NodeIndex; p : PortIndex do
       assert x.value.level = steps() & x.value.group = 0 "result is not the full sum";
       node[n].result := node[n].result + 1;
     else
-      node[n].port[port_of(n, x.step)].xbar_in := x;
-      node[n].port[port_of(n, x.step)].xbar_full := true;
+      xq_push(n, port_of(n, x.step), x);
     endif;
     undefine node[n].port[p].s5;
     node[n].port[p].s5_full := false;
@@ -600,17 +728,18 @@ ruleset n : NodeIndex; p : PortIndex do
     active(n)
     & data_ready(n, p)
   ==>
-  var x : Operand;
+  var k : -1..XQ_DEPTH-1;
+      x : Operand;
       s : StepIndex;
       l : LinkFlit;
   begin
-    x := node[n].port[p].tx[0];
+    k := tx_next(n, p);
+    x.step := node[n].port[p].xq[k].step;
+    x.flit := node[n].port[p].xq[k].flit;
+    x.value := node[n].port[p].xq[k].value;
     s := x.step;
-    for k : 0..TX_DEPTH-2 do
-      node[n].port[p].tx[k] := node[n].port[p].tx[k+1];
-    endfor;
-    undefine node[n].port[p].tx[node[n].port[p].tx_count - 1];
-    node[n].port[p].tx_count := node[n].port[p].tx_count - 1;
+    node[n].port[p].xq[k].to_link := true;
+    xq_release(n, p);
 
     if modelled(s) then
       l.kind := DATA;
@@ -624,9 +753,7 @@ ruleset n : NodeIndex; p : PortIndex do
       assert x.flit = node[n].remote[s].received "own partials to a remote partner out of order";
       assert x.value.flit = x.flit & x.value.level = s & x.value.group = node_id(n) / power2(s) "wrong own partial sent";
       node[n].remote[s].received := node[n].remote[s].received + 1;
-      if node[n].remote[s].received + SLOTS <= FLITS then
-        node[n].port[p].granted[s] := node[n].port[p].granted[s] + 1;
-      endif;
+      node[n].port[p].granted[s] := remote_limit(s, node[n].remote[s].received + SLOTS);
     endif;
     node[n].port[p].grant_pend[s] := 0;
   end;
@@ -635,7 +762,7 @@ ruleset n : NodeIndex; p : PortIndex do
     active(n)
     & lowest_pending(n, p) < MAX_STEPS
     & link_room(n, lowest_pending(n, p))
-    & (OLD_GRANT_RULE = 1 -> node[n].port[p].tx_count = 0)
+    & (OLD_GRANT_RULE = 1 -> tx_next(n, p) < 0)
     & (OLD_GRANT_RULE = 0 -> !data_ready(n, p))
   ==>
   var s : StepIndex;
@@ -660,13 +787,15 @@ endruleset;
 -- Remote partners
 -- ----------------------------------------------------------------------------
 
--- A remote partner grants each flit as soon as one of its two slots frees,
--- and sends its own operand at any time once granted.
+-- A remote partner grants each flit as soon as one of its slots frees, and
+-- sends its own operand at any time once granted. The partner of STOP_STEP
+-- stops after STOP_FLIT flits, as one does that waits on the rest of the
+-- torus.
 ruleset n : NodeIndex; s : StepIndex do
 
   rule "remote partner sends data"
     active(n) & !modelled(s) & s < steps()
-    & node[n].remote[s].sent < FLITS
+    & node[n].remote[s].sent < remote_limit(s, FLITS)
     & node[n].remote[s].sent < reserved_count(n, port_of(n, s), s) - node[n].port[port_of(n, s)].grant_pend[s]
     & node[n].port[port_of(n, s)].rx_count < LINK_CREDITS
   ==>
@@ -691,15 +820,16 @@ endruleset;
 -- Completion
 -- ----------------------------------------------------------------------------
 
+-- every flit that the partners let through has completed
 function finished() : boolean;
 begin
   for n : NodeIndex do
-    if active(n) & node[n].result < FLITS then
+    if active(n) & node[n].result < target() then
       return false;
     endif;
     for s : StepIndex do
       if active(n) & !modelled(s) & s < steps() then
-        if node[n].remote[s].received < FLITS | node[n].remote[s].sent < FLITS then
+        if node[n].remote[s].received < target() | node[n].remote[s].sent < remote_limit(s, target()) then
           return false;
         endif;
       endif;
@@ -709,13 +839,13 @@ begin
 end;
 
 rule "collective finished"
-  finished()
+  finished() & target() = FLITS
 ==>
 begin
   for n : NodeIndex do
     for p : PortIndex do
-      assert !active(n) | node[n].port[p].rx_count = 0 & node[n].port[p].tx_count = 0 "queue not empty after the last result";
-      assert !node[n].port[p].xbar_full & !node[n].port[p].s5_full "operand left over after the last result";
+      assert !active(n) | node[n].port[p].rx_count = 0 & node[n].port[p].xq_count = 0 "queue not empty after the last result";
+      assert node[n].port[p].src_count = 0 & !node[n].port[p].s5_full "operand left over after the last result";
       for i : SlotIndex do
         assert node[n].port[p].slot[i].state = FREE "slot not freed after the last result";
       endfor;
@@ -726,5 +856,12 @@ begin
   endfor;
 end;
 
+-- the other flits wait for the stopped partner
+rule "flits of the stopped partner's window finished"
+  finished() & target() < FLITS
+==>
+begin
+end;
+
 liveness "every run reaches the full result"
-  finished();
+  CHECK_LIVENESS = 0 | finished();

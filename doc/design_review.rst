@@ -20,7 +20,9 @@ the state of the covering runs at commit 9c66c48: the eleven testbench runs
 and the partition floorplan check were run at that commit, and the model
 results are those of the last ``make model`` run on the models of that
 commit. P1 and G1 were found later, by the protocol models, and W1 by the
-partition development bench.
+partition development bench. X1 and X2 were found after the layout, in a
+simulation of eight nodes on a ring, and then reproduced by the message
+model.
 
 Findings
 ========
@@ -223,6 +225,33 @@ The findings are listed in the table below.
        change to 8 lanes needs a fifth source buffer entry.
      - partition development bench at both lane counts
      - 4 lanes pass, 8 lanes fail
+   * - X1
+     - Node x = 2 of an X ring of 8 (xp: steps 0 and 2, xn: step 1), 99
+       flits, the step 1 partner granting flits 0 to 45 only. Own partials
+       of flits 46 to 53 fill the xn crossbar input queue while they wait
+       for grants, step 0 sums bound for xn head the xp source buffer, and
+       step 2 results of flits below 46 wait behind them. Fewer than 46
+       results leave ``m_axis`` (45 in the testbench). On a ring of eight
+       such nodes with link delays of 1 to 170 cycles these waits close
+       into a cycle and the collective hangs.
+     - high
+     - A port grants a slot to the crossbar only once the slot is reserved
+       and the link partner has granted the own partial of its flit
+       (decision D8).
+     - models ``message_ring8_stop1_reserved`` (must deadlock) and
+       ``message_ring8_stop1``, run ``ring8_x2`` (step 1 partner stopped)
+     - models as expected, the run's phase is not yet in the testbench
+   * - X2
+     - The same node with the step 0 partner granting flits 0 to 45 only.
+       Own partials of step 0 fill the xp crossbar input queue while they
+       wait for grants, and the step 2 own partials of older flits wait
+       behind them in the xn source buffer. Fewer than 46 results leave
+       ``m_axis``.
+     - high
+     - As X1.
+     - models ``message_ring8_stop0_reserved`` (must deadlock) and
+       ``message_ring8_stop0``
+     - models as expected, no testbench run yet
 
 Review of the link port buffers
 ===============================

@@ -187,14 +187,16 @@ link, in either order. The first operand of a slot is written into the
 partial-sum buffer. The second is added to it, and the sum goes through the
 crossbar to the port of step ``s + 1``, or to ``m_axis`` after the last step.
 A sum whose next step is on the same port also goes through the crossbar.
-The own partial is copied to the transmitter as it leaves the crossbar
-input queue, and sent to the partner once granted.
+An own partial is sent through the crossbar only once its slot is reserved
+and the partner has granted it, and the transmitter takes it from the
+crossbar input queue.
 
 Sums of one step leave their port in flit order. A sum that cannot leave at
-once (its next slot is not reserved, the crossbar input is full, or an
-earlier flit of the same step has not left) is written back into its slot
-and sent later in order. The result stream on ``m_axis`` is therefore in
-flit order, with ``tlast`` on flit ``LENGTH - 1``.
+once (its next slot is not yet granted to the crossbar, the crossbar source
+buffer is full, or an earlier flit of the same step has not left) is
+written back into its slot and sent later in order. The result stream on
+``m_axis`` is therefore in flit order, with ``tlast`` on flit
+``LENGTH - 1``.
 
 Number format
 -------------
@@ -273,6 +275,10 @@ slot. A flit whose ``tuser`` differs from ``COLL_ID`` is accepted and dropped,
 and counted in ``STATUS.dropped``. A ``tlast`` on any flit but the last sets
 ``STATUS.error``; the engine still takes exactly ``LENGTH`` FP32 flits of
 data.
+
+A flit of the input vector enters its step 0 slot once the slot is
+reserved and the partner of step 0 has granted it, so ``s_axis`` can stop
+until that partner's grants arrive.
 
 The reduced vector leaves on ``m_axis`` as ``LENGTH`` FP32 flits in index
 order, with ``tlast`` on the last one and ``tuser`` equal to ``COLL_ID``.
@@ -402,9 +408,9 @@ Port                      Dir   Width Function
 ``ctl_abort``             in    1     one-cycle pulse
 ``ctl_done``              out   1     every step of this port has finished
 ``ctl_error``             out   1     a flit was dropped as unexpected (sticky to start)
-``ctl_resv_valid``        out   1     this port reserved a slot this cycle
-``ctl_resv_step``         out   4     step of that reservation
-``ctl_grant_valid``       in    6     reservation of port q seen by the top (bit q)
+``ctl_resv_valid``        out   1     this port granted a slot to the crossbar this cycle
+``ctl_resv_step``         out   4     step of that slot
+``ctl_grant_valid``       in    6     crossbar grant of port q seen by the top (bit q)
 ``ctl_grant_step``        in    24    step of each, 4 bits per port
 ``mbist_start``           in    1     one-cycle pulse
 ``mbist_done``            out   1     level until the next start
@@ -415,7 +421,9 @@ Port                      Dir   Width Function
 ``scan_out``              out   8
 ========================= ===== ===== ===================================================
 
-A partition that sends a sum of step ``s`` to port ``q`` for step ``s + 1``
-counts the reservations of step ``s + 1`` that ``ctl_grant_valid[q]`` and
-``ctl_grant_step`` report, and sends flit ``f`` only once that count exceeds
-``f``. The local endpoint does the same for step 0.
+A port grants a slot to the crossbar once the slot is reserved and its link
+partner has granted the own partial of that flit, one slot a cycle. A
+partition that sends a sum of step ``s`` to port ``q`` for step ``s + 1``
+counts the crossbar grants of step ``s + 1`` that ``ctl_grant_valid[q]``
+and ``ctl_grant_step`` report, and sends flit ``f`` only once that count
+exceeds ``f``. The local endpoint does the same for step 0.

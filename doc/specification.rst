@@ -194,8 +194,9 @@ the port of the next step, or to ``m_axis`` after the last step. A sum whose
 next step is on the same port also goes through the crossbar, so that it
 arrives as an ordinary operand and is checked against the slot state.
 
-The own partial is copied to the transmitter as it leaves the crossbar input
-queue, and is sent to the partner once the partner has granted its slot.
+The own partial is sent through the crossbar only once the partner has
+granted its slot (section Reservations and grants). The transmitter reads it
+from the crossbar input queue and sends it as soon as it holds a link credit.
 
 Reservations and grants
 -----------------------
@@ -204,8 +205,21 @@ Every operand is sent only into a slot that its destination has already
 reserved for it, over the link and over the crossbar alike. Each port
 reserves its slots in one order that all nodes share: by flit index, and
 within one flit index by step. Because all nodes follow the same order,
-the oldest flit in flight always holds the slots that it still needs, and
-no queue holds a flit that cannot drain.
+the oldest flit in flight always holds the slots that it still needs.
+
+A reserved slot holds no entry of the queues on the way to it. An own
+partial keeps its entry of the crossbar input queue until the transmitter
+has sent it, and a source buffer is one queue for every destination of its
+partition. A port therefore grants a slot to the crossbar only when the
+slot is reserved and the link partner has granted the own partial of its
+flit. Every own partial in a crossbar input queue can then leave, so that
+queue drains and every head of a source buffer reaches its
+destination. The receive queue drains because every link operand has its
+slot. No queue therefore holds a flit that cannot drain, and no flit waits
+behind a younger one that cannot move. Without the link grant a younger
+sum at the head of a source buffer holds back the sum of an older flit, and
+on a torus these waits close into a cycle (counterexamples X1 and X2 in
+section Protocol models).
 
 A port's reservations are numbered in that order, so reservation n is flit
 n / m of entry n mod m, where m is the number of steps on the port, and it
@@ -226,13 +240,15 @@ At START it copies the totals of its own steps into one counter for each
 entry, which the send decision compares, and both sets are cleared when the
 collective finishes or is aborted.
 
-Reservations reach the other partitions and the local endpoint through the
-top. Each partition reports one reservation a cycle on ``ctl_resv_valid``
-and ``ctl_resv_step``, and the top registers these and broadcasts them on
-``ctl_grant_valid`` and ``ctl_grant_step``. A partition that sends sums of
-step s to port q counts the reservations of step s + 1 that port q reports,
-and sends flit f once that count exceeds f. The local endpoint counts step 0
-in the same way.
+Crossbar grants reach the other partitions and the local endpoint through
+the top. Each partition reports one crossbar grant a cycle on
+``ctl_resv_valid`` and ``ctl_resv_step``, taking its steps in turn, and the
+top registers these and broadcasts them on ``ctl_grant_valid`` and
+``ctl_grant_step``. A partition that sends sums of step s to port q counts
+the crossbar grants of step s + 1 that port q reports, and sends flit f once
+that count exceeds f. The local endpoint counts step 0 in the same way, so
+``s_axis`` stops once the local input queue is full and waits for the
+grants of the partner of step 0.
 
 Link layer and credits
 ----------------------
@@ -248,17 +264,19 @@ Transmitter
 -----------
 
 The transmitter sends a data flit when it holds a link credit and its
-oldest waiting own partial is granted. It reads the own partials from the
-crossbar input queue through a pointer of its own, and an entry of that
-queue is freed only when both S1 and the transmitter have taken it. A data
+oldest waiting own partial is granted, which every own partial in the
+crossbar input queue already is. It reads the own partials from that queue
+through a pointer of its own, and an entry of the queue is freed only when
+both S1 and the transmitter have taken it. A data
 flit carries up to 15 pending grants of its own step only, because the
 link layer delivers it to the partner of that step. Grants of other steps
 travel in grant-only flits.
 
 A grant-only flit is sent whenever grants are pending and no data flit can
-leave in that cycle, even while data waits for a grant. Without that rule
-two partners that each wait for the other's grant would both hold their
-grants back (counterexample G1 in section Protocol models). A grant-only
+leave in that cycle. Where own partials could wait in the transmitter for
+their grants, two partners that each wait for the other's grant would
+otherwise both hold their grants back (counterexample G1 in section
+Protocol models). A grant-only
 flit also goes ahead of data when 8 or more grants of another step are
 pending, to bound the wait of that step's partner. It then carries the
 lowest such step. Otherwise a grant-only flit carries the lowest step with
@@ -269,24 +287,24 @@ Sums that cannot leave
 
 The lanes never stall on the crossbar. The send decision is made in S4
 for the sum in the lanes. A sum leaves at once only when it is the next
-flit of its step to leave, the slot of the next step is reserved and the
-crossbar source buffer has a free entry. Otherwise it is written back into
-its own slot in S5 and sent from there later. The order condition keeps
-the sums of each step leaving their port in flit order, so the result
-stream on ``m_axis`` is in flit order with ``tlast`` on flit
+flit of its step to leave, the slot of the next step is granted to the
+crossbar and the crossbar source buffer has a free entry. Otherwise it is
+written back into its own slot in S5 and sent from there later. The order
+condition keeps the sums of each step leaving their port in flit order, so
+the result stream on ``m_axis`` is in flit order with ``tlast`` on flit
 ``LENGTH - 1``.
 
 A written-back sum is sent by a buffer read that passes the lanes as
 x + (-0), which returns every stored value unchanged, and leaves through
 the same S4 decision. The read is issued from the cycle after the
-write-back, in order, once the next slot is reserved and a source buffer
-credit is held for it. It wins the read port and the lanes over a read for
-an add, so that written-back sums cannot be starved by a steady stream of
-second operands. While a sum that is being written back in S4 or S5 is its
-step's next to send and could leave, adds wait, at most two cycles, so that
-the read that sends it enters the lanes ahead of later sums. Without that
-wait each later sum is written back in turn after a stall, and the port
-stays at one flit every four cycles.
+write-back, in order, once the next slot is granted to the crossbar and a
+source buffer credit is held for it. It wins the read port and the lanes
+over a read for an add, so that written-back sums cannot be starved by a
+steady stream of second operands. While a sum that is being written back in
+S4 or S5 is its step's next to send and could leave, adds wait, at most two
+cycles, so that the read that sends it enters the lanes ahead of later
+sums. Without that wait each later sum is written back in turn after a
+stall, and the port stays at one flit every four cycles.
 
 Collective identifier and abort
 -------------------------------
@@ -462,24 +480,32 @@ Protocol models
 The slot protocol and the pipeline were checked by two Murphi models before
 the RTL, as described in the Abaco-ARE Protocol Models. The message model
 (``model/are_message.m``) holds the partitions of node 5 of an X ring of 8,
-or of nodes 0 and 1 of a ring of 4, with the crossbar and the local
-endpoint, and treats any message that a state does not expect as an error.
-The pipeline model (``model/are_pipeline.m``) holds S1 to S5 of one
-partition with its slot table, cycle by cycle. Both check ownership, data,
-order and deadlock. ``make model`` runs the six variants below outside CI.
-The figures are those of its last run, on the models of commit 9c66c48,
-and every variant gave its expected outcome.
+or of nodes 0 and 1 of a ring of 4, with their crossbar input queues and
+source buffers, the crossbar and the local endpoint, and treats any message
+that a state does not expect as an error. A remote partner may stop after a
+given flit, as one does that waits on the rest of the torus, and every
+earlier flit must then still complete. The pipeline model
+(``model/are_pipeline.m``) holds S1 to S5 of one partition with its slot
+table, cycle by cycle. Both check ownership, data, order and deadlock.
+``make model`` runs the ten variants below outside CI. The figures are
+those of a run of the ten variants on the models of commit a9c8965, and
+every variant gave its expected outcome.
 
-=========================== ======================================= ========== ======== ========
-Variant                     Rules                                   Outcome    States   Time
-=========================== ======================================= ========== ======== ========
-``message_ring8``           as specified                            no error   24,553   2 s
-``message_ring8_old_xbar``  plan's first crossbar rule              deadlock   17,534   below 1 s
-``message_ring4``           as specified                            no error   362,279  52 s
-``message_ring4_old_grant`` plan's first grant-only rule            deadlock   3,107    below 1 s
-``pipeline``                as specified                            no error   58,042   5 s
-``pipeline_stale_write``    held first-operand write not cancelled  wrong sum  37,143   1 s
-=========================== ======================================= ========== ======== ========
+================================ ======================================= ========== ======== ========
+Variant                          Rules                                   Outcome    States   Time
+================================ ======================================= ========== ======== ========
+``message_ring8``                as specified                            no error   33,486   3 s
+``message_ring8_old_xbar``       plan's first crossbar rule              deadlock   16,889   1 s
+``message_ring8_stop1``          as specified, step 1 partner stops      no error   5,962    below 1 s
+``message_ring8_stop1_reserved`` crossbar grant on the reservation alone deadlock   14,026   1 s
+``message_ring8_stop0``          as specified, step 0 partner stops      no error   1,592    1 s
+``message_ring8_stop0_reserved`` crossbar grant on the reservation alone deadlock   2,550    below 1 s
+``message_ring4``                as specified                            no error   872,750  41 s
+``message_ring4_old_grant``      plan's first grant-only and crossbar    deadlock   1,787    below 1 s
+                                 grant rules
+``pipeline``                     as specified                            no error   58,042   6 s
+``pipeline_stale_write``         held first-operand write not cancelled  wrong sum  37,143   1 s
+================================ ======================================= ========== ======== ========
 
 The counterexamples of the failing variants are listed below. Each is a
 case of the design review record.
@@ -493,6 +519,14 @@ R1  Under the plan's first crossbar rule an own partial of step 0 with no slot b
 G1  Under the plan's first grant-only rule both nodes of a ring of 4 hold own data that
     waits for a grant, and neither sends its pending grants because data waits. The
     deadlock needs no credit to run out.
+X1  With the crossbar grant on the reservation alone and the step 1 partner of node 5
+    stopped after flit 0, the +X crossbar input holds the own partial of flit 1, which
+    waits for its grant. The -X source buffer holds the step 0 sum of flit 2 at its head,
+    and the result of flit 0 waits behind it, although both its operands have arrived.
+X2  With the crossbar grant on the reservation alone and the step 0 partner of node 5
+    stopped after flit 0, the -X crossbar input holds the own partial of flit 1 of step 0,
+    which waits for its grant, and the step 2 own partial of flit 0 waits behind it in
+    the +X source buffer.
 P1  A first-operand write held in W by five write-backs in a row lands on its slot after
     the slot's sum has been written back, and the first operand leaves as the sum.
 === ======================================================================================
@@ -516,24 +550,30 @@ D4  A written-back sum can be read for sending from the cycle  the read is issue
     after its write-back, only while a crossbar credit is      credit held for it, and the sum passes the lanes
     held for it.                                               as x + (-0) to the S4 decision
 D5  The transmitter sends own partials in arrival order, the   the transmitter reads the 8-entry crossbar input
-    oldest once granted, and the crossbar input does not       queue through its own pointer, and an entry is
-    release an own partial that the transmitter cannot hold.   freed when S1 and the transmitter have both
-                                                               taken it
+    oldest once granted, from the crossbar input queue, whose  queue through its own pointer, and an entry is
+    entry is freed once S1 and the transmitter have both       freed when S1 and the transmitter have both
+    taken it.                                                  taken it
 D6  A data flit carries every pending grant of its own step,   as stated
     at most 15.
 D7  A port reserves a slot in the cycle that the slot becomes  as stated
     free, always in the shared order.
+D8  A port grants a slot to the crossbar once the slot is      the slot table reports such slots on
+    reserved and the link partner has granted the own partial  ``ctl_resv_valid``, one a cycle, taking the
+    of its flit (X1, X2).                                      port's steps in turn
 === ========================================================== ===================================================
 
 The models leave out the following: BF16 flits, the 4-lane mode,
 collective identifiers, stale flits, abort and reset, the rule that sends a
 grant-only flit ahead of data when 8 or more grants of another step are
-pending, crossbar latency and arbiter fairness, the crossbar input queue
-and its credit loop in the pipeline model, several steps on one port in the
-pipeline model, and a link between two modelled nodes in the ring of 8,
-where every partner is an abstract sender that grants and sends freely. A
-wait that closes through nodes outside the model is therefore not seen.
-These are covered by the testbench alone.
+pending, crossbar latency and arbiter fairness, queues deeper than one
+entry in the message model, the crossbar input queue and its credit loop
+in the pipeline model, several steps on one port in the pipeline model, and
+a link between two modelled nodes in the ring of 8, where every partner is
+an abstract sender. These are covered by the testbench alone. A wait that
+closes through nodes outside the model is seen only as a partner that
+stops, and the model then requires that every flit before the stop
+completes at node 5, which is what the argument of section Reservations
+and grants needs of each node.
 
 Number formats
 ==============
@@ -1140,8 +1180,8 @@ g + 2 and at S1 in g + 3. The entry is freed in g + 4 once S1 and the
 transmitter have both taken it, the credit reaches the pins in g + 5 and
 the arbiter's register in g + 6, and it can be spent again in g + 7, with
 one cycle more because the grant is registered a cycle before the transfer. An
-own partial that waits for a grant keeps its entry, so the wait for grants
-adds to this loop.
+own partial enters the queue already granted, so only a wait for link
+credits adds to this loop.
 
 Completing-flit latency
 -----------------------

@@ -22,7 +22,11 @@ results are those of the last ``make model`` run on the models of that
 commit. P1 and G1 were found later, by the protocol models, and W1 by the
 partition development bench. X1 and X2 were found after the layout, in a
 simulation of eight nodes on a ring, and then reproduced by the message
-model.
+model. V1 to V8 come from a review of the three repairs that followed
+(crossbar grants that wait for the link grant, kept grants tied to their
+identifier, and ``STATUS`` crossing as one code), made from the
+requirements and the documents alone. Their last column gives the state at
+commit 2135c5e.
 
 Findings
 ========
@@ -252,6 +256,24 @@ The findings are listed in the table below.
      - models ``message_ring8_stop0_reserved`` (must deadlock) and
        ``message_ring8_stop0``
      - models as expected, no testbench run yet
+   * - V1
+     - A BF16 flit covers slots f and f + 1, but the documents let a source
+       send flit f once its count of crossbar grants exceeded f. Under that
+       rule the local endpoint of node 0 of a ring of 2 (BF16, 256 flits,
+       ``m_axis_tready`` withheld at random) sends BF16 flit 128 + 2j while
+       slot 129 + 2j still holds a written-back sum, and that half is
+       dropped with an error. With the step 0 partner of node 5 of a ring
+       of 8 stopped at an odd count, BF16 flit 2 waits in the -X crossbar
+       input queue for the link grant of flit 3, ahead of older own
+       partials (as X2).
+     - high
+     - The Abaco-ARE Specification and Interface state that a source sends
+       flit f once the count exceeds f (f + 1 for a BF16 flit). The local
+       endpoint already sends a BF16 flit only when its count of step 0
+       crossbar grants covers both flit indices, and every sum is FP32, so
+       neither case occurs in the design.
+     - none
+     - closed by the document
 
 Review of the link port buffers
 ===============================

@@ -299,8 +299,8 @@ of data. A missing ``tlast`` on the last flit, and ``tlast`` on a flit whose
 taken, ``s_axis_tready`` stays 0 until the next START.
 
 A flit of the input vector enters its step 0 slot once the slot is
-reserved and the partner of step 0 has granted it, so ``s_axis`` can stop
-until that partner's grants arrive.
+reserved and the partner of step 0 has granted it (both slots for a BF16
+flit), so ``s_axis`` can stop until that partner's grants arrive.
 
 The reduced vector leaves on ``m_axis`` as ``LENGTH`` FP32 flits in index
 order, with ``tlast`` on the last one and ``tuser`` equal to ``COLL_ID``.
@@ -460,4 +460,5 @@ partner has granted the own partial of that flit, one slot a cycle. A
 partition that sends a sum of step ``s`` to port ``q`` for step ``s + 1``
 counts the crossbar grants of step ``s + 1`` that ``ctl_grant_valid[q]``
 and ``ctl_grant_step`` report, and sends flit ``f`` only once that count
-exceeds ``f``. The local endpoint does the same for step 0.
+exceeds ``f`` (``f + 1`` for a BF16 flit). The local endpoint does the same
+for step 0. It is the only source of BF16 flits, since every sum is FP32.

@@ -287,10 +287,12 @@ the top. Each partition reports one crossbar grant a cycle on
 ``ctl_resv_valid`` and ``ctl_resv_step``, taking its steps in turn, and the
 top registers these and broadcasts them on ``ctl_grant_valid`` and
 ``ctl_grant_step``. A partition that sends sums of step s to port q counts
-the crossbar grants of step s + 1 that port q reports, and sends flit f once
-that count exceeds f. The local endpoint counts step 0 in the same way, so
-``s_axis`` stops once the local input queue is full and waits for the
-grants of the partner of step 0.
+the crossbar grants of step s + 1 that port q reports, and the local
+endpoint counts those of step 0 at the port of step 0. A source sends flit
+f once its count exceeds f (f + 1 for a BF16 flit, which covers two
+slots). Every sum is FP32, so the local endpoint is the only source of
+BF16 flits. ``s_axis`` stops once the local input queue is full and waits
+for the grants of the partner of step 0.
 
 Link layer and credits
 ----------------------
@@ -684,7 +686,8 @@ in round-robin order, so no source waits more than six cycles while the
 destination holds a credit.
 
 The local endpoint sends the flits of ``s_axis`` to the port of step 0, each
-once that port has reserved its slot, and drops flits whose ``tuser``
+once the crossbar grants of step 0 that this port reports exceed its flit
+index f (f + 1 for a BF16 flit), and drops flits whose ``tuser``
 differs from ``COLL_ID``. Its ``s_axis_tready`` is registered, so the last
 flits of a vector can see a one-cycle bubble. It passes the sums of the
 last step to ``m_axis`` through its 8-flit output queue, which returns

@@ -274,6 +274,32 @@ The findings are listed in the table below.
        neither case occurs in the design.
      - none
      - closed by the document
+   * - V2
+     - Collective A (identifier 1) ends on every node. The START of B
+       (identifier 2) is refused at node 5 or its configuration rejected,
+       and the other nodes abort B, so node 5 still takes 1 as stale. C
+       uses 1 again. Node 4 starts C first, its grants reach the idle -X
+       port of node 5 and are dropped as stale, and C hangs at flit 0.
+     - medium
+     - A rule in the Abaco-ARE Interface (section Collective identifier):
+       the identifier of a new collective differs from that of the last
+       collective that any node finished or aborted. No RTL change.
+     - none
+     - closed by the document
+   * - V3
+     - On a 4 x 8 torus, Z (identifier 3, kx = 0, ky = 3) is aborted while
+       a grant-only flit of step 2 from node (0,4) to node (0,0) is still
+       in the network. A (identifier 4, kx = 2) runs and ends. In B
+       (identifier 5, kx = 2) step 2 of node (0,0) has the partner (0,1)
+       on the same +Y port, which starts early and whose grants are kept.
+       The late flit of Z replaces them, and B hangs at node (0,0).
+     - medium
+     - A rule in the Abaco-ARE Interface (section Collective identifier):
+       a collective whose RING or COORD differs from that of an aborted
+       collective starts only when no flit of the aborted collective
+       remains in the network. No RTL change.
+     - none
+     - closed by the document
 
 Review of the link port buffers
 ===============================

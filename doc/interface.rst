@@ -164,11 +164,20 @@ A dropped flit returns its credit.
 Kept grants cannot be told from those of a later collective with the same
 identifier. An identifier may therefore be used again only when no flit of
 its earlier collective is left in the network once the collective before
-the new one has ended on every node. A kept grant of the next collective is
-lost if a flit of an older collective with the same step reaches the idle
-port after it, and the next collective then waits for that grant forever.
-The order that the network keeps (section Credits) rules this out while
-each step has the same partner in both collectives.
+the new one has ended on every node. The identifier of a new collective
+must also differ from that of the last collective that any node finished
+or aborted. A node where the START before was refused or rejected still
+takes the older identifier as stale, and while idle it would drop the new
+collective's grants.
+
+A kept grant of the next collective is lost if a flit of an older
+collective with the same step reaches the idle port after it, and the next
+collective then waits for that grant forever. The order that the network
+keeps (section Credits) rules this out while each step has the same partner
+in both collectives. A collective whose RING or COORD differs from that of
+an aborted collective must therefore not start on any node while a flit of
+the aborted collective remains in the network, because a late flit from
+another partner of the same step would replace its kept grants.
 
 A node must not start a collective before every node of the torus has
 finished the previous one (a barrier in software), because a grant of the

@@ -300,6 +300,24 @@ The findings are listed in the table below.
        remains in the network. No RTL change.
      - none
      - closed by the document
+   * - V4
+     - The slot loop of the Abaco-ARE Specification (section Partial-sum
+       buffer) still gave 3 cycles from a grant at the partner's link input
+       pins to its own partial out. That own partial now waits for the
+       partner's crossbar grant, which passes the top's broadcast and the
+       source's count, and a written-back sum then needs a send read and
+       the crossbar. R therefore reaches less than the stated 240 cycles at
+       4 lanes and 115 at 8. A port with two steps, such as -X of node 5
+       in a ring of 8, also holds the slots of its later step through the
+       steps in between, which the derivation left out.
+     - medium
+     - The section derives the loop from the RTL for step 0 (21 + R) and
+       for a later step (26 + R), and the mean hold of a port with several
+       steps. R may reach 230 cycles for a port with one step, 145 to 148
+       for two steps two apart and 114 in the worst set of a ring of 16,
+       at 4 lanes.
+     - none
+     - closed by the document
 
 Review of the link port buffers
 ===============================

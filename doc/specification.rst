@@ -1189,24 +1189,64 @@ Partial-sum buffer
 
 A slot is held from its reservation until its sum has left. For a link
 operand the loop runs as listed below, where R is the round trip through the
-link layers and the network to the partner and back.
+link layers and the network to the partner and back. The partner sends its
+own partial only once its port has the grant and has granted the slot to
+the crossbar. In step 0 the own partial then leaves the local endpoint's
+input queue, and in a later step it is a sum that was written back in the
+port of the step before and leaves by a send read. The figures below are
+read from the RTL at commit 2135c5e for free lanes and credits, and a wait
+for either adds to them.
 
-========================================================== ============
-Segment                                                    Cycles
-========================================================== ============
-reservation to grant at the link output pins               2
-link layers and network, out and back                      R
-partner, grant at its input pins to own partial out        3
-operand at the link input pins to its slot freed in S5     8
-loop                                                       13 + R
-========================================================== ============
+========================================================== ======== ==========
+Segment (4 lanes)                                          Step 0   Later step
+========================================================== ======== ==========
+reservation to grant at the link output pins               2        2
+link layers and network, out and back                      R        R
+partner, grant at its input pins to own partial out        11       16
+operand at the link input pins to its slot freed in S5     8        8
+loop                                                       21 + R   26 + R
+========================================================== ======== ==========
 
-With 4 lanes a port needs a new slot every two cycles, so 128 slots keep
-the rate while 13 + R stays within 256 cycles, and R may reach about 240
-cycles. With 8 lanes the loop is 12 + R against 128 cycles, and R may reach
-about 115. The difference in progress between two partners also holds
-slots and counts against the same cycles. A longer loop lowers the flit
-rate in proportion.
+The partner's segment is made up as follows. In the partner the input
+register and the granted total take 2 cycles, the crossbar grant on
+``ctl_resv_valid`` 1 and the top's broadcast register 1. The local endpoint then counts the
+grant and loads its source register in 2 cycles. A partition instead
+takes 2 cycles for its input register and its count, and its send read
+reaches the ``xbar_out`` pins 5 cycles after it is issued in S1. The
+crossbar takes 3 cycles and the transmitter 2. With 8 lanes the send read
+and the operand each take one cycle less, so the loops are 20 + R and
+24 + R.
+
+With 4 lanes a port adds a flit every two cycles, so 128 slots keep the
+rate while the mean hold of the port's slots stays within 256 cycles. With
+8 lanes the limit is 128 cycles. A port with one step holds each slot for
+one loop. A port with several steps reserves the slots of all its steps for
+one flit together, and holds the slot of a later step through every step
+in between. From the sum of one step at the ``xbar_out`` pins to the sum of
+the next, 12 + R/2 cycles pass with 4 lanes (11 + R/2 with 8), which are
+the completing-flit latency and the one-way trip of the partner's own
+partial.
+The slot of a step d steps after the port's first step is therefore held
+for the loop of the first step and d (12 + R/2) cycles more. The largest
+R that keeps the rate, rounded down, is listed below for a port with one
+step and for the step sets with the largest mean hold in rings of 8 and 16.
+
+======================== ============================================= =============== ======== ========
+Steps on the port        Example                                       Mean hold,      R at 4   R at 8
+                                                                       4 lanes         lanes    lanes
+======================== ============================================= =============== ======== ========
+0                        +X of node 0 in an X ring of 2                21 + R          235      108
+s, s > 0                 +Y of node (0,0) in a 2 x 2 torus             26 + R          230      104
+0, 2                     -X of node 5 in an X ring of 8                33 + 3 R / 2    148      64
+s, s + 2, s > 0          -Y at y = 5 in a Y ring of 8 after an X ring  38 + 3 R / 2    145      62
+s, s + 2, s + 3, s > 0   +Y at y = 2 in a Y ring of 16 after an X ring 46 + 11 R / 6   114      46
+======================== ============================================= =============== ======== ========
+
+The figures take R as the largest round trip among the partners of the
+steps that a slot is held through, and every partner keeping pace with the
+node. The difference in progress between two partners also holds slots and
+counts against the same cycles. A longer loop lowers the flit rate in
+proportion.
 
 Credit loops
 ------------

@@ -318,6 +318,21 @@ The findings are listed in the table below.
        at 4 lanes.
      - none
      - closed by the document
+   * - V5
+     - ``STATUS`` was said to show a change in the core within four
+       ``pclk`` cycles. Through the 555 ps path, two synchronizer flops and
+       the read data register, a read whose access phase ends up to four
+       cycles, 555 ps and a setup time after the change can miss it. After
+       ``presetn``, ``apb_pready`` rises at the third ``pclk`` edge while
+       the synchronizers still hold their reset value, so the first read
+       can show idle in the middle of a collective.
+     - low
+     - The Abaco-ARE Interface (sections APB registers and Resets) and the
+       Specification state the bound as five ``pclk`` cycles and give the
+       reads after ``presetn`` that show ``STATUS`` as 0. No RTL change.
+     - none, the unit testbench of the register file still drives the
+       former flag inputs and does not build
+     - closed by the document
 
 Review of the link port buffers
 ===============================

@@ -357,11 +357,13 @@ ignored with ``apb_pslverr``.
 ``STATUS`` crosses from the core to the APB side as one value. From an
 accepted START on, each read shows either ``busy`` as 1, or ``done`` as 1
 with the collective's final ``error`` and ``dropped``, never a mix of two
-states of the core. While ``busy`` is 1, ``error`` and ``dropped`` can still
-change. A change in the core shows in ``STATUS`` within four ``pclk``
-cycles. START and ABORT cross
-as a four-phase request and acknowledge, and ``busy`` is set from the
-moment START is written.
+states of the core. The exception is the reads just after ``presetn``,
+which show ``STATUS`` as 0 (section Resets). While ``busy`` is 1, ``error``
+and ``dropped`` can still change. A change in the core shows in every read
+whose access phase ends five ``pclk`` cycles or more after it, which covers
+four cycles, the 555 ps bound of the crossing and the setup time of the
+synchronizer. START and ABORT cross as a four-phase request and
+acknowledge, and ``busy`` is set from the moment START is written.
 
 TAP and memory BIST
 ===================
@@ -414,7 +416,10 @@ No port accepts a transfer while the logic behind it is in reset:
 ``m_axis_tvalid`` is 1 during ``rst_n`` and for the cycles of the reset
 pipeline after it. ``apb_pready`` rises at the third rising edge of ``pclk``
 after ``presetn`` rises, and an access whose setup phase comes earlier gets
-wait states. An access in the first cycle after a reset ends is served
+wait states. The ``STATUS`` synchronizers are reset with the registers and
+hold the core's state only from the fourth edge, so a read that ends at the
+fourth or fifth rising edge shows ``STATUS`` as 0, and later reads show the
+core's state. An access in the first cycle after a reset ends is served
 normally.
 
 Partition interface

@@ -124,8 +124,11 @@ Interface (section Resets). The design carries them out as follows.
   sequencer's flags and count, and the status code then steps to idle
   through busy, so the APB side sees ``busy`` and then 0.
 * ``presetn`` alone returns the registers to their reset values. A running
-  collective continues with the configuration that it copied at START, and
-  ``STATUS`` shows the core's state again within four ``pclk`` cycles. A
+  collective continues with the configuration that it copied at START. The
+  ``STATUS`` synchronizers are reset with the registers and refill at the
+  third and fourth ``pclk`` edges after ``presetn`` rises, so reads that end
+  at the fourth and fifth edges show ``STATUS`` as 0, and later reads show
+  the core's state. A
   START whose request the core has not yet synchronized is withdrawn. One
   that the core has taken runs, and the core lowers its acknowledge when it
   sees the request fall.
@@ -175,7 +178,10 @@ every path from ``clk`` to ``pclk`` at 555 ps, half a core cycle, so bits
 that change on successive core edges reach their synchronizers in that
 order, and each read takes every bit either before or after its change.
 The register file decodes the synchronized code, and reads an unused code
-as busy.
+as busy. A change passes the 555 ps path, two synchronizer flops and the
+read data register, which loads in the setup phase, so it shows in every
+read whose access phase ends four ``pclk`` cycles, 555 ps and the
+synchronizer's setup time after the change, which is within five cycles.
 
 =========== ====== ======== ======== =========
 State       Code   ``busy`` ``done`` ``error``

@@ -333,6 +333,17 @@ The findings are listed in the table below.
      - none, the unit testbench of the register file still drives the
        former flag inputs and does not build
      - closed by the document
+   * - V6
+     - The path of the status code out of done with error (100) was not
+       given. A move from 100 to busy (001) at START, or to idle at a core
+       reset, would alter two bits, and one to idle would skip the busy
+       that the APB side is said to see.
+     - low
+     - The Abaco-ARE Specification (section Clock domain crossings) gives
+       the path that the sequencer takes: 100 to 101 to 001, and then to
+       000 or on. No RTL change.
+     - none
+     - closed by the document
 
 Review of the link port buffers
 ===============================

@@ -170,10 +170,14 @@ MBIST fail flags                clk to tck   held stable once done, read after d
 =============================== ============ =======================================================
 
 The sequencer shows busy, done and error as one of the five status codes
-listed below. The code moves at most one step a core cycle along two
-paths, from idle through busy to done, and from busy through busy with
-error to done with error, so each step alters one bit. The dropped count is a Gray code, which an increment alters
-in one bit, and it is held while the code shows done. The constraints bound
+listed below. The code moves at most one step a core cycle, and each step
+alters one bit. It goes from idle through busy to done, or from busy
+through busy with error to done with error. Done is left for busy (011 to
+001), and done with error for busy with error (100 to 101), which goes on
+to busy (001) unless the new state also has an error. From busy the code
+goes to idle or to the next outcome. The dropped count is a Gray code,
+which an increment alters in one bit, and it is held while the code shows
+done. The constraints bound
 every path from ``clk`` to ``pclk`` at 555 ps, half a core cycle, so bits
 that change on successive core edges reach their synchronizers in that
 order, and each read takes every bit either before or after its change.

@@ -344,6 +344,18 @@ The findings are listed in the table below.
        000 or on. No RTL change.
      - none
      - closed by the document
+   * - V7
+     - Ring of 2, 256 flits, and a consumer that raises ``m_axis_tready``
+       only after it has sent ``tlast`` on ``s_axis``. The output queue
+       fills, later sums are written back and hold their slots,
+       reservations stop and ``s_axis`` stalls. The Abaco-ARE Interface
+       did not rule this out.
+     - low
+     - A rule in the Abaco-ARE Interface (section Local stream):
+       ``m_axis_tready`` must not wait for the input vector to be complete.
+       No RTL change.
+     - none
+     - closed by the document
 
 Review of the link port buffers
 ===============================

@@ -314,6 +314,9 @@ flit), so ``s_axis`` can stop until that partner's grants arrive.
 The reduced vector leaves on ``m_axis`` as ``LENGTH`` FP32 flits in index
 order, with ``tlast`` on the last one and ``tuser`` equal to ``COLL_ID``.
 ``m_axis_tvalid`` stays 1 until ``m_axis_tready`` takes the flit.
+``m_axis_tready`` must not wait for the input vector to be complete on
+``s_axis``. Results that cannot leave hold their slots, so reservations
+stop, ``s_axis_tready`` stays 0 and the collective never ends.
 
 APB registers
 =============

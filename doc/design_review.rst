@@ -356,6 +356,22 @@ The findings are listed in the table below.
        No RTL change.
      - none
      - closed by the document
+   * - V8
+     - The documents disagreed with each other. The completing-flit latency
+       was 12 cycles in the text and 11 in the results, the Top section of
+       the Specification let the local endpoint send once the slot was
+       reserved, the latency condition of the Interface did not ask for the
+       partners' grants, and the conflict table had no row for a grant that
+       arrives in the cycle of START. No run of ``slot_protocol`` was
+       recorded.
+     - low
+     - The results give 12 cycles from the ``latency`` run at commit
+       2135c5e and the twelve runs at that commit, the Top section gives
+       the rule of the crossbar grants, the latency condition asks for
+       every slot reserved and granted by the partners, and the conflict
+       table gives the outcome of a grant in the START cycle.
+     - run ``latency``, the twelve testbench runs
+     - pass, ``FIGURE completing_latency_cycles 12``, all twelve runs pass
 
 Review of the link port buffers
 ===============================

@@ -240,9 +240,10 @@ Latency
 -------
 
 A flit that arrives as a second operand and whose sum is the own partial of
-the next step at another port, with every slot reserved and no contention,
-leaves that port's link output pins at most 14 cycles after it was
-presented at the link input pins. The budget is split as follows.
+the next step at another port, with every slot reserved and granted by the
+partners and no contention, leaves that port's link output pins at most 14
+cycles after it was presented at the link input pins. The budget is split
+as follows.
 
 =========================================== ==========
 Segment                                     Cycles
@@ -284,6 +285,9 @@ cycle
 MBIST request while the BIST runs                ignored, the running test goes on
 ABORT while idle                                 no effect
 ABORT written with or after START                acts once the START handshake has closed
+grant at the link input pins in the cycle in     counted for the new collective only if its
+which ``ctl_start`` reaches the idle partition   ``id`` is the new collective's, dropped if it is
+                                                 the stale identifier, otherwise not counted
 data flit of a step that the port does not       dropped, credit returned, ``STATUS.error``
 serve, a flit index at or beyond ``LENGTH``, a
 BF16 flit on a step other than 0 or with FORMAT

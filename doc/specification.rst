@@ -1301,7 +1301,7 @@ A completing flit enters one partition's link input pins as a second
 operand, and its sum leaves another partition's link output pins as the
 own partial of the next step. The bound is 14 cycles without contention.
 The design takes 12, as listed below, and the ``latency`` run measured 12
-with the registered crossbar grant (11 before it).
+at commit 2135c5e.
 
 ======== =========================================================================
 Cycle    Where
@@ -1368,17 +1368,19 @@ The workload run must show all ``link_<p>_tx_valid`` high in each cycle
 after fill and a ratio of ``adds_per_cycle`` to ``adder_lanes`` of at least
 5.7, which is 95% of six adds for each lane and cycle.
 
-The results at commit 9c66c48 are listed below. The eleven runs were run
+The results are listed below. At commit 9c66c48 the eleven runs were run
 through ``signoff run signoff/are_top.toml --only design,bench``, and the
 partition development bench through its own script at both lane counts.
+At commit 2135c5e the twelve runs were run through
+``signoff run signoff/are_top.toml --only bench``.
 
 =================================== ============================================================
 Run                                 Result
 =================================== ============================================================
-eleven testbench runs               all pass
-``slot_protocol``                   added after commit 9c66c48, not run
+eleven testbench runs, 9c66c48      all pass
+twelve testbench runs, 2135c5e      all pass, ``slot_protocol`` among them
 workload                            24.0 adds a cycle at 4 lanes, 6.0 a lane (goal 5.7)
-latency                             11 cycles (bound 14)
+latency, 2135c5e                    12 cycles (bound 14)
 partition bench, 4 lanes            pass
 partition bench, 8 lanes            fails its stall check (64 sums took 125 cycles after a
                                     20-cycle crossbar stall, 68 allowed), see section Credit loops

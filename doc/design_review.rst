@@ -22,11 +22,10 @@ results are those of the last ``make model`` run on the models of that
 commit. P1 and G1 were found later, by the protocol models, and W1 by the
 partition development bench. X1 and X2 were found after the layout, in a
 simulation of eight nodes on a ring, and then reproduced by the message
-model. V1 to V8 come from a review of the three repairs that followed
-(crossbar grants that wait for the link grant, kept grants tied to their
-identifier, and ``STATUS`` crossing as one code), made from the
-requirements and the documents alone. Their last column gives the state at
-commit 2135c5e.
+model. V1 to V8 come from a review of three later repairs (crossbar
+grants that wait for the link grant, kept grants tied to their identifier,
+and ``STATUS`` crossing as one code), made from the requirements and the
+documents alone. Their last column gives the state at commit 2135c5e.
 
 Findings
 ========

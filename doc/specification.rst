@@ -128,10 +128,9 @@ Interface (section Resets). The design carries them out as follows.
   ``STATUS`` synchronizers are reset with the registers and refill at the
   third and fourth ``pclk`` edges after ``presetn`` rises, so reads that end
   at the fourth and fifth edges show ``STATUS`` as 0, and later reads show
-  the core's state. A
-  START whose request the core has not yet synchronized is withdrawn. One
-  that the core has taken runs, and the core lowers its acknowledge when it
-  sees the request fall.
+  the core's state. A START whose request the core has not yet
+  synchronized is withdrawn. One that the core has taken runs, and the core
+  lowers its acknowledge when it sees the request fall.
 * ``trst_n`` alone resets the TAP to Test-Logic-Reset with IDCODE selected.
   A pending MBIST request is withdrawn, and a running BIST finishes in the
   core domain.
@@ -177,10 +176,10 @@ through busy with error to done with error. Done is left for busy (011 to
 to busy (001) unless the new state also has an error. From busy the code
 goes to idle or to the next outcome. The dropped count is a Gray code,
 which an increment alters in one bit, and it is held while the code shows
-done. The constraints bound
-every path from ``clk`` to ``pclk`` at 555 ps, half a core cycle, so bits
-that change on successive core edges reach their synchronizers in that
-order, and each read takes every bit either before or after its change.
+done. The constraints bound every path from ``clk`` to ``pclk`` at 555 ps,
+half a core cycle, so bits that change on successive core edges reach
+their synchronizers in that order, and each read takes every bit either
+before or after its change.
 The register file decodes the synchronized code, and reads an unused code
 as busy. A change passes the 555 ps path, two synchronizer flops and the
 read data register, which loads in the setup phase, so it shows in every
@@ -1219,13 +1218,13 @@ loop                                                       21 + R   26 + R
 
 The partner's segment is made up as follows. In the partner the input
 register and the granted total take 2 cycles, the crossbar grant on
-``ctl_resv_valid`` 1 and the top's broadcast register 1. The local endpoint then counts the
-grant and loads its source register in 2 cycles. A partition instead
-takes 2 cycles for its input register and its count, and its send read
-reaches the ``xbar_out`` pins 5 cycles after it is issued in S1. The
-crossbar takes 3 cycles and the transmitter 2. With 8 lanes the send read
-and the operand each take one cycle less, so the loops are 20 + R and
-24 + R.
+``ctl_resv_valid`` 1 and the top's broadcast register 1. The local
+endpoint then counts the grant and loads its source register in 2 cycles.
+A partition instead takes 2 cycles for its input register and its count,
+and its send read reaches the ``xbar_out`` pins 5 cycles after it is
+issued in S1. The crossbar takes 3 cycles and the transmitter 2. With 8
+lanes the send read and the operand each take one cycle less, so the loops
+are 20 + R and 24 + R.
 
 With 4 lanes a port adds a flit every two cycles, so 128 slots keep the
 rate while the mean hold of the port's slots stays within 256 cycles. With
@@ -1235,11 +1234,11 @@ one flit together, and holds the slot of a later step through every step
 in between. From the sum of one step at the ``xbar_out`` pins to the sum of
 the next, 12 + R/2 cycles pass with 4 lanes (11 + R/2 with 8), which are
 the completing-flit latency and the one-way trip of the partner's own
-partial.
-The slot of a step d steps after the port's first step is therefore held
-for the loop of the first step and d (12 + R/2) cycles more. The largest
-R that keeps the rate, rounded down, is listed below for a port with one
-step and for the step sets with the largest mean hold in rings of 8 and 16.
+partial. The slot of a step d steps after the port's first step is
+therefore held for the loop of the first step and d (12 + R/2) cycles
+more. The largest R that keeps the rate, rounded down, is listed below for
+a port with one step and for the step sets with the largest mean hold in
+rings of 8 and 16.
 
 ======================== ============================================= =============== ======== ========
 Steps on the port        Example                                       Mean hold,      R at 4   R at 8

@@ -212,8 +212,8 @@ module port_tb;
   int  order_mode;      // 0 free, 1 link first, 2 crossbar first, 3 same cycle (one step)
   int  gap_link;        // random gap before a link flit, 0 to gap_link cycles
   int  gap_xbar;
-  int  dest_hold;       // cycles before the destinations reserve
-  int  dest_gap;        // random gap between destination reservations
+  int  dest_hold;       // cycles before the destinations grant
+  int  dest_gap;        // random gap between destination crossbar grants
   int  credit_delay;    // crossbar source buffer credit delay, random up to this
   int  tx_credit_delay;
   int  grant_gap;       // random gap between partner reservations
@@ -249,13 +249,13 @@ module port_tb;
 
   int rx_credits;
   int xbar_credits;
-  int port_resv       [ENTRIES];   // reservations of this port
+  int xbar_granted    [ENTRIES];   // crossbar grants of this port
   int port_granted    [ENTRIES];   // grants that the port sent to the partner
   int partner_resv    [ENTRIES];   // reservations of the partner
   int partner_granted [ENTRIES];   // partner grants sent to the port
   int link_sent       [ENTRIES];   // partner data flits sent (FP32 flit count)
   int xbar_sent       [ENTRIES];
-  int dest_resv       [ENTRIES];
+  int dest_granted    [ENTRIES];   // crossbar grants of the destinations
   int sums_seen       [ENTRIES];
   int partials_seen   [ENTRIES];
   int link_time       [ENTRIES][MAX_FLITS];
@@ -273,6 +273,16 @@ module port_tb;
   int xbar_out_outstanding;
   int tx_outstanding;
   int total_sums;
+
+  // Reservation n takes slot n mod 128, which is free again only once the
+  // sum of reservation n - 128 has left, so at most 128 reservations run
+  // ahead of the first whose sum is still in the port.
+  bit sum_left [ENTRIES*MAX_FLITS];
+  int reservations_freed;
+
+  function automatic int reservation_limit();
+    return SLOTS + reservations_freed;
+  endfunction
 
   int credit_return_time [$];
   int tx_credit_return_time [$];
@@ -298,21 +308,17 @@ module port_tb;
       if (xbar_in_credit) begin
         xbar_credits++;
       end
-      if (ctl_resv_valid) begin
-        if (entry_of(int'(ctl_resv_step)) < 0) begin
-          fail($sformatf("reservation of step %0d", ctl_resv_step));
-        end else begin
-          port_resv[entry_of(int'(ctl_resv_step))]++;
-        end
-      end
       if (rx_credits > LINK_CREDITS || xbar_credits > XBAR_QUEUE_DEPTH) begin
         fail("credit overflow");
+      end
+      if (xbar_out_valid) begin
+        check_sum();
       end
       if (link_tx_valid) begin
         check_tx();
       end
-      if (xbar_out_valid) begin
-        check_sum();
+      if (ctl_resv_valid) begin
+        check_xbar_grant();
       end
       if (ctl_error) begin
         fail("ctl_error set");
@@ -367,8 +373,9 @@ module port_tb;
       return;
     end
     port_granted[g] += gcount;
-    if (port_granted[g] > port_resv[g]) begin
-      fail($sformatf("granted %0d beyond %0d reservations", port_granted[g], port_resv[g]));
+    if ((port_granted[g] - 1) * nsteps + g >= reservation_limit()) begin
+      fail($sformatf("step %0d: %0d grants sent to the partner, slots free for %0d reservations",
+                     gstep, port_granted[g], reservation_limit()));
     end
     if (kind == 0) begin
       if (gcount == 0) begin
@@ -394,6 +401,35 @@ module port_tb;
     partials_seen[r] += entry_bf16(r) ? 2 : 1;
   endtask
 
+  // slot k of an entry is granted to the crossbar only once it is reserved
+  // and the partner has granted the own partial of its flit
+  task automatic check_xbar_grant();
+    int r;
+    int k;
+    int needed;
+    r = entry_of(int'(ctl_resv_step));
+    if (r < 0) begin
+      fail($sformatf("crossbar grant of step %0d", ctl_resv_step));
+      return;
+    end
+    k = xbar_granted[r];
+
+    // both slots of a BF16 flit wait for the link grant of the whole flit
+    needed = entry_bf16(r) ? (k | 1) + 1 : k + 1;
+    if (k >= length) begin
+      fail($sformatf("step %0d: crossbar grant %0d of %0d flits", step[r], k, length));
+    end
+    if (k * nsteps + r >= reservation_limit()) begin
+      fail($sformatf("step %0d: slot of flit %0d granted to the crossbar before it is free (%0d reservations possible)",
+                     step[r], k, reservation_limit()));
+    end
+    if (partner_granted[r] < needed) begin
+      fail($sformatf("step %0d: slot of flit %0d granted to the crossbar with %0d link grants, %0d needed",
+                     step[r], k, partner_granted[r], needed));
+    end
+    xbar_granted[r]++;
+  endtask
+
   task automatic check_sum();
     int                   index;
     int                   r;
@@ -417,8 +453,8 @@ module port_tb;
     if (int'(xbar_out_dest) != next_port[r]) begin
       fail("sum destination");
     end
-    if (next_port[r] != LOCAL_PORT && dest_resv[r] <= index) begin
-      fail($sformatf("sum %0d sent with %0d destination reservations", index, dest_resv[r]));
+    if (next_port[r] != LOCAL_PORT && dest_granted[r] <= index) begin
+      fail($sformatf("sum %0d sent with %0d destination crossbar grants", index, dest_granted[r]));
     end
     own_view     = fp32_view(own_flit[r][index & ~(entry_bf16(r) ? 1 : 0)], index, entry_bf16(r));
     partner_view = fp32_view(partner_flit[r][index & ~(entry_bf16(r) ? 1 : 0)], index, entry_bf16(r));
@@ -435,6 +471,10 @@ module port_tb;
       first_sum_time = cycle;
     end
     last_sum_time = cycle;
+    sum_left[index * nsteps + r] = 1'b1;
+    while (reservations_freed < length * nsteps && sum_left[reservations_freed]) begin
+      reservations_freed++;
+    end
     if (nsteps == 1) begin
       sum_time[index] = cycle;
     end
@@ -475,17 +515,17 @@ module port_tb;
       end
     end
 
-    // destination reservations
+    // destination crossbar grants
     if (dest_hold > 0) begin
       dest_hold--;
     end else if (dest_wait > 0) begin
       dest_wait--;
     end else begin
       for (int r = 0; r < nsteps; r++) begin
-        if (dest_resv[r] < length) begin
+        if (dest_granted[r] < length) begin
           ctl_grant_valid[next_port[r] % LINK_PORTS]          <= (next_port[r] != LOCAL_PORT);
           ctl_grant_step[4*(next_port[r] % LINK_PORTS) +: 4] <= 4'(step[r] + 1);
-          dest_resv[r]++;
+          dest_granted[r]++;
         end
       end
       dest_wait = random_gap(dest_gap);
@@ -510,7 +550,7 @@ module port_tb;
       width = entry_bf16(r) ? 2 : 1;
       link_ok = (link_sent[r] < length) && (port_granted[r] >= link_sent[r] + width)
              && (rx_credits > 0) && (link_wait == 0);
-      xbar_ok = (xbar_sent[r] < length) && (port_resv[r] >= xbar_sent[r] + width)
+      xbar_ok = (xbar_sent[r] < length) && (xbar_granted[r] >= xbar_sent[r] + width)
              && (xbar_credits > 0) && (xbar_wait == 0);
       case (order_mode)
         1: xbar_ok = xbar_ok && (link_sent[r] > xbar_sent[r]) && (cycle - link_time[r][xbar_sent[r]] > 10);
@@ -640,16 +680,20 @@ module port_tb;
         own_flit[r][0][63:32]     = 32'h8000_0000;
         partner_flit[r][0][63:32] = 32'h0000_0000;
       end
-      port_resv[r]       = 0;
+      xbar_granted[r]    = 0;
       port_granted[r]    = 0;
       partner_resv[r]    = 0;
       partner_granted[r] = 0;
       link_sent[r]       = 0;
       xbar_sent[r]       = 0;
-      dest_resv[r]       = 0;
+      dest_granted[r]    = 0;
       sums_seen[r]       = 0;
       partials_seen[r]   = 0;
     end
+    for (int n = 0; n < ENTRIES * MAX_FLITS; n++) begin
+      sum_left[n] = 1'b0;
+    end
+    reservations_freed = 0;
     link_wait          = 0;
     xbar_wait          = 0;
     dest_wait          = 0;
@@ -703,9 +747,10 @@ module port_tb;
       fail($sformatf("%s: timeout", name));
     end
     for (int r = 0; r < nsteps; r++) begin
-      if (sums_seen[r] != length || partials_seen[r] != length || port_granted[r] != length) begin
-        fail($sformatf("%s step %0d: %0d sums, %0d partials, %0d grants of %0d", name, step[r],
-                       sums_seen[r], partials_seen[r], port_granted[r], length));
+      if (sums_seen[r] != length || partials_seen[r] != length || port_granted[r] != length
+          || xbar_granted[r] != length) begin
+        fail($sformatf("%s step %0d: %0d sums, %0d partials, %0d link and %0d crossbar grants of %0d", name,
+                       step[r], sums_seen[r], partials_seen[r], port_granted[r], xbar_granted[r], length));
       end
     end
     $display("%-14s steps %0d length %3d  cycles %5d  sum span %5d  latency %3d  tx latency %0d  errors %0d",

@@ -250,7 +250,7 @@ The findings are listed in the table below.
      - high
      - As X1.
      - models ``message_ring8_stop0_reserved`` (must deadlock) and
-       ``message_ring8_stop0``
+       ``message_ring8_stop0``, run ``ring8_x2`` (step 0 partner stopped)
      - models as expected, no testbench run yet
 
 Review of the link port buffers

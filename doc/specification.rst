@@ -1283,7 +1283,8 @@ workload            sustained FP32 flits on all six ports with random data, prin
 ring8_x5            X ring of 8 at x = 5, 256 flits, random partner delays, progress watchdog
 ring8_x2            X ring of 8 at x = 2, 256 flits, random partner delays, progress watchdog,
                     then 99 flits with the step 1 partner stopped after flit 45, which must
-                    leave exactly 46 results after 6,000 cycles and all once it goes on
+                    leave exactly 46 results after 6,000 cycles and all once it goes on, and
+                    the same with the step 0 partner stopped, 46 results after 1,000 cycles
 bf16                BF16 input vectors, widening and the flush after it
 fp32_special        zeros, subnormals, infinities, NaN, overflow and ties against the rules
 ring4_same_port     node 0 of a ring of 4, two consecutive steps on one port

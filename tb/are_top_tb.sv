@@ -949,17 +949,16 @@ module are_top_tb;
   endtask
 
   // Ring of 8 at x = 2: xp serves steps 0 and 2, xn step 1. The partner of
-  // step 1 grants and sends flits 0 to 45 only, as one that waits on the
+  // one step grants and sends flits 0 to 45 only, as one that waits on the
   // rest of the torus. Every sum that both operands of flits 0 to 45 allow
   // must still reach m_axis, and the whole vector once the partner goes on.
   localparam int HOLD_LENGTH = 99;
   localparam int HOLD_FLITS  = 46;
-  localparam int HOLD_CYCLES = 6000;
 
-  task automatic held_step_partner();
-    $display("ring of 8 at x = 2: the step 1 partner stops at flit %0d for %0d cycles", HOLD_FLITS - 1,
-             HOLD_CYCLES);
-    setup(3, 0, 0, 2, 0, 0, 0, HOLD_LENGTH, 4'd10);
+  task automatic held_step_partner(input int unsigned step, input int cycles, input logic [3:0] id);
+    $display("ring of 8 at x = 2: the step %0d partner stops at flit %0d for %0d cycles", step, HOLD_FLITS - 1,
+             cycles);
+    setup(3, 0, 0, 2, 0, 0, 0, HOLD_LENGTH, id);
     grant_window = 128;
     delay_percent = 50;
     delay_max = 2;
@@ -968,22 +967,23 @@ module are_top_tb;
     program_registers();
     prepare();
     host_gap_percent = 0;
-    step_limit[1] = HOLD_FLITS;
+    step_limit[step] = HOLD_FLITS;
     launch();
-    repeat (HOLD_CYCLES) @(posedge clk);
-    $display("%0d results on m_axis after %0d cycles", results_taken, HOLD_CYCLES);
+    repeat (cycles) @(posedge clk);
+    $display("%0d results on m_axis after %0d cycles", results_taken, cycles);
     if (results_taken != HOLD_FLITS) begin
       print_timeline();
-      fail($sformatf("%0d results left m_axis while the step 1 partner held at flit %0d, expected %0d",
-                     results_taken, HOLD_FLITS - 1, HOLD_FLITS));
+      fail($sformatf("%0d results left m_axis while the step %0d partner held at flit %0d, expected %0d",
+                     results_taken, step, HOLD_FLITS - 1, HOLD_FLITS));
     end
-    step_limit[1] = -1;
+    step_limit[step] = -1;
     finish();
   endtask
 
   task automatic run_ring8_x2();
     run_ring8(2);
-    held_step_partner();
+    held_step_partner(1, 6000, 4'd10);
+    held_step_partner(0, 1000, 4'd11);
   endtask
 
   task automatic load_pairs(input bit bf16);

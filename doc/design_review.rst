@@ -253,7 +253,7 @@ The findings are listed in the table below.
      - high
      - As X1.
      - models ``message_ring8_stop0_reserved`` (must deadlock) and
-       ``message_ring8_stop0``
+       ``message_ring8_stop0``, run ``ring8_x2`` (step 0 partner stopped)
      - models as expected, no testbench run yet
    * - V1
      - A BF16 flit covers slots f and f + 1, but the documents let a source

@@ -476,8 +476,11 @@ Port                      Dir   Width Function
 ``scan_out``              out   8
 ========================= ===== ===== ===================================================
 
-A port grants a slot to the crossbar once the slot is reserved and its link
-partner has granted the own partial of that flit, one slot a cycle. A
+A port grants the slot of flit ``f`` to the crossbar once the slot is
+reserved and its link partner's granted total for the step exceeds ``f``,
+one slot a cycle. A BF16 own partial covers the slots of ``f`` and
+``f + 1``, and the local endpoint sends it only once both are granted to
+the crossbar, so its link grant is then held. A
 partition that sends a sum of step ``s`` to port ``q`` for step ``s + 1``
 counts the crossbar grants of step ``s + 1`` that ``ctl_grant_valid[q]``
 and ``ctl_grant_step`` report, and sends flit ``f`` only once that count

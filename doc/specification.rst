@@ -257,9 +257,11 @@ the oldest flit in flight always holds the slots that it still needs.
 A reserved slot holds no entry of the queues on the way to it. An own
 partial keeps its entry of the crossbar input queue until the transmitter
 has sent it, and a source buffer is one queue for every destination of its
-partition. A port therefore grants a slot to the crossbar only when the
-slot is reserved and the link partner has granted the own partial of its
-flit. Every own partial in a crossbar input queue can then leave, so that
+partition. A port therefore grants the slot of flit f to the crossbar only
+when the slot is reserved and the link partner's granted total for its
+step exceeds f. The local endpoint sends a BF16 own partial, which covers
+the slots of f and f + 1, only once both are granted to the crossbar, so
+its link grant is held as well. Every own partial in a crossbar input queue can then leave, so that
 queue drains and every head of a source buffer reaches its
 destination. The receive queue drains because every link operand has its
 slot. No queue therefore holds a flit that cannot drain, and no flit waits
@@ -613,9 +615,9 @@ D6  A data flit carries every pending grant of its own step,   as stated
     at most 15.
 D7  A port reserves a slot in the cycle that the slot becomes  as stated
     free, always in the shared order.
-D8  A port grants a slot to the crossbar once the slot is      the slot table reports such slots on
-    reserved and the link partner has granted the own partial  ``ctl_resv_valid``, one a cycle, taking the
-    of its flit (X1, X2).                                      port's steps in turn
+D8  A port grants the slot of flit f to the crossbar once the  the slot table reports such slots on
+    slot is reserved and the link partner's granted total      ``ctl_resv_valid``, one a cycle, taking the
+    exceeds f (X1, X2).                                        port's steps in turn
 === ========================================================== ===================================================
 
 The models leave out the following: BF16 flits, the 4-lane mode,

@@ -402,7 +402,7 @@ module port_tb;
   endtask
 
   // slot k of an entry is granted to the crossbar only once it is reserved
-  // and the partner has granted the own partial of its flit
+  // and the partner's granted total for its step exceeds k
   task automatic check_xbar_grant();
     int r;
     int k;
@@ -414,8 +414,8 @@ module port_tb;
     end
     k = xbar_granted[r];
 
-    // both slots of a BF16 flit wait for the link grant of the whole flit
-    needed = entry_bf16(r) ? (k | 1) + 1 : k + 1;
+    // the local endpoint, not the port, waits for both slots of a BF16 flit
+    needed = k + 1;
     if (k >= length) begin
       fail($sformatf("step %0d: crossbar grant %0d of %0d flits", step[r], k, length));
     end

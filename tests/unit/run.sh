@@ -128,6 +128,14 @@ if wanted status; then
     bench regs_verilator "$out/regs_verilator/Vare_apb_regs_tb" +seed=1
   icarus regs_icarus "${registers[@]}" &&
     bench regs_icarus vvp -n "$out/regs_icarus.vvp" +seed=2 +collectives=100
+
+  joined=(tests/unit/are_status_tb.sv rtl/are_pkg.sv rtl/are_sync.sv rtl/are_request_send.sv
+    rtl/are_request_receive.sv rtl/are_apb_regs.sv rtl/are_sequencer.sv)
+
+  verilate status_verilator are_status_tb "${joined[@]}" &&
+    bench status_verilator "$out/status_verilator/Vare_status_tb" +seed=1
+  icarus status_icarus "${joined[@]}" &&
+    bench status_icarus vvp -n "$out/status_icarus.vvp" +seed=2 +collectives=100
 fi
 
 if [ "$status" -eq 0 ]; then

@@ -26,6 +26,7 @@ test: ci
 ci:
 	scripts/run_checks.sh $(CI_LOGS) \
 	  "docs=$(PYTHON) scripts/check_docs.py doc/*.rst" \
+	  "unit-status=tests/unit/run.sh status" \
 	  "function-are_port=signoff run signoff/are_port.toml --only lock,design,bench,mutants -j 12 --out $(CI_LOGS)/signoff-are_port" \
 	  "function-are_top=signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI_LOGS)/signoff-are_top" \
 	  "place-are_port=$(MAKE) --no-print-directory place-are_port" \

@@ -187,8 +187,9 @@ module are_link_peer
   endfunction
 
   // A flit of an aborted collective, still on its way after a core reset.
-  // Grants ride along only while a collective runs, since an idle port may
-  // keep the grants of a flit whose identifier it does not know as stale.
+  // While the port is idle it carries 15 grants, as a late flit of the
+  // aborted collective would, and the port keeps them with their
+  // identifier, so the next collective must not send on them.
   function automatic void send_stale();
     int unsigned step;
     logic [1:0]  kind;
@@ -198,8 +199,7 @@ module are_link_peer
       if (serves(port, candidate - 1)) step = candidate - 1;
     end
     kind = (roll(3) == 0) ? 2'd0 : ((cfg_bf16 && step == 0) ? 2'd2 : 2'd1);
-    count = running() ? 4'(1 + roll(15)) : 4'd0;
-    if (kind == 0 && count == 0) kind = 2'd1;
+    count = running() ? 4'(1 + roll(15)) : 4'd15;
     push_down({8{noise}}, {count, 4'(step), stale_id, (kind == 0) ? 16'd0 : 16'(roll(cfg_length) & ~32'd1),
                           4'(step), kind});
     stale_flits[port]--;

@@ -1419,7 +1419,9 @@ module are_top_tb;
   // Partners of a collective that a core reset aborted still send flits of
   // its id, while the port is idle and after the next collective starts.
   // With at_once set, the first of them reaches every link input as soon
-  // as the port has returned its first credits after the reset.
+  // as the port has returned its first credits after the reset. The next
+  // collective's partners grant one flit at a time, so a port that counted
+  // the stale grants would send into slots not yet granted.
   task automatic reset_core_stale_flits(input bit at_once);
     logic [3:0] aborted_id;
     $display("core reset with flits of the aborted collective %s", at_once ? "at once" : "after the reset");
@@ -1445,9 +1447,11 @@ module are_top_tb;
     small_collective_setup(48);
     program_registers();
     prepare();
+    grant_window = 1;
     launch();
     for (int port = 0; port < PORTS; port++) stale_flits[port] = 6;
     finish();
+    grant_window = 128;
     for (int port = 0; port < PORTS; port++) begin
       if (stale_flits[port] != 0) fail($sformatf("port %0d: %0d stale flits were never sent", port, stale_flits[port]));
     end

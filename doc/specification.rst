@@ -1252,8 +1252,9 @@ backpressure        ``m_axis_tready`` and link credits withheld at random, a 20-
 latency             the completing-flit latency, at most 14 cycles
 resets              each reset alone and together at its minimum length, in mid-traffic,
                     from a random start state and in each cycle of a crossing, an access
-                    in the first cycle after each reset, and a grant-only flit of the
-                    aborted collective in the cycle after the first credit
+                    in the first cycle after each reset, flits of the aborted collective
+                    with 15 grants while idle, and a grant-only flit of the aborted
+                    collective in the cycle after the first credit
 mbist               March C- of all 24 macros through the TAP, done, fail flags, refusal
 apb                 all registers, ``apb_pslverr`` cases, refused START and MBIST requests,
                     ``STATUS.dropped`` after an ABORT among flits of a foreign ``tuser``
@@ -1264,12 +1265,23 @@ slot_protocol       grant-only flits while own data waits, with the partner star
 
 In the cases of a late grant-only flit (runs ``slot_protocol`` and
 ``resets``) the collective after the aborted one meets a partner that starts
-300 cycles late and grants one flit at a time, and no data flit may leave
-before the partner has granted its slot.
+300 cycles late and grants one flit at a time. After the flits of an aborted
+collective (run ``resets``) the next collective's partners also grant one
+flit at a time. In every case no data flit may leave before the partner has
+granted its slot.
 
-A unit testbench of the register file gives the ``STATUS`` flags arrival
-times 300 ps apart around a ``pclk`` edge, and every read after START must
-show busy, or done with the collective's error.
+Two unit testbenches check ``STATUS`` across the crossing, in Verilator and
+Icarus (``tests/unit/run.sh status``, also run in CI). The first drives the
+register file's code and Gray count as the core does, one step a core edge
+with each bit arriving 0 to 555 ps after its edge. Its directed ends are
+placed at 14 offsets around a ``pclk`` edge, and seeded random collectives
+follow. The second joins the sequencer and the register file with a random
+delay of 0 to 555 ps on every ``clk`` to ``pclk`` wire and runs 300 short
+collectives with normal ends, errors, rejected configurations, ABORTs among
+flits of a foreign ``tuser`` and core resets. In both, every read after
+START must show busy, or done with the collective's error and its final
+dropped count. After a core reset the second also accepts idle with error
+and dropped at 0.
 
 The workload run must show all ``link_<p>_tx_valid`` high in each cycle
 after fill and a ratio of ``adds_per_cycle`` to ``adder_lanes`` of at least

@@ -75,6 +75,7 @@ module are_status_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
+  // The phase is drawn from the seed at time 0, so it is read just after.
   initial begin
     clk = 1'b0;
     #0.001;
@@ -375,6 +376,7 @@ module are_status_tb;
 
   bit          true_error;
   bit          reset_seen;
+  bit          done_shown;
   bit          abort_wanted;
   bit          events_over;
   int unsigned done_reads;
@@ -384,7 +386,8 @@ module are_status_tb;
   string       what;
 
   // Every read shows busy, done with the collective's error and its count,
-  // or, once a core reset has acted, idle with nothing to report. A core
+  // or, once a core reset has acted, idle with nothing to report. Busy
+  // does not come back after done unless a core reset acted. A core
   // reset clears the count in one step while the code shows busy, so a
   // busy read after it may show any count.
   task automatic judge(input logic [31:0] status);
@@ -394,13 +397,14 @@ module are_status_tb;
     note = reset_seen ? ", core reset" : "";
     total_reads++;
     if (status[3]) error($sformatf("%s: STATUS %08h shows refused", what, status));
-    if (status[0] && !status[1] && (true_error || !status[2]) && (reset_seen || dropped <= drops)) begin
+    if (status[0] && !status[1] && (true_error || !status[2]) && (reset_seen || (dropped <= drops && !done_shown))) begin
       busy_reads++;
       idle_reads = 0;
       done_reads = 0;
     end else if (!status[0] && status[1] && status[2] == true_error && dropped == drops) begin
       done_reads++;
       idle_reads = 0;
+      done_shown = 1;
     end else if (!status[0] && !status[1] && !status[2] && dropped == 8'h00 && reset_seen) begin
       idle_reads++;
       done_reads = 0;
@@ -417,11 +421,13 @@ module are_status_tb;
   task automatic read_until_settled(input bit idle_end);
     logic [31:0] status;
     int          reads;
+    bit          settled;
     reads = 0;
+    settled = 0;
     done_reads = 0;
     idle_reads = 0;
     busy_reads = 0;
-    while (reads < READ_LIMIT) begin
+    while (!settled && reads < READ_LIMIT) begin
       if (abort_wanted) begin
         apb_write(ADDR_CTRL, 32'd2);
         abort_wanted = 0;
@@ -432,9 +438,9 @@ module are_status_tb;
       apb_access(1'b0, ADDR_STATUS, 32'd0, status);
       judge(status);
       reads++;
-      if (events_over && !abort_wanted && (idle_end ? idle_reads : done_reads) >= DONE_READS) break;
+      settled = events_over && !abort_wanted && (idle_end ? idle_reads : done_reads) >= DONE_READS;
     end
-    if (reads >= READ_LIMIT) error($sformatf("%s: STATUS did not settle in %0d reads", what, READ_LIMIT));
+    if (!settled) error($sformatf("%s: STATUS did not settle in %0d reads", what, READ_LIMIT));
     apb_idle();
   endtask
 
@@ -503,6 +509,7 @@ module are_status_tb;
     configure(kind);
     plan(kind);
     reset_seen = 0;
+    done_shown = 0;
     abort_wanted = 0;
     events_over = 0;
     clear_drops = 1;

@@ -366,7 +366,8 @@ accepted START on, each read shows either ``busy`` as 1, or ``done`` as 1
 with the collective's final ``error`` and ``dropped``, never a mix of two
 states of the core. The exception is the reads just after ``presetn``,
 which show ``STATUS`` as 0 (section Resets). While ``busy`` is 1, ``error``
-and ``dropped`` can still change. A change in the core shows in every read
+and ``dropped`` can still change, and after a core reset ``dropped`` in a
+read that shows ``busy`` can hold any value. A change in the core shows in every read
 whose access phase ends five ``pclk`` cycles or more after it, which covers
 four cycles, the 555 ps bound of the crossing and the setup time of the
 synchronizer. START and ABORT cross as a four-phase request and

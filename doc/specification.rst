@@ -1298,14 +1298,24 @@ mbist               March C- of all 24 macros through the TAP, done, fail flags,
 apb                 all registers, ``apb_pslverr`` cases, refused START and MBIST requests,
                     ``STATUS.dropped`` after an ABORT among flits of a foreign ``tuser``
 slot_protocol       grant-only flits while own data waits, with the partner started late
-                    (G1), first-operand writes held by write-backs (P1), and a late
-                    grant-only flit of an aborted collective before the next one
+                    (G1), first-operand writes held by write-backs (P1), a late
+                    grant-only flit of an aborted collective before the next one, and
+                    partners that start early, whose kept grants the port must use in full
 =================== ===========================================================================
 
 In the cases of a late grant-only flit (runs ``slot_protocol`` and
 ``resets``) the collective after the aborted one meets a partner that starts
 300 cycles late and grants one flit at a time, and no data flit may leave
 before the partner has granted its slot.
+
+In the early-partner phases of run ``slot_protocol`` the partner of every
+step starts 300 cycles before the node and sends its first grants to the
+idle port as three grant-only flits of 5, 9 and 15 slots. It grants nothing
+more until the port has sent those 29 data flits of the step and 64 cycles
+have passed. The port must send all 29 within 1,000 cycles of START and
+none beyond them. Nodes (0, 0, 0) and (1, 1, 1) of a 2 x 2 x 2 torus cover
+the six ports, and node (0, 0, 1) of a 4 x 1 x 2 torus keeps the grants of
+two steps on port ``xp``.
 
 A unit testbench of the register file gives the ``STATUS`` flags arrival
 times 300 ps apart around a ``pclk`` edge, and every read after START must

@@ -22,6 +22,8 @@ module are_link_peer
 
   localparam int LINK_QUEUE   = 8;
   localparam int CREDIT_LIMIT = 64;
+  localparam int EARLY_QUIET  = 64;
+  localparam int EARLY_LIMIT  = 1000;
 
   // ==========================================================================
   // State
@@ -49,6 +51,9 @@ module are_link_peer
   int           received [MAX_STEPS];
   int           captured [MAX_STEPS];
   longint       ready_at [MAX_STEPS];
+  int           early_sent [MAX_STEPS];
+  longint       early_met_at [MAX_STEPS];
+  bit           early_judged [MAX_STEPS];
   int           last_step;
   longint       grant_hold_until;
   int           turn;
@@ -78,6 +83,9 @@ module are_link_peer
       received[step] = 0;
       captured[step] = 0;
       ready_at[step] = 0;
+      early_sent[step] = 0;
+      early_met_at[step] = -1;
+      early_judged[step] = 0;
     end
     last_step = -1;
     heard = 0;
@@ -104,10 +112,26 @@ module are_link_peer
     return granting() && cycle >= step_start_at[step];
   endfunction
 
+  function automatic int early_total(input int unsigned step);
+    int total;
+    total = 0;
+    for (int flit = 0; flit < early_grants[step].size(); flit++) total += early_grants[step][flit];
+    return total;
+  endfunction
+
+  // A partner that starts before the port sends its listed grant-only flits
+  // and then grants nothing more until the port has sent every data flit
+  // that they allow and EARLY_QUIET cycles have passed, so that a data flit
+  // beyond the kept grants meets the check of ungranted slots.
+  function automatic bit early_hold(input int unsigned step);
+    if (early_grants[step].size() == 0) return 0;
+    return early_met_at[step] < 0 || cycle < early_met_at[step] + EARLY_QUIET;
+  endfunction
+
   // a partner grants a window of slots ahead of the partials it has taken
   function automatic int pending_grants(input int unsigned step);
     int target;
-    if (!step_active(step) || cycle < grant_hold_until) return 0;
+    if (!step_active(step) || cycle < grant_hold_until || early_hold(step)) return 0;
     if (grant_wait_count > 0 && dut_granted[step] < ((grant_wait_count < int'(cfg_length)) ? grant_wait_count : int'(cfg_length))) begin
       return 0;
     end
@@ -157,6 +181,14 @@ module are_link_peer
     if (count > 15) count = 15;
     push_down({8{noise}}, {4'(count), 4'(step), cfg_id, 16'd0, 4'(step), 2'd0});
     grants_given[step] += count;
+  endfunction
+
+  function automatic void send_early_grant(input int unsigned step);
+    int count;
+    count = early_grants[step][early_sent[step]];
+    push_down({8{noise}}, {4'(count), 4'(step), cfg_id, 16'd0, 4'(step), 2'd0});
+    grants_given[step] += count;
+    early_sent[step]++;
   endfunction
 
   // One flit that the port must drop: 1 a step it does not serve, 2 an index
@@ -229,6 +261,13 @@ module are_link_peer
       return;
     end
     if (!running() || nsteps == 0) return;
+
+    for (int unsigned candidate = 0; candidate < nsteps; candidate++) begin
+      if (serves(port, candidate) && early_sent[candidate] < early_grants[candidate].size()) begin
+        send_early_grant(candidate);
+        return;
+      end
+    end
 
     if (inject_kind[port] != 0 && !injected && taken() > 2) begin
       send_unexpected();
@@ -390,6 +429,28 @@ module are_link_peer
     end
   endfunction
 
+  // every data flit that the kept grants allow must leave soon after START
+  function automatic void judge_early();
+    int total;
+    for (int unsigned step = 0; step < nsteps; step++) begin
+      if (serves(port, step) && early_grants[step].size() != 0) begin
+        total = early_total(step);
+        if (early_met_at[step] < 0 && early_start_at >= 0 && captured[step] >= total) begin
+          early_met_at[step] = cycle;
+          $display("port %s step %0d: %0d data flits sent on %0d kept grants, the last %0d cycles after START",
+                   port_name(), step, captured[step], total, cycle - early_start_at);
+        end
+        if (!early_judged[step] && early_start_at >= 0 && cycle >= early_start_at + EARLY_LIMIT) begin
+          early_judged[step] = 1;
+          if (captured[step] < total) begin
+            fail($sformatf("port %s sent %0d of the %0d step %0d data flits that kept grants allow in %0d cycles",
+                           port_name(), captured[step], total, step, EARLY_LIMIT));
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic bit finished();
     for (int unsigned step = 0; step < nsteps; step++) begin
       if (serves(port, step)) begin
@@ -483,6 +544,7 @@ module are_link_peer
       end
 
       // partners
+      if (running()) judge_early();
       produce();
 
       // link layer presents one flit a cycle while it holds a credit

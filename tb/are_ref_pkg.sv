@@ -366,6 +366,10 @@ package are_ref_pkg;
   int     peer_credits [PORTS];
   int     peer_backlog [PORTS];
 
+  // grant-only flits that a partner sends before the port's START, by step
+  int     early_grants [MAX_STEPS][$];
+  longint early_start_at;
+
   // cycles at the pins, by step and position
   longint own_seen [];
   longint partner_shown [];
@@ -389,7 +393,9 @@ package are_ref_pkg;
       step_prompt[step] = 0;
       step_start_at[step] = 0;
       step_limit[step] = -1;
+      early_grants[step].delete();
     end
+    early_start_at = -1;
     for (int port = 0; port < PORTS; port++) begin
       inject_kind[port] = 0;
       stale_flits[port] = 0;

@@ -1367,12 +1367,43 @@ module are_top_tb;
     late_partner_collective(next);
   endtask
 
+  // The partners of every step start 300 cycles before the port and send
+  // their first grants while it is idle, as grant-only flits of 5, 9 and 15
+  // slots. They grant nothing more until the port has sent the 29 data
+  // flits of each step that the kept grants allow.
+  localparam int EARLY_START_CYCLES = 300;
+
+  task automatic early_partner_collective(input int unsigned kx, input int unsigned ky, input int unsigned kz,
+                                          input int unsigned x, input int unsigned y, input int unsigned z,
+                                          input logic [3:0] id);
+    setup(kx, ky, kz, x, y, z, 0, 64, id);
+    program_registers();
+    prepare();
+    for (int unsigned step = 0; step < nsteps; step++) early_grants[step] = '{5, 9, 15};
+    partners_go = 1;
+    repeat (EARLY_START_CYCLES) @(posedge clk);
+    for (int port = 0; port < PORTS; port++) begin
+      if (peer_backlog[port] != 0) fail($sformatf("port %0d: grants sent before START are still queued", port));
+    end
+
+    early_start_at = cycle;
+    launch();
+    finish();
+    for (int unsigned step = 0; step < nsteps; step++) early_grants[step].delete();
+    early_start_at = -1;
+  endtask
+
   task automatic run_slot_protocol();
     grants_before_data(1, 0, 256, 128, 0, 4'd1);
     grants_before_data(2, 0, 128, 64, 10, 4'd2);
     grants_before_data(2, 1, 128, 64, 10, 4'd3);
     held_first_writes(4'd4);
     grants_after_abort(4'd5, 4'd6, 4'd7);
+
+    // every port, and two steps kept on one port
+    early_partner_collective(1, 1, 1, 0, 0, 0, 4'd8);
+    early_partner_collective(1, 1, 1, 1, 1, 1, 4'd9);
+    early_partner_collective(2, 0, 1, 0, 0, 1, 4'd10);
   endtask
 
   // --------------------------------------------------------------------------

@@ -1309,13 +1309,15 @@ In the cases of a late grant-only flit (runs ``slot_protocol`` and
 before the partner has granted its slot.
 
 In the early-partner phases of run ``slot_protocol`` the partner of every
-step starts 300 cycles before the node and sends its first grants to the
-idle port as three grant-only flits of 5, 9 and 15 slots. It grants nothing
-more until the port has sent those 29 data flits of the step and 64 cycles
-have passed. The port must send all 29 within 1,000 cycles of START and
-none beyond them. Nodes (0, 0, 0) and (1, 1, 1) of a 2 x 2 x 2 torus cover
-the six ports, and node (0, 0, 1) of a 4 x 1 x 2 torus keeps the grants of
-two steps on port ``xp``.
+step starts 300 cycles before the node. While the port is idle, the partner
+sends a grant-only flit of 15 slots with the identifier of an older
+collective and then its first grants as three grant-only flits of 5, 9 and
+15 slots. It grants nothing more until the port has sent those 29 data
+flits of the step and 64 cycles have passed. The port must send all 29
+within 2,000 cycles of START and none beyond them. Six nodes cover every
+step that each port can serve: (0, 0, 0) and (15, 15, 15) of a
+16 x 16 x 16 torus, (0, 0, 0) and (0, 15, 15) of a 1 x 16 x 16 torus, and
+z = 0 and z = 15 of a Z ring of 16, each with 40 flits.
 
 A unit testbench of the register file gives the ``STATUS`` flags arrival
 times 300 ps apart around a ``pclk`` edge, and every read after START must

@@ -23,7 +23,7 @@ module are_link_peer
   localparam int LINK_QUEUE   = 8;
   localparam int CREDIT_LIMIT = 64;
   localparam int EARLY_QUIET  = 64;
-  localparam int EARLY_LIMIT  = 1000;
+  localparam int EARLY_LIMIT  = 2000;
 
   // ==========================================================================
   // State
@@ -183,11 +183,16 @@ module are_link_peer
     grants_given[step] += count;
   endfunction
 
+  // the older collective's flit must lose its grants to the first of the list
   function automatic void send_early_grant(input int unsigned step);
     int count;
-    count = early_grants[step][early_sent[step]];
-    push_down({8{noise}}, {4'(count), 4'(step), cfg_id, 16'd0, 4'(step), 2'd0});
-    grants_given[step] += count;
+    if (early_sent[step] == 0) begin
+      push_down({8{noise}}, {4'd15, 4'(step), early_older_id, 16'd0, 4'(step), 2'd0});
+    end else begin
+      count = early_grants[step][early_sent[step] - 1];
+      push_down({8{noise}}, {4'(count), 4'(step), cfg_id, 16'd0, 4'(step), 2'd0});
+      grants_given[step] += count;
+    end
     early_sent[step]++;
   endfunction
 
@@ -263,7 +268,8 @@ module are_link_peer
     if (!running() || nsteps == 0) return;
 
     for (int unsigned candidate = 0; candidate < nsteps; candidate++) begin
-      if (serves(port, candidate) && early_sent[candidate] < early_grants[candidate].size()) begin
+      if (serves(port, candidate) && early_grants[candidate].size() != 0
+          && early_sent[candidate] <= early_grants[candidate].size()) begin
         send_early_grant(candidate);
         return;
       end

@@ -366,9 +366,11 @@ package are_ref_pkg;
   int     peer_credits [PORTS];
   int     peer_backlog [PORTS];
 
-  // grant-only flits that a partner sends before the port's START, by step
-  int     early_grants [MAX_STEPS][$];
-  longint early_start_at;
+  // grant-only flits that a partner sends before the port's START, by step,
+  // after one of 15 slots with the identifier of an older collective
+  int         early_grants [MAX_STEPS][$];
+  logic [3:0] early_older_id;
+  longint     early_start_at;
 
   // cycles at the pins, by step and position
   longint own_seen [];
@@ -395,6 +397,7 @@ package are_ref_pkg;
       step_limit[step] = -1;
       early_grants[step].delete();
     end
+    early_older_id = 4'd0;
     early_start_at = -1;
     for (int port = 0; port < PORTS; port++) begin
       inject_kind[port] = 0;

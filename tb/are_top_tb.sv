@@ -1367,19 +1367,21 @@ module are_top_tb;
     late_partner_collective(next);
   endtask
 
-  // The partners of every step start 300 cycles before the port and send
-  // their first grants while it is idle, as grant-only flits of 5, 9 and 15
-  // slots. They grant nothing more until the port has sent the 29 data
+  // The partners of every step start 300 cycles before the port. While it
+  // is idle, each sends a grant-only flit of 15 slots with the identifier
+  // of an older collective and then its first grants as flits of 5, 9 and
+  // 15 slots. They grant nothing more until the port has sent the 29 data
   // flits of each step that the kept grants allow.
   localparam int EARLY_START_CYCLES = 300;
 
   task automatic early_partner_collective(input int unsigned kx, input int unsigned ky, input int unsigned kz,
                                           input int unsigned x, input int unsigned y, input int unsigned z,
-                                          input logic [3:0] id);
-    setup(kx, ky, kz, x, y, z, 0, 64, id);
+                                          input logic [3:0] older, input logic [3:0] id);
+    setup(kx, ky, kz, x, y, z, 0, 40, id);
     program_registers();
     prepare();
     for (int unsigned step = 0; step < nsteps; step++) early_grants[step] = '{5, 9, 15};
+    early_older_id = older;
     partners_go = 1;
     repeat (EARLY_START_CYCLES) @(posedge clk);
     for (int port = 0; port < PORTS; port++) begin
@@ -1400,10 +1402,13 @@ module are_top_tb;
     held_first_writes(4'd4);
     grants_after_abort(4'd5, 4'd6, 4'd7);
 
-    // every port, and two steps kept on one port
-    early_partner_collective(1, 1, 1, 0, 0, 0, 4'd8);
-    early_partner_collective(1, 1, 1, 1, 1, 1, 4'd9);
-    early_partner_collective(2, 0, 1, 0, 0, 1, 4'd10);
+    // every step that each port can serve, four steps a port
+    early_partner_collective(4, 4, 4, 0, 0, 0, 4'd6, 4'd8);
+    early_partner_collective(4, 4, 4, 15, 15, 15, 4'd7, 4'd9);
+    early_partner_collective(0, 4, 4, 0, 0, 0, 4'd8, 4'd10);
+    early_partner_collective(0, 4, 4, 0, 15, 15, 4'd9, 4'd11);
+    early_partner_collective(0, 0, 4, 0, 0, 0, 4'd10, 4'd12);
+    early_partner_collective(0, 0, 4, 0, 0, 15, 4'd11, 4'd13);
   endtask
 
   // --------------------------------------------------------------------------

@@ -1354,8 +1354,9 @@ mbist               March C- of all 24 macros through the TAP, done, fail flags,
 apb                 all registers, ``apb_pslverr`` cases, refused START and MBIST requests,
                     ``STATUS.dropped`` after an ABORT among flits of a foreign ``tuser``
 slot_protocol       grant-only flits while own data waits, with the partner started late
-                    (G1), first-operand writes held by write-backs (P1), and a late
-                    grant-only flit of an aborted collective before the next one
+                    (G1), first-operand writes held by write-backs (P1), a late
+                    grant-only flit of an aborted collective before the next one, and
+                    partners that start early, whose kept grants the port must use in full
 =================== ===========================================================================
 
 In the cases of a late grant-only flit (runs ``slot_protocol`` and
@@ -1364,6 +1365,17 @@ In the cases of a late grant-only flit (runs ``slot_protocol`` and
 collective (run ``resets``) the next collective's partners also grant one
 flit at a time. In every case no data flit may leave before the partner has
 granted its slot.
+
+In the early-partner phases of run ``slot_protocol`` the partner of every
+step starts 300 cycles before the node. While the port is idle, the partner
+sends a grant-only flit of 15 slots with the identifier of an older
+collective and then its first grants as three grant-only flits of 5, 9 and
+15 slots. It grants nothing more until the port has sent those 29 data
+flits of the step and 64 cycles have passed. The port must send all 29
+within 2,000 cycles of START and none beyond them. Six nodes cover every
+step that each port can serve: (0, 0, 0) and (15, 15, 15) of a
+16 x 16 x 16 torus, (0, 0, 0) and (0, 15, 15) of a 1 x 16 x 16 torus, and
+z = 0 and z = 15 of a Z ring of 16, each with 40 flits.
 
 Two unit testbenches check ``STATUS`` across the crossing, in Verilator and
 Icarus (``tests/unit/run.sh status``, also run in CI). The first drives the

@@ -1394,21 +1394,24 @@ The workload run must show all ``link_<p>_tx_valid`` high in each cycle
 after fill and a ratio of ``adds_per_cycle`` to ``adder_lanes`` of at least
 5.7, which is 95% of six adds for each lane and cycle.
 
-The results are listed below. At commit 9c66c48 the eleven runs were run
-through ``signoff run signoff/are_top.toml --only design,bench``, and the
+The results at commit 40d341d are listed below. The twelve runs were run
+through ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels, the unit testbenches through ``tests/unit/run.sh status``, and the
 partition development bench through its own script at both lane counts.
-At commit 2135c5e the twelve runs were run through
-``signoff run signoff/are_top.toml --only bench``.
+The models were last run at commit a9c8965, whose models are those of this
+commit.
 
 =================================== ============================================================
 Run                                 Result
 =================================== ============================================================
-eleven testbench runs, 9c66c48      all pass
-twelve testbench runs, 2135c5e      all pass, ``slot_protocol`` among them
+twelve testbench runs               all pass at both levels, 17.3 s of simulation at the top
 workload                            24.0 adds a cycle at 4 lanes, 6.0 a lane (goal 5.7)
-latency, 2135c5e                    12 cycles (bound 14)
+latency                             12 cycles (bound 14)
+``STATUS`` unit testbenches         pass in Verilator and Icarus
 partition bench, 4 lanes            pass
 partition bench, 8 lanes            fails its stall check (64 sums took 125 cycles after a
                                     20-cycle crossbar stall, 68 allowed), see section Credit loops
-``make model``                      six variants as expected (section Protocol models)
+coverage                            99.7% of lines, 98.5% of branches
+mutants                             top 26 of 30 and 18 of 20, partition 28 of 30 and 17 of 20
+``make model``                      ten variants as expected (section Protocol models)
 =================================== ============================================================

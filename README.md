@@ -9,49 +9,41 @@ port partition (`are_port`, four 128x64 register-file macros each) under one
 top (`are_top`) that holds the crossbar, the collective sequencer, the APB3
 registers, the local stream endpoint and the TAP with memory BIST.
 
-**Status: not signed off.** The partition (`are_port`) is signed off:
-its whole run on the routed database of run 10 gave SIGNOFF PASS, and a
-whole run on the same database under the current lock, which holds the
-die-area goal, passes again and records the GDS that the top merges. The
-top (`are_top`) is routed to GDS with four repair rounds; its best
-routed database is run 23's (`runs/16_top_eco4_route.rst`): the fourth
-round's route of every net came to no router marker, and its whole
-sign-off run passes placement (the taps), routing, LVS and IR, with
-shift-mode hold at SS met. Open there: setup -7.4 ps at SS on 4 stream
+**Status: not signed off.** The RTL at the head of the repository carries
+four repairs made after the last layout runs, listed below, and no layout
+carries them yet: the repaired RTL passes the testbench, coverage and
+mutants at both levels and the protocol models, and its layout is a new run
+of both levels (`make signoff`). Every layout figure in the table below is
+of RTL `f642903`. On that RTL the partition (`are_port`) is signed off: its
+whole run on the routed database of run 10 gave SIGNOFF PASS, again under
+the current lock. The top (`are_top`) was routed to GDS with four repair
+rounds; its best routed database is run 23's (`runs/16_top_eco4_route.rst`),
+whose whole sign-off run passes placement (the taps), routing, LVS and IR,
+with shift-mode hold at SS met, and leaves setup -7.4 ps at SS on 4 stream
 output endpoints and -27.1 ps on 2 link outputs, hold -14.8 ps at FF (89
-endpoints in mode func, 124 in shift), slew on 61 pins at SS, and clock
-pin slew of 63.9 ps at TT on 2 registers (against 60 ps); the
-route took the clock feed of one partition (`u_port_xp`) 32 um along M2,
-which slows its clock edge. A fifth repair round (`make eco5-are_top`,
-runs 24 to 27) repairs these on run 23's wires in its edit session
-(setup +12.7 ps, hold -9.4 ps at the `xp` link inputs, no slew pin
-left, a leaf buffer beside each of the two clock pins), gives that feed
-guides straight up M7, and routes its changed nets with every other wire
-held as special wiring (`flow/are_top/eco_route_held.py`,
-`runs/17_top_eco5_held_route.rst`): where routes that kept the other
-wires as ordinary wiring did not converge, the held route's first pass
-came from 22,348 markers to 2,450 in nine iterations, and its second
-pass, on the 1,105 nets those markers name, stood at 14,435 after five
-and was stopped; a first pass that also frees the 4,352 nets crossing
-the round's own cells (run 27) stood at 39,342 after three and was
-stopped at the session's end. The fifth round is not
-routed clean, and the final stage still reads the fourth round's route.
-Flat timing reads the partitions' edge differently from the top for two
-reasons that run 22 measured: the partition's timing view leaves the
-5% derates out (16.1 ps of hold at a link input), and the port budgets'
-mean clock arrival is taken over a different netlist. The DRC's M4.W.3
-markers are a limit of sign-off itself, with
-`scripts/drc_blackbox_pins.py` standing in. Every figure below names its
-run; the flow at the head of the repository holds the fifth round's
-stages, off the final stage's path (`ARE_TOP_FINAL_SOURCE=5_eco5b`
-puts them on it). The design as a whole is
-open; every miss is a row of `signoff/pending`.
+endpoints in mode func, 124 in shift), slew on 61 pins at SS and clock pin
+slew of 63.9 ps at TT on 2 registers (against 60 ps). A fifth repair round
+on run 23's route (`make eco5-are_top`, runs 24 to 27,
+`runs/17_top_eco5_held_route.rst`) was not routed clean; its scripts stay in
+the tree, off the final stage's path, and run from run 23's databases at
+commit `edef4b7`. Flat timing, the DRC's M4.W.3 markers (a limit of sign-off
+itself, with `scripts/drc_blackbox_pins.py` standing in) and the plain
+outer channels are open as well. Every miss is a row of `signoff/pending`.
 
-**RTL freeze** is declared at commit `f642903`: the RTL (`rtl/`) and the
-macro's model (`sim/`) as they stand there are the ones every run from
-run 07 on was built from, and the partition's whole sign-off run passed
-on them. A later change to `rtl/` or `sim/` needs a reason from a report,
-a review or a failing test, named in its commit message.
+The repairs after the last layout are listed below with the tests that
+failed before them and pass after them.
+
+| Repair | RTL commit | Test |
+|---|---|---|
+| Grants kept while a port is idle carry their identifier, and a START takes only those of its own | `24edddc` | bench runs `slot_protocol` (late grant of an aborted collective) and `resets` (late grants after a core reset) |
+| A port grants a slot to the crossbar only once its link partner has granted the slot's flit, so no crossbar queue holds a flit that cannot drain | `4ec6c85` | bench run `ring8_x2` (a step 0 or step 1 partner held after flit 45); the message model's variants with the old rule deadlock |
+| `STATUS` crosses to `pclk` as one code that changes one bit a step, with the dropped count held once done | `6948f5d` | `tests/unit/are_apb_regs_tb.sv` and `tests/unit/are_status_tb.sv` (per-bit arrival times) |
+| `STATUS.dropped` counts every wrong-tuser flit, also those taken around an ABORT | `0c1da41` | bench run `apb` |
+
+**RTL freeze** was declared at commit `f642903`: the RTL (`rtl/`) and the
+macro's model (`sim/`) as they stand there are the ones every layout run
+from run 07 on was built from. The four repairs above are the only changes
+to `rtl/` since, each with its reason in its commit message.
 
 ![Routed port partition](runs/are_port_routed.png)
 
@@ -70,7 +62,7 @@ between the rows.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that gave it (`runs/runs.rst`).
+Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout figures are of RTL `f642903`; the repaired RTL is not laid out yet.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -78,8 +70,8 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | Core clock, top | the same | setup -7.4 ps (func, SS; 4 endpoints from `m_axis_tready`), output setup -27.1 ps (2 link outputs from the core reset synchronizer), hold -14.8 ps (FF; 89 endpoints in func, 124 in shift), shift hold at SS met (run 21: setup -78.5 ps, hold -5.9 ps on 8 endpoints; run 18: hold -41.4 ps at FF, shift hold -155.1 ps at SS) | run 23 (signoff, whole run); RTL f642903, flow d4db9f0 | open |
 | Clock pin slew, top | at most 60 ps at TT at every register | 63.9 ps on 2 of 14,697 registers (`spine_flit[231]` of source 2; run 21: 58.6 ps worst, run 17: 179.7 ps on 3 pins); the fifth round's edit puts a leaf buffer beside each (run 26), not yet routed clean | run 23 (signoff clocks) | open |
 | Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 61 pins at SS, 17 at TT, 5 at FF (`u_xbar.entry_tag[280]/SI` 579.5 ps worst; run 21: 209 pins at SS); 3,504 port buffers, none missing, placed in the outer channels (see the channels row) | run 23 (signoff electrical) | slew open, buffers met |
-| Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) | met in RTL simulation |
-| Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency | met in RTL simulation |
+| Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) at `40d341d` | met in RTL simulation |
+| Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency at `40d341d` | met in RTL simulation |
 | Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 75,770 placed cells without fill, decaps, taps and the partitions, 354,161 placed instances with them | run 23 (signoff size, final stage) | off the estimate |
 | Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,893 placed | run 10 | off the estimate (runs/01), within the plan's limit |
 | Plain channels, top | plain channels of at most 12 um | the channels between partitions are 10 um and plain; the outer channels (10 um, between each row and the north or south die edge) hold cell rows with the 3,504 link port buffers and the 328 link delay cells at the buffers' outputs, with their rails, taps and strap stacks | run 23 (`flow/are_top/port_buffers.tcl`, `flow/are_top/eco4.tcl`; runs/15_top_eco4.rst) | open |
@@ -92,13 +84,13 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`).
 | SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 23 | met |
 | Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | routed tracks at the keep-out's west edge: M4 64.3% and 64.0%, M6 55.8% and 56.9%; at the median cut line across it M4 37.0% and 34.5%, M6 31.0% and 32.6% (run 15's global route, by guides: M4 75.3% and 69.5%, no overflow) | scripts/band_wires.py on run 23's final DEF | open |
 | Strap track shares | partition M5 and M6 at most 15%; top spine M5 and M6 10%, M7 20% | partition within (M5 6.7%, M6 11.4%); top spine M5 6.5%, M6 11.2%, M7 18.2%, M7 over the partitions 36.7% | make ir-reports (scripts/grid_tracks.py) on runs 10 and 18 | open (top M6 and M7) |
-| Testbench | every run passes | 12 of 12 runs | signoff bench at both levels | met |
-| Coverage | 90% of lines and branches | passes | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; partition passes both | signoff mutants | met |
-| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 23 | met |
-| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 23 | met |
+| Testbench | every run passes | 12 of 12 runs at both levels (17.3 s of simulation at the top); the STATUS unit benches pass in Verilator and Icarus; the partition's development bench passes at 4 lanes and fails its stall check at 8 (design review W1) | signoff bench at both levels and `tests/unit/run.sh status` at `40d341d` | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.5% of branches | signoff coverage at `40d341d` | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 28 of 30 and 17 of 20; among the survivors, one inverts bit 3 of a kept grant count (`u_port_xn.u_link_tx.granted`) and has no test that catches it yet | signoff mutants at `40d341d` | met, one survivor of the repairs open |
+| Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 23 (RTL f642903) | met at RTL f642903; the repaired RTL has no final netlist yet |
+| Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 23 (RTL f642903) | met at RTL f642903 |
 | Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: the router's last iteration has no marker, sign-off's routing and LVS pass, and the DRC's spacing rules too; DRC leaves only the 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit, tried again on this GDS; `scripts/drc_blackbox_pins.py` stands in); run 21 left one router marker, run 18 232 routing markers and 55 LVS shorts | run 10; run 23 (flow d4db9f0) | partition met, top met but for the M4.W.3 tool row |
-| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 23 | met |
+| Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 23 (RTL f642903) | met at RTL f642903 |
 | Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -54.5 ps (SS; the core reset synchronizer to `link_zp_rx_credit`), hold -8.1 ps (SS) and -32.6 ps (FF); shift: hold -11.2 ps (SS) and -32.6 ps (FF); every hold miss at FF and every miss inside a partition is in `u_port_xp`, whose clock pin sees 194.7 ps of slew at SS from its detoured feed (inside: setup -1.9 ps at SS, hold -3.4 ps at FF); the other five partitions meet inside; run 21: setup -78.5 ps, hold -8.9 ps (FF), shift hold -11.3 ps (FF) | scripts/flat_timing.tcl on run 23's files | open |
 
 ## Using the repository
@@ -122,7 +114,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
 | `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21, and the fourth round's, run 23, 202.8 min) at 12 threads, and the top's open items make the run fail; `make bands-are_top` gives the routed band use |
-| `make model` | the Murphi models of the slot protocol and the pipeline (outside CI, about 20 minutes) |
+| `make model` | the Murphi models of the slot protocol and the pipeline, ten variants (outside CI; each verifier's C takes about 11 minutes to compile here, and each runs in under a minute) |
 | `tests/unit/run.sh`, `tests/port/run.sh` | unit benches of the lanes, BIST and `STATUS` (`tests/unit/run.sh status` runs only the last), and the partition's development bench |
 
 ## Layout of the repository

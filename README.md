@@ -86,7 +86,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout 
 | Strap track shares | partition M5 and M6 at most 15%; top spine M5 and M6 10%, M7 20% | partition within (M5 6.7%, M6 11.4%); top spine M5 6.5%, M6 11.2%, M7 18.2%, M7 over the partitions 36.7% | make ir-reports (scripts/grid_tracks.py) on runs 10 and 18 | open (top M6 and M7) |
 | Testbench | every run passes | 12 of 12 runs at both levels (17.3 s of simulation at the top); the STATUS unit benches pass in Verilator and Icarus; the partition's development bench passes at 4 lanes and fails its stall check at 8 (design review W1) | signoff bench at both levels and `tests/unit/run.sh status` at `40d341d` | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.5% of branches | signoff coverage at `40d341d` | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 28 of 30 and 17 of 20; among the survivors, one inverts bit 3 of a kept grant count (`u_port_xn.u_link_tx.granted`) and has no test that catches it yet | signoff mutants at `40d341d` | met, one survivor of the repairs open |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 28 of 30 and 17 of 20; among the survivors, one inverts bit 3 of the kept grant total of step 7 on port `xn` (`u_port_xn.u_link_tx.granted`), which no test can see through the top, since the sequencer gives an X port only steps 0 to 3 | signoff mutants at `40d341d` | met |
 | Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 23 (RTL f642903) | met at RTL f642903; the repaired RTL has no final netlist yet |
 | Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 23 (RTL f642903) | met at RTL f642903 |
 | Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: the router's last iteration has no marker, sign-off's routing and LVS pass, and the DRC's spacing rules too; DRC leaves only the 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit, tried again on this GDS; `scripts/drc_blackbox_pins.py` stands in); run 21 left one router marker, run 18 232 routing markers and 55 LVS shorts | run 10; run 23 (flow d4db9f0) | partition met, top met but for the M4.W.3 tool row |

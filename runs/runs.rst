@@ -139,5 +139,9 @@ nets whose M2 or M3 wires cross the round's own cells; its DRC column
 counts the router's markers after iteration 2, and it was stopped in
 iteration 3.
 
+The RTL repairs after run 27, with their tests before and after, are in
+``18_rtl_repairs.rst``; they are simulation and model runs, and no layout
+run carries them yet.
+
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -178,9 +178,16 @@ $(ARE_TOP_BUILD)/5_route.stamp: $(ARE_TOP_BUILD)/5_1_grt.odb $(ARE_TOP_LATE) flo
 # Detailed routing runs alone (about 33 GB at its peak), so it takes twelve
 # threads where the other stages take eight.
 ARE_TOP_ROUTE_THREADS := 12
-# Run 14 took 178 minutes to its tenth iteration and 235 to its fourteenth
-# without converging, so the route stops after ten.
-ARE_TOP_ROUTE_END_ITER := 10
+# The wires of this route and of the first three repair rounds' routes
+# serve only the extraction that the next round's repairs read: the third
+# round's global route (eco3_grt.tcl) and the fourth's (eco4_grt.tcl) drop
+# every signal wire and route every net again. Their first iteration
+# routes every net (27 to 30 minutes at 12 threads in runs 16, 17, 21
+# and 23), and the later ones take a further two hours to mend spacing
+# markers whose wires are dropped anyway, so these routes stop after
+# iteration 0.
+# Only the fourth round's route (ARE_TOP_ECO4_END_ITER) runs to its end.
+ARE_TOP_ROUTE_END_ITER := 0
 $(ARE_TOP_BUILD)/5_route.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_route.odb: $(ARE_TOP_BUILD)/5_route.stamp
 	$(call run_top,flow/are_top/route.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) ROUTE_END_ITER=$(ARE_TOP_ROUTE_END_ITER),5_route)
@@ -200,9 +207,9 @@ $(ARE_TOP_BUILD)/5_eco.stamp: $(ARE_TOP_BUILD)/5_eco_clock.tcl $(ARE_TOP_BUILD)/
     $(ARE_TOP_LATE) flow/are_top/eco_insert.tcl flow/are_top/eco.tcl FORCE
 	$(call write_stamp,eco)
 
-# The ECO's route starts from the routed database, so its bound is the
-# router's own iterations over the changed nets and the markers left.
-ARE_TOP_ECO_END_ITER := 20
+# The ECO's route starts from the routed database, and its wires too serve
+# only the next round's extraction (see ARE_TOP_ROUTE_END_ITER).
+ARE_TOP_ECO_END_ITER := 0
 $(ARE_TOP_BUILD)/5_eco.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 # When the router stops at a pin without access point (DRT-1231), the round
 # runs again with that pin's net unrouted as well (STAGE.reroute).
@@ -324,9 +331,13 @@ $(ARE_TOP_BUILD)/5_eco3_grt.odb: $(ARE_TOP_BUILD)/5_eco3_grt.stamp
 $(ARE_TOP_BUILD)/5_eco3.stamp: $(ARE_TOP_BUILD)/5_eco3_grt.odb $(ARE_TOP_LATE) flow/are_top/eco3_route.tcl FORCE
 	$(call write_stamp,eco3)
 
-# Run 16's route of every net came to 52 markers at its tenth iteration,
-# still falling; this one may take up to sixteen.
-ARE_TOP_ECO3_END_ITER := 16
+# The third round's route serves the fourth round's extraction only (see
+# ARE_TOP_ROUTE_END_ITER). The fourth round's route is the one that the
+# final stage reads: run 16's route of every net came to 52 markers at its
+# tenth iteration, still falling, and run 23's to none at its
+# fourteenth, so it may take up to sixteen.
+ARE_TOP_ECO3_END_ITER := 0
+ARE_TOP_ECO4_END_ITER := 16
 $(ARE_TOP_BUILD)/5_eco3.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco3.odb: $(ARE_TOP_BUILD)/5_eco3.stamp
 	$(call run_top,flow/are_top/eco3_route.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
@@ -370,12 +381,12 @@ $(ARE_TOP_BUILD)/5_eco4_grt.odb: $(ARE_TOP_BUILD)/5_eco4_grt.stamp
 	$(call run_top,flow/are_top/eco4_grt.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS,5_eco4_grt)
 
 $(ARE_TOP_BUILD)/5_eco4.stamp: $(ARE_TOP_BUILD)/5_eco4_grt.odb $(ARE_TOP_LATE) flow/are_top/route_all.tcl FORCE
-	$(call write_stamp,eco4 $(ARE_TOP_ECO3_END_ITER))
+	$(call write_stamp,eco4 $(ARE_TOP_ECO4_END_ITER))
 
 $(ARE_TOP_BUILD)/5_eco4.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 $(ARE_TOP_BUILD)/5_eco4.odb: $(ARE_TOP_BUILD)/5_eco4.stamp
 	$(call run_top,flow/are_top/route_all.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
-	  ROUTE_STAGE_IN=5_eco4_grt ROUTE_STAGE_OUT=5_eco4 ROUTE_END_ITER=$(ARE_TOP_ECO3_END_ITER),5_eco4)
+	  ROUTE_STAGE_IN=5_eco4_grt ROUTE_STAGE_OUT=5_eco4 ROUTE_END_ITER=$(ARE_TOP_ECO4_END_ITER),5_eco4)
 
 # Fifth round, a small patch on the fourth round's route (eco5.tcl): that
 # route is extracted, the repairs take small margins on its wires, and the

@@ -62,6 +62,14 @@ proc net_driver {pin_name} {
   return {}
 }
 
+# Each instance's place and cell before the round, so that the repair
+# round below moves only new and resized cells.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 set resizes {}
 set drivers {}
 foreach pin [slew_violators] {
@@ -70,11 +78,16 @@ foreach pin [slew_violators] {
     lappend drivers [get_name $driver]
   }
 }
+# A driver that no stronger cell of its kind mends (a long wire's far
+# loads) leaves the slew to the repair round below.
+set swaps_suffice 1
 foreach name $drivers {
   set cell   [get_cells $name]
   set master [get_property $cell ref_name]
   if {![regexp {^([A-Z0-9]+x)[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master -> stem suffix]} {
-    error "eco: no stronger kind of $master for $name"
+    puts "eco: no stronger kind of $master for $name"
+    set swaps_suffice 0
+    continue
   }
   set candidates {}
   foreach lib_cell [get_lib_cells */${stem}*$suffix] {
@@ -103,68 +116,67 @@ foreach name $drivers {
     }
   }
   if {$chosen eq ""} {
-    error "eco: no stronger $stem cell meets the slew limit behind $name"
+    replace_cell $cell $master
+    puts "eco: no stronger $stem cell meets the slew limit behind $name"
+    set swaps_suffice 0
+    continue
   }
   lappend resizes [list $name $master $chosen]
   puts "eco: $name $master -> $chosen"
 }
-set handle [open $build_dir/5_eco.resize w]
-foreach resize $resizes {
-  puts $handle $resize
-}
-close $handle
 if {[llength $resizes]} {
   report_stage 5_eco_resized
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup_slack < 0 || $hold_slack < 0} {
-    error [format "eco: setup %.1f ps, hold %.1f ps after the driver swaps" $setup_slack $hold_slack]
+}
+
+# The make rule swaps the drivers listed here in a session of its own; the
+# repair round below lists none, since it routes every net again.
+set swaps_only [expr {[llength $resizes] && $swaps_suffice && $setup_slack >= 0 && $hold_slack >= 0}]
+set handle [open $build_dir/5_eco.resize w]
+if {$swaps_only} {
+  foreach resize $resizes {
+    puts $handle $resize
   }
+}
+close $handle
+if {$swaps_only} {
   puts "eco: [llength $resizes] drivers to swap"
   exit
 }
 
 # Extraction drops the router's patches from the session, so an unchanged
 # database is copied rather than written again.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {![llength $drivers] && $setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco: nothing to repair"
   file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
   exit
 }
 if {!$eco_repair} {
-  puts [format "eco: setup %.1f ps, hold %.1f ps left unrepaired, since the repair round is off" $setup_slack $hold_slack]
-  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
-  exit
+  error [format "eco: setup %.1f ps, hold %.1f ps and %d slew drivers left, and the repair round is off" \
+    $setup_slack $hold_slack [llength $drivers]]
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair round on the extracted wires
 # ----------------------------------------------------------------------------
 
-# Each instance's place and cell, and each net's pins, before the round
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+# Slew, setup and hold are repaired on the extracted wires of every net
+# that the round leaves unchanged. Every signal wire is then dropped and
+# every net routed again, globally and in detail, as the main flow routes
+# them: an incremental global route in this session re-routed the whole
+# block, and the detailed router then met 700,000 markers.
+set started [clock seconds]
+proc elapsed {} {
+  global started
+  return [format "%.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set net_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_before [$net getName] [net_pins $net]
-  }
-}
-
 remove_fillers
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+report_stage 5_eco_repaired
+puts "eco: repaired on the extracted wires after [elapsed]"
 
 # Only new and resized cells move.
 foreach inst [$block getInsts] {
@@ -180,6 +192,30 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement -verbose
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  $net clearGuides
+}
+puts "eco: $unrouted nets lose their wires after [elapsed]"
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
+pin_access
+global_route -congestion_report_file $report_dir/5_eco_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_eco_grt
+puts "eco: global route done after [elapsed]"
+
 # Every flavour's fill, since the rows beside the wrapper's RVT clock gates
 # need RVT fill.
 set fill_masters {}
@@ -192,39 +228,10 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# The router keeps old wires, so every net whose pins changed or moved is
-# routed again from nothing.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set changed [expr {![dict exists $net_before [$net getName]] || [dict get $net_before [$net getName]] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-      if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $state} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets to route again"
-
-# In a session that did not route globally, the router counts the detailed
-# wires against its capacity and reports congestion for the whole block.
-# The few changed nets are routed in spite of it, and the detailed router
-# then finds their tracks.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco_congestion.rpt
 detailed_route \
   -output_drc $report_dir/5_eco_drc.rpt \
   -verbose 1
+puts "eco: detailed route done after [elapsed]"
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }

@@ -60,10 +60,14 @@ set route_adjustment_m2 0.40
 set route_hold_margin   15
 set eco_hold_margin     6
 
-# The routed repair round stays off: in a fresh session its incremental
-# global route re-routed the whole block and the detailed router then met
-# 700,000 markers.
-set eco_repair          0
+# The routed repair round (eco.tcl) repairs slew, setup and hold on the
+# extracted wires and then routes every net again from a fresh global
+# route: its earlier form, with an incremental global route, re-routed the
+# whole block in a fresh session and the detailed router then met 700,000
+# markers. Its slew and setup margins allow for the new route.
+set eco_repair          1
+set eco_slew_margin     10
+set eco_setup_margin    10
 set rcx_rules           $kit_dir/rcx_patterns.rules
 set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                          DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -45,24 +45,14 @@ estimate_parasitics -global_routing
 report_stage 5_grt_before_repair
 
 # Some scan hops between clock branches are long, and the extracted slew
-# came out up to 3% over the estimate, so the repair keeps a margin. On the
-# repaired RTL (run 28) the slot table's decoded slot select net4077 (53
-# loads over 40 um) read 263 ps of slew at its far pins on this estimate
-# and 360 ps extracted after the route, against the limit of 320, and
-# setup fell from -3.2 ps here to -32.6 ps on the paths through it. The
-# repair therefore keeps a quarter of the slew limit free and repairs setup
-# to a margin on the estimate. A fanout limit of 24, tried first, put 3,350
-# buffers into 482 nets and took setup to -848 ps before timing repair, so
-# none is set.
-set route_slew_margin  25
-set route_setup_margin 25
-repair_design -slew_margin $route_slew_margin -cap_margin 10
+# came out up to 3% over the estimate, so the repair keeps a margin.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -38,6 +38,9 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 25   are_top    f642903     uncommitted  route     n/a        n/a      n/a      950    n/a          17_top_eco5_held_route.rst
 26   are_top    f642903     b39fdbf      eco sess. 12.7       0        -9.4     14,435 100,314      17_top_eco5_held_route.rst
 27   are_top    f642903     06b00d3      route     n/a        n/a      n/a      39,342 n/a          17_top_eco5_held_route.rst
+28   are_port   10e9ed0     fca05b7      route     -32.6      -374.7   6.9      0      8,172        19_relayout.rst
+29   are_top    10e9ed0     fca05b7      global rt -58.6      -111.0   -17.0    n/a    n/a          19_relayout.rst
+30   are_port   10e9ed0     3f760ed      global rt -26.0      -317.7   14.8     n/a    8,184        19_relayout.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -140,8 +143,20 @@ counts the router's markers after iteration 2, and it was stopped in
 iteration 3.
 
 The RTL repairs after run 27, with their tests before and after, are in
-``18_rtl_repairs.rst``; they are simulation and model runs, and no layout
-run carries them yet.
+``18_rtl_repairs.rst``; they are simulation and model runs.
+
+Runs 28 to 30 lay the repaired RTL out again from synthesis
+(``19_relayout.rst``). Run 28 is the partition's main flow to its route;
+its row gives the extracted slack after the route (setup at SS, hold at
+the worse corner, mode func), and its DRC column the router's markers
+after its last iteration; its repair stage stopped, so it has no final
+database. Run 29 is the top through global route and its repair, on
+timing views written from run 28's global-route database in a scratch
+folder, to try the top's stages on the repaired RTL; no later stage reads
+it. Run 30 is the partition again from run 28's clock tree with wider
+global-route repair margins, dropped after its global route; its row
+gives the global route's slack after repair. Run 31 is the routed repair
+round on run 28's route, with every net routed again.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

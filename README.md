@@ -10,11 +10,15 @@ top (`are_top`) that holds the crossbar, the collective sequencer, the APB3
 registers, the local stream endpoint and the TAP with memory BIST.
 
 **Status: not signed off.** The RTL at the head of the repository carries
-four repairs made after the last layout runs, listed below, and no layout
-carries them yet: the repaired RTL passes the testbench, coverage and
-mutants at both levels and the protocol models, and its layout is a new run
-of both levels (`make signoff`). Every layout figure in the table below is
-of RTL `f642903`. On that RTL the partition (`are_port`) is signed off: its
+four repairs made after the last complete layout runs, listed below. The
+repaired RTL passes the testbench, coverage and mutants at both levels and
+the protocol models, and its layout is under way from synthesis (runs 28
+to 31, `runs/19_relayout.rst`): the partition's main flow ran to its route
+(run 28), and its routed repair round, which now repairs on the extracted
+wires and routes every net again, runs on that route (run 31); the top's
+stages were tried through global route on timing views of the partition's
+global route (run 29). No layout of the repaired RTL has reached sign-off
+yet, so every layout figure in the table below is of RTL `f642903`. On that RTL the partition (`are_port`) is signed off: its
 whole run on the routed database of run 10 gave SIGNOFF PASS, again under
 the current lock. The top (`are_top`) was routed to GDS with four repair
 rounds; its best routed database is run 23's (`runs/16_top_eco4_route.rst`),
@@ -62,7 +66,7 @@ between the rows.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout figures are of RTL `f642903`; the repaired RTL is not laid out yet.
+Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout figures are of RTL `f642903`; the repaired RTL's layout is under way (runs 28 to 31) and has no sign-off figure yet.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -113,7 +117,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make eco5-are_top` | the fifth repair round on the fourth round's route and its extracted wires (`eco5.tcl`, SS and FF loaded, small margins): a leaf buffer beside each register clock pin over 65 ps at SS, slew, setup and hold repair, the `xp` partition's clock feed given guides straight up M7, and the changed nets and their neighbours routed with every other wire held as special wiring (`eco_route_held.py`), in two passes that stop at their eighth iteration, the first also freeing the held nets whose M2 or M3 wires cross the round's own cells, the second freeing every held net that the first's markers name and routing them on the edit session's guides; the final stage reads it with `ARE_TOP_FINAL_SOURCE=5_eco5b` (by default it reads the fourth round's route) |
 | `make ir-reports` | static drop of both final databases at 1.25 times peak per rail, with worst locations, drop maps and the straps' track shares, into `build/ir-reports/` (reads `build/peak/peak_ratio.txt`, or `PEAK_RATIO=`) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC by mode of both levels, with the IR reports, into `build/handoff/`, indexed in `MANIFEST.txt` |
-| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's detailed routes take about two and a half hours (run 16) and three and a half (the third round's, run 21, and the fourth round's, run 23, 202.8 min) at 12 threads, and the top's open items make the run fail; `make bands-are_top` gives the routed band use |
+| `make signoff` | rebuilds both levels, runs `signoff` whole on each and the project's own checks (four-state reset, SLVT share, scan shift, MBIST on the flat netlist, flat timing, the workload's busy fractions and peak-to-workload ratio, IR drop at 1.25 times peak power and the IR reports, and the stand-in for the register files' M4.W.3 markers); the top's main route and the routes of its first three repair rounds stop after their first iteration, since the third and fourth rounds route every net again (27 to 30 minutes each at 12 threads in runs 16, 17, 21 and 23), and the fourth round's route runs to its end (202.8 min in run 23); the partition's main route took 119 minutes at 6 threads (run 28); the top's open items make the run fail; `make bands-are_top` gives the routed band use |
 | `make model` | the Murphi models of the slot protocol and the pipeline, ten variants (outside CI; each verifier's C takes about 11 minutes to compile here, and each runs in under a minute) |
 | `tests/unit/run.sh`, `tests/port/run.sh` | unit benches of the lanes, BIST and `STATUS` (`tests/unit/run.sh status` runs only the last), and the partition's development bench |
 

@@ -107,7 +107,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it) |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it), and 2,202 s at commit 7ae4274 with the partition's route beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |

@@ -102,4 +102,35 @@ database in a scratch folder took setup from -32.6 to +7.8 ps and left
 hold at +6.9 ps, on the extracted wires with the new nets unextracted;
 the make rule then ran the round on run 28's databases (restored from
 copies, their stamps brought up to date with the content of the flow
-files).
+files). In the make rule's session (12 threads) the edit read setup
++7.8 ps and hold +6.9 ps again; the global route of every net read
+-3.8 ps and +4.0 ps on its estimate, and the detailed route came to no
+marker at its sixth iteration (18,137, 2,737, 1,854, then 1, 1, 0) after
+79.2 minutes. The final stage counts 96,961 instances with fill, and the
+views of the three corners were written from it.
+
+``signoff run signoff/are_port.toml --only timing`` on run 31's final
+database (``build/signoff/are_port.timing``):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst u_xbar_port.g_entry[0].stored_flit[41]$_DFF_P_/SI
+                0.3378 ns (at most 0.32), _41752_/B2 0.3306 ns (at most 0.32)
+           fail slew/shift/SS: the same 7 pins
+   PASS  corners      11 of 11 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.03517 ns (at least 0), u_add_path.g_lanes4.second$_SDFF_PN0_/QN
+                to u_add_path.g_lanes4.g_lane[0].u_add.align_small[8]$_DFFE_PP_/D;
+                28 of 18022 endpoints miss, by 0.5338 ns in all
+
+Hold is met at both corners in both modes. The route of every net moved
+the misses rather than removing them: the worst setup path now runs
+through ``place4432``, a BUFx6f with 69 loads and 58.9 fF, in the adder
+lanes, where run 28's ran through the slot table's 53-load select. Both
+are nets of many loads whose far pins come out slower once routed than
+the repair's estimate said. The partition is not signed off on the
+repaired RTL; the top's stages on its views were started (placement:
+68,395 instances, setup +2.0 ps) and stopped with the session, and run
+again on the partition's next views.

@@ -41,6 +41,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 28   are_port   10e9ed0     fca05b7      route     -32.6      -374.7   6.9      0      8,172        19_relayout.rst
 29   are_top    10e9ed0     fca05b7      global rt -58.6      -111.0   -17.0    n/a    n/a          19_relayout.rst
 30   are_port   10e9ed0     3f760ed      global rt -26.0      -317.7   14.8     n/a    8,184        19_relayout.rst
+31   are_port   10e9ed0     a1f4a44      signoff   -35.2      -533.8   met      0      n/a          19_relayout.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -156,7 +157,10 @@ folder, to try the top's stages on the repaired RTL; no later stage reads
 it. Run 30 is the partition again from run 28's clock tree with wider
 global-route repair margins, dropped after its global route; its row
 gives the global route's slack after repair. Run 31 is the routed repair
-round on run 28's route, with every net routed again.
+round on run 28's route, with every net routed again; its slack is
+sign-off's (``--only timing``, setup at SS, mode func), its hold column
+says that hold is met at both corners in both modes, and its DRC column
+counts the router's markers after its last iteration.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

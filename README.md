@@ -13,12 +13,15 @@ registers, the local stream endpoint and the TAP with memory BIST.
 four repairs made after the last complete layout runs, listed below. The
 repaired RTL passes the testbench, coverage and mutants at both levels and
 the protocol models, and its layout is under way from synthesis (runs 28
-to 31, `runs/19_relayout.rst`): the partition's main flow ran to its route
-(run 28), and its routed repair round, which now repairs on the extracted
-wires and routes every net again, runs on that route (run 31); the top's
-stages were tried through global route on timing views of the partition's
-global route (run 29). No layout of the repaired RTL has reached sign-off
-yet, so every layout figure in the table below is of RTL `f642903`. On that RTL the partition (`are_port`) is signed off: its
+to 31, `runs/19_relayout.rst`). The partition's main flow ran to its route
+(run 28, setup -32.6 ps extracted), and its routed repair round, which now
+repairs on the extracted wires and routes every net again, ran on that
+route to a clean route and final views (run 31); sign-off's timing checks
+on it still fail setup by 35.2 ps on 28 endpoints and slew on 7 pins, with
+hold met. The top's stages were tried through global route on timing views
+of the partition's global route (run 29). No layout of the repaired RTL is
+signed off yet, so every layout figure in the table below is of RTL
+`f642903`. On that RTL the partition (`are_port`) is signed off: its
 whole run on the routed database of run 10 gave SIGNOFF PASS, again under
 the current lock. The top (`are_top`) was routed to GDS with four repair
 rounds; its best routed database is run 23's (`runs/16_top_eco4_route.rst`),

@@ -51,7 +51,7 @@ define run_openroad
 	$(ARE_PORT_ENV) $(3) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	  $(2) > $(ARE_PORT_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(ARE_PORT_BUILD)/logs/$(1).log; exit 1; }
-	@grep -E '^(floorplan|scan|place|placed|stitch|restitch|route|eco|final|ir|[0-9]_[a-zA-Z0-9_]+):|^Worstcase IR' \
+	@grep -E '^(floorplan|scan|place|placed|stitch|restitch|route|eco|eco_size|extract|final|ir|[0-9]_[a-zA-Z0-9_]+):|^Worstcase IR' \
 	  $(ARE_PORT_BUILD)/logs/$(1).log || true
 endef
 
@@ -147,38 +147,40 @@ eco-resize-are_port:
 	echo "eco: the router still stops after three rounds"; exit 1
 
 # ----------------------------------------------------------------------------
-# Second repair round, with the route kept
+# Second routed repair round and size-up round
 # ----------------------------------------------------------------------------
 
-# The first round's extracted wires, from a session of their own
-$(ARE_PORT_BUILD)/5_eco.spef: $(ARE_PORT_BUILD)/5_eco.odb flow/are_port/extract.tcl
-	$(call run_openroad,5_eco_extract,flow/are_port/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
-
-$(ARE_PORT_BUILD)/5_eco2.stamp: $(ARE_PORT_BUILD)/5_eco.odb $(ARE_PORT_BUILD)/5_eco.spef $(ARE_PORT_SDC) \
-    $(ARE_PORT_COMMON) flow/are_port/eco2.tcl flow/are_port/eco2_route.tcl FORCE
+# The second round is the first's script on the first's database: repair
+# on its extracted wires, then every net routed again from a fresh global
+# route. Its driver-swap path (5_eco2.resize) has no rule of its own.
+$(ARE_PORT_BUILD)/5_eco2.stamp: $(ARE_PORT_BUILD)/5_eco.odb $(ARE_PORT_SDC) $(ARE_PORT_COMMON) \
+    flow/are_port/eco.tcl FORCE
 	$(call write_stamp,eco2)
 
-# The edit and the route run in sessions of their own. When the router
-# stops at a pin without access point (DRT-1231), the route runs again
-# with that pin's net unrouted as well.
-ECO2_LOG := $(ARE_PORT_BUILD)/logs/5_eco2_route.log
 $(ARE_PORT_BUILD)/5_eco2.odb: $(ARE_PORT_BUILD)/5_eco2.stamp
-	$(call run_openroad,5_eco2_edit,flow/are_port/eco2.tcl)
-	@rm -f $(ARE_PORT_BUILD)/5_eco2.reroute
-	@for round in 1 2 3; do \
-	  echo "eco2: route, attempt $$round"; \
-	  $(ARE_PORT_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/are_port/eco2_route.tcl \
-	    > $(ECO2_LOG).$$round 2>&1 && { cp $(ECO2_LOG).$$round $(ECO2_LOG); grep -a '^eco2:' $(ECO2_LOG); exit 0; }; \
-	  grep -ao 'DRT-1231\] Pin [^ ]* does not' $(ECO2_LOG).$$round | awk '{print $$3}' > $(ECO2_LOG).pins; \
-	  if [ ! -s $(ECO2_LOG).pins ]; then tail -30 $(ECO2_LOG).$$round; exit 1; fi; \
-	  cat $(ECO2_LOG).pins >> $(ARE_PORT_BUILD)/5_eco2.reroute; \
-	done; \
-	echo "eco2: the router still stops after three attempts"; exit 1
+	$(call run_openroad,5_eco2,flow/are_port/eco.tcl,ECO_IN=5_eco ECO_OUT=5_eco2)
+	@if [ -s $(ARE_PORT_BUILD)/5_eco2.resize ]; then echo "eco2: driver swaps alone are not routed here"; exit 1; fi
+	@touch $@
 
+# The second round's extracted wires, from a session of their own
+$(ARE_PORT_BUILD)/5_eco2.spef: $(ARE_PORT_BUILD)/5_eco2.odb flow/are_port/extract.tcl
+	$(call run_openroad,5_eco2_extract,flow/are_port/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+# Size-up round: the edit and the route of the resized cells' nets, with
+# every other wire kept, in sessions of their own.
+$(ARE_PORT_BUILD)/5_eco3.stamp: $(ARE_PORT_BUILD)/5_eco2.odb $(ARE_PORT_BUILD)/5_eco2.spef $(ARE_PORT_SDC) \
+    $(ARE_PORT_COMMON) flow/are_port/eco_size.tcl flow/are_port/eco_size_route.tcl FORCE
+	$(call write_stamp,eco3)
+
+$(ARE_PORT_BUILD)/5_eco3.odb: $(ARE_PORT_BUILD)/5_eco3.stamp
+	$(call run_openroad,5_eco3_edit,flow/are_port/eco_size.tcl)
+	$(call run_openroad,5_eco3_route,flow/are_port/eco_size_route.tcl)
+
+.PHONY: eco2-are_port eco3-are_port
 eco2-are_port: $(ARE_PORT_BUILD)/5_eco2.odb
-.PHONY: eco2-are_port
+eco3-are_port: $(ARE_PORT_BUILD)/5_eco3.odb
 
-$(ARE_PORT_BUILD)/6_final.stamp: $(ARE_PORT_BUILD)/5_eco2.odb $(ARE_PORT_COMMON) flow/common/scan_trace.tcl \
+$(ARE_PORT_BUILD)/6_final.stamp: $(ARE_PORT_BUILD)/5_eco3.odb $(ARE_PORT_COMMON) flow/common/scan_trace.tcl \
     flow/are_port/final.tcl FORCE
 	$(call write_stamp,final)
 

@@ -6,7 +6,11 @@ set flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/are_port/setup.tcl
 
-read_db $build_dir/5_route.odb
+# The first round reads the main route (5_route) and writes 5_eco; the
+# second reads the first's database and writes 5_eco2 (ECO_IN, ECO_OUT).
+set eco_in  [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco"}]
+read_db $build_dir/$eco_in.odb
 read_sdc $sdc_file
 load_parasitics
 apply_dont_use
@@ -24,11 +28,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_route.spef
+write_spef $build_dir/$eco_in.spef
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$eco_in.spef
 }
-report_stage 5_route
+report_stage $eco_in
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -125,7 +129,7 @@ foreach name $drivers {
   puts "eco: $name $master -> $chosen"
 }
 if {[llength $resizes]} {
-  report_stage 5_eco_resized
+  report_stage ${eco_out}_resized
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
@@ -133,7 +137,7 @@ if {[llength $resizes]} {
 # The make rule swaps the drivers listed here in a session of its own; the
 # repair round below lists none, since it routes every net again.
 set swaps_only [expr {[llength $resizes] && $swaps_suffice && $setup_slack >= 0 && $hold_slack >= 0}]
-set handle [open $build_dir/5_eco.resize w]
+set handle [open $build_dir/$eco_out.resize w]
 if {$swaps_only} {
   foreach resize $resizes {
     puts $handle $resize
@@ -149,7 +153,7 @@ if {$swaps_only} {
 # database is copied rather than written again.
 if {![llength $drivers] && $setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco: nothing to repair"
-  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+  file copy -force $build_dir/$eco_in.odb $build_dir/$eco_out.odb
   exit
 }
 if {!$eco_repair} {
@@ -175,7 +179,7 @@ remove_fillers
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-report_stage 5_eco_repaired
+report_stage ${eco_out}_repaired
 puts "eco: repaired on the extracted wires after [elapsed]"
 
 # Only new and resized cells move.
@@ -211,9 +215,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
 pin_access
-global_route -congestion_report_file $report_dir/5_eco_congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/${eco_out}_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage 5_eco_grt
+report_stage ${eco_out}_grt
 puts "eco: global route done after [elapsed]"
 
 # Every flavour's fill, since the rows beside the wrapper's RVT clock gates
@@ -229,11 +233,11 @@ global_connect
 check_placement -verbose
 
 detailed_route \
-  -output_drc $report_dir/5_eco_drc.rpt \
+  -output_drc $report_dir/${eco_out}_drc.rpt \
   -verbose 1
 puts "eco: detailed route done after [elapsed]"
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_out.odb

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/are_port/setup.tcl
 
-read_db $build_dir/5_eco2.odb
+read_db $build_dir/5_eco3.odb
 
 # Fill went in before detailed routing. Every supply pin is joined once
 # more for the cells of the last repair.

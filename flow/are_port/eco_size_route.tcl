@@ -1,0 +1,37 @@
+# ============================================================================
+# eco_size_route.tcl  Size-up round on the routed partition: the route
+# ============================================================================
+
+# The router routes every net that has guides and keeps the wires of every
+# net that has none, so each net that kept its wires gives its guides up.
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/are_port/setup.tcl
+
+read_db $build_dir/5_eco3_edit.odb
+set block [ord::get_db_block]
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {![llength [$net getGuides]]} {
+      error "eco_size: [$net getName] has neither wires nor guides"
+    }
+    incr to_route
+  }
+}
+puts "eco_size: $to_route nets to route"
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set started [clock seconds]
+detailed_route \
+  -output_drc $report_dir/5_eco3_drc.rpt \
+  -verbose 1
+puts [format "eco_size: detailed route done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+if {![design_is_routed]} {
+  error "eco_size: nets are left unrouted"
+}
+write_db $build_dir/5_eco3.odb

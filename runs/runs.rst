@@ -42,6 +42,9 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 29   are_top    10e9ed0     fca05b7      global rt -58.6      -111.0   -17.0    n/a    n/a          19_relayout.rst
 30   are_port   10e9ed0     3f760ed      global rt -26.0      -317.7   14.8     n/a    8,184        19_relayout.rst
 31   are_port   10e9ed0     a1f4a44      signoff   -35.2      -533.8   met      0      n/a          19_relayout.rst
+32   are_port   10e9ed0     3649ad8      route     -5.4       -8.3     6.1      0      8,173        20_port_rounds.rst
+33   are_port   10e9ed0     0ee1fc4      route     n/a        n/a      n/a      51     8,173        20_port_rounds.rst
+34   are_port   10e9ed0     383337d      eco sess. 5.5        0        6.1      148    8,173        20_port_rounds.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -160,7 +163,12 @@ gives the global route's slack after repair. Run 31 is the routed repair
 round on run 28's route, with every net routed again; its slack is
 sign-off's (``--only timing``, setup at SS, mode func), its hold column
 says that hold is met at both corners in both modes, and its DRC column
-counts the router's markers after its last iteration.
+counts the router's markers after its last iteration. Runs 32 to 34
+(``20_port_rounds.rst``) are further rounds on run 31's route: run 32's
+row gives the extracted slack after its route of every net, with hold at
+the worse of SS and FF; run 33's DRC column the router's markers when it
+was stopped; run 34's row the edit session on extracted wires, and its
+DRC column the markers after the first iteration of its route.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -1,0 +1,74 @@
+==========================================================================
+Runs 32 to 34: further repair rounds on the partition's route
+==========================================================================
+
+Run 31 (``19_relayout.rst``) left the partition's route at setup
+-35.2 ps at SS on 28 endpoints and slew over the limit on 7 pins. Runs 32
+to 34 are repair rounds on that route. Figures are from the stage logs and
+reports of ``build/are_port`` and of a scratch folder, and from scratch
+timing sessions that extract the database and read the SPEF at SS and FF
+in mode func; the flow's extracted figure for run 31 (-35.2 ps, TNS
+-533.8 ps) equals sign-off's.
+
+Run 32, the routed repair round again
+=====================================
+
+``flow/are_port/eco.tcl`` (commit ``3649ad8``, 8 threads, in a scratch
+folder) on run 31's database: repair on the extracted wires, then every
+signal wire dropped and every net routed again from a fresh global route.
+
+.. code-block:: text
+
+   extracted, before the round     setup -35.2 ps (TNS -533.8 ps), hold +5.2 ps
+   edit, on the extracted wires    setup +10.3 ps, hold +6.7 ps
+   global route of every net       setup  -8.4 ps (TNS -40.7 ps), hold +11.9 ps
+   detailed route                  markers 18,966, 2,786, 1,900, 105, 6, 3, 3, 0; 118.4 min
+   extracted, after the round      setup  -5.4 ps (TNS -8.3 ps, 2 endpoints), hold +6.1 ps,
+                                   no pin over its slew limit
+
+Both misses end at ``u_slot_table.state[108][2]`` and ``state[110][2]``,
+from ``link_slot[0]`` through a BUFx24 of the slot table's decode
+(``place3210``) and the AO33x2 at its far end (136.7 ps). The route of
+every net again moved slack by tens of ps on nets of many loads, this time
+to within 5.4 ps. The make rule ``5_eco2`` (commit ``383337d``) runs
+the same script on the first round's database; its database in the build
+folder is this run's, not a run of that rule.
+
+Run 33, a repair round that keeps the route
+===========================================
+
+``flow/are_port/eco2.tcl`` and ``eco2_route.tcl`` (commit ``0ee1fc4``,
+6 threads) on run 31's database: the same repairs on the extracted wires
+(setup +10.3 ps, hold +6.7 ps, with 9 slew buffers, 4 setup buffers,
+1 resize and 2 hold buffers), guides for the 17 changed nets from an
+incremental global route among every other net's guides, and a detailed
+route of those nets and of 417 nets beside changed cells, with every other
+wire kept. The router's markers by iteration: 3,111, 184, 137, 59, 55,
+55, 51, 51, the last ones metal spacing on M1 and M2; iterations 0 and 1
+took 27 and 20 minutes, and the run was stopped in its ninth iteration
+after 2.5 hours. This round is off the final stage's path.
+
+Run 34, a size-up round with the route kept
+===========================================
+
+``flow/are_port/eco_size.tcl`` and ``eco_size_route.tcl`` (commit ``383337d``) on run 32's
+database and its extracted wires: setup repair by stronger cells only (no
+buffer, no pin swap, no new cell), with an 8 ps margin. Five cells were
+resized (a NAND2, two buffers, an AO21 and the AND2 ahead of
+``place3210``), 23 fill cells made way, and setup read +5.5 ps, hold
++6.1 ps, on the extracted wires with the 14 changed nets estimated from
+placement. The make rule's edit session gave the same five resizes and
+figures as the scratch session. The route of the 14 nets with every
+other wire kept (8 threads, scratch folder) read 148 markers after its
+first iteration (17.3 minutes), 50 of them metal spacing on M2 and 4 on
+M1, as in run 33; the session ended before the route did, so this round
+has no routed database, no extracted figure and no sign-off run.
+
+Noticed
+=======
+
+Both routes that keep wires (runs 33 and 34) meet the same set of some 50
+M1 and M2 spacing markers that the route of every net on the same
+databases never shows, however few nets change (14 in run 34). The
+markers' places have not been read yet; they are the first thing to read
+before another round that keeps wires.

@@ -13,13 +13,19 @@ registers, the local stream endpoint and the TAP with memory BIST.
 four repairs made after the last complete layout runs, listed below. The
 repaired RTL passes the testbench, coverage and mutants at both levels and
 the protocol models, and its layout is under way from synthesis (runs 28
-to 31, `runs/19_relayout.rst`). The partition's main flow ran to its route
-(run 28, setup -32.6 ps extracted), and its routed repair round, which now
-repairs on the extracted wires and routes every net again, ran on that
-route to a clean route and final views (run 31); sign-off's timing checks
-on it still fail setup by 35.2 ps on 28 endpoints and slew on 7 pins, with
-hold met. The top's stages were tried through global route on timing views
-of the partition's global route (run 29). No layout of the repaired RTL is
+to 34, `runs/19_relayout.rst` and `runs/20_port_rounds.rst`). The
+partition's main flow ran to its route (run 28, setup -32.6 ps
+extracted); its routed repair round, which repairs on the extracted wires
+and routes every net again, gave a clean route whose sign-off timing
+checks failed setup by 35.2 ps on 28 endpoints and slew on 7 pins (run
+31), and the same round once more on that route gave a clean route at
+setup -5.4 ps extracted on 2 endpoints, hold +6.1 ps and no slew pin over
+(run 32). A size-up round on it (`make eco3-are_port`, run 34) reads
++5.5 ps on the extracted wires; its route of the 14 changed nets with
+every other wire kept met about 50 spacing markers on M1 and M2, as an
+earlier round that kept wires did (run 33), and has not finished. The
+top's stages were tried through global route on timing views of the
+partition's global route (run 29). No layout of the repaired RTL is
 signed off yet, so every layout figure in the table below is of RTL
 `f642903`. On that RTL the partition (`are_port`) is signed off: its
 whole run on the routed database of run 10 gave SIGNOFF PASS, again under
@@ -69,7 +75,7 @@ between the rows.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout figures are of RTL `f642903`; the repaired RTL's layout is under way (runs 28 to 31) and has no sign-off figure yet.
+Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout figures are of RTL `f642903`; the repaired RTL's layout is under way (runs 28 to 34) and has no sign-off figure yet.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|

@@ -61,14 +61,21 @@ placement. The make rule's edit session gave the same five resizes and
 figures as the scratch session. The route of the 14 nets with every
 other wire kept (8 threads, scratch folder) read 148 markers after its
 first iteration (17.3 minutes), 50 of them metal spacing on M2 and 4 on
-M1, as in run 33; the session ended before the route did, so this round
-has no routed database, no extracted figure and no sign-off run.
+M1, and 53 after its second, third and fourth; the session ended before
+the route did, so this round has no routed database, no extracted figure
+and no sign-off run.
 
 Noticed
 =======
 
-Both routes that keep wires (runs 33 and 34) meet the same set of some 50
-M1 and M2 spacing markers that the route of every net on the same
-databases never shows, however few nets change (14 in run 34). The
-markers' places have not been read yet; they are the first thing to read
-before another round that keeps wires.
+Both routes that keep wires (runs 33 and 34) meet about the same number of
+M1 and M2 spacing markers that the route of every net never shows. A probe
+in a scratch session routed run 32's clean database again with every wire
+kept and one two-pin net (``_01795_``) unrouted: its first iteration
+(24.0 minutes, 6 threads) read 53 markers, 4 metal spacing on M1 and 49 on
+M2, the count at which run 34's route stands. That points to a route that
+keeps the wires of a database read back, rather than to the round's
+edits. Their places were not read (the probe's marker file was
+not written before the stop). A round that keeps the route needs them
+read and cleared first; the other way is the size-up edit followed by a
+detailed route of every net on the kept guides, with every wire dropped.

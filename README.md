@@ -22,8 +22,10 @@ checks failed setup by 35.2 ps on 28 endpoints and slew on 7 pins (run
 setup -5.4 ps extracted on 2 endpoints, hold +6.1 ps and no slew pin over
 (run 32). A size-up round on it (`make eco3-are_port`, run 34) reads
 +5.5 ps on the extracted wires; its route of the 14 changed nets with
-every other wire kept met about 50 spacing markers on M1 and M2, as an
-earlier round that kept wires did (run 33), and has not finished. The
+every other wire kept stands at 53 spacing markers on M1 and M2, as an
+earlier round that kept wires did (run 33), and has not finished; the
+same route of run 32's clean database with no cell changed reads
+53 markers, which points to routes that keep wires rather than to the edits. The
 top's stages were tried through global route on timing views of the
 partition's global route (run 29). No layout of the repaired RTL is
 signed off yet, so every layout figure in the table below is of RTL
@@ -116,7 +118,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it), and 2,202 s at commit 7ae4274 with the partition's route beside it |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it), and 2,202 s at commit 7ae4274 with the partition's route beside it, and 2,321 s at commit abf4a6e with two partition routes beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |

@@ -18,7 +18,9 @@ endif
 ifndef write_stamp
 define write_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new.$(MAKE_PID) \
+	@{ echo '$(1)'; for f in $(filter-out FORCE,$^); do \
+	    case $$f in *.spef) LC_ALL=C sed '/^\*DATE /d' $$f;; *) cat $$f;; esac; done; } \
+	  | sha256sum > $@.new.$(MAKE_PID) \
 	  && if cmp -s $@.new.$(MAKE_PID) $@; then rm $@.new.$(MAKE_PID); else mv $@.new.$(MAKE_PID) $@; fi
 endef
 FORCE:

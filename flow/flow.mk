@@ -23,10 +23,13 @@ endif
 
 # A stage's stamp holds the hash of its inputs' content and settings. It is
 # rewritten only when that hash changes, so a stage reruns after a real
-# change of an input and never after a mere touch.
+# change of an input and never after a mere touch. A SPEF's date line is
+# left out, since every extraction writes a new one.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new.$(MAKE_PID) \
+	@{ echo '$(1)'; for f in $(filter-out FORCE,$^); do \
+	    case $$f in *.spef) LC_ALL=C sed '/^\*DATE /d' $$f;; *) cat $$f;; esac; done; } \
+	  | sha256sum > $@.new.$(MAKE_PID) \
 	  && if cmp -s $@.new.$(MAKE_PID) $@; then rm $@.new.$(MAKE_PID); else mv $@.new.$(MAKE_PID) $@; fi
 endef
 
@@ -166,8 +169,8 @@ $(ARE_PORT_BUILD)/5_eco2.odb: $(ARE_PORT_BUILD)/5_eco2.stamp
 $(ARE_PORT_BUILD)/5_eco2.spef: $(ARE_PORT_BUILD)/5_eco2.odb flow/are_port/extract.tcl
 	$(call run_openroad,5_eco2_extract,flow/are_port/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
-# Size-up round: the edit and the route of the resized cells' nets, with
-# every other wire kept, in sessions of their own.
+# Size-up round: the edit, then every signal net routed again in detail on
+# the second round's guides, in sessions of their own.
 $(ARE_PORT_BUILD)/5_eco3.stamp: $(ARE_PORT_BUILD)/5_eco2.odb $(ARE_PORT_BUILD)/5_eco2.spef $(ARE_PORT_SDC) \
     $(ARE_PORT_COMMON) flow/are_port/eco_size.tcl flow/are_port/eco_size_route.tcl FORCE
 	$(call write_stamp,eco3)

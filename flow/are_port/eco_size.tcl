@@ -4,10 +4,9 @@
 
 # The last few setup misses after the second routed repair round are
 # mended by stronger cells alone, with no new cell and no pin swap, so
-# that only the nets of the resized cells are routed again and every
-# other wire stays (eco_size_route.tcl). Run 32's second round left
-# -5.4 ps on 2 endpoints; a full route of every net moves the far pins of
-# the long nets by tens of ps, where a route of a few short nets does not.
+# that the second round's global route still serves every net and the
+# detailed route (eco_size_route.tcl) follows the same guides. Run 32's
+# second round left -5.4 ps on 2 endpoints.
 
 set flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl

@@ -2,8 +2,11 @@
 # eco_size_route.tcl  Size-up round on the routed partition: the route
 # ============================================================================
 
-# The router routes every net that has guides and keeps the wires of every
-# net that has none, so each net that kept its wires gives its guides up.
+# Every signal net loses its wires and keeps the guides of the second
+# round's global route, and the detailed router routes them all again.
+# Routes that kept the other nets' wires (runs 33 and 34) stood at about
+# 50 M1 and M2 spacing markers that no iteration cleared, the same count
+# as a route of the unchanged database with one net unrouted.
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/are_port/setup.tcl
 
@@ -15,10 +18,11 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     if {![llength [$net getGuides]]} {
-      error "eco_size: [$net getName] has neither wires nor guides"
+      error "eco_size: [$net getName] has no guides"
     }
     incr to_route
   }

@@ -169,14 +169,19 @@ $(ARE_PORT_BUILD)/5_eco2.odb: $(ARE_PORT_BUILD)/5_eco2.stamp
 $(ARE_PORT_BUILD)/5_eco2.spef: $(ARE_PORT_BUILD)/5_eco2.odb flow/are_port/extract.tcl
 	$(call run_openroad,5_eco2_extract,flow/are_port/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
-# Size-up round: the edit, then every signal net routed again in detail on
-# the second round's guides, in sessions of their own.
+# Size-up round: the edit, supply stacks at the rails' dead ends
+# (grid_patch.py), then every signal net routed again in detail on the
+# second round's guides, in sessions of their own.
 $(ARE_PORT_BUILD)/5_eco3.stamp: $(ARE_PORT_BUILD)/5_eco2.odb $(ARE_PORT_BUILD)/5_eco2.spef $(ARE_PORT_SDC) \
-    $(ARE_PORT_COMMON) flow/are_port/eco_size.tcl flow/are_port/eco_size_route.tcl FORCE
+    $(ARE_PORT_COMMON) flow/are_port/eco_size.tcl flow/are_port/grid_patch.py flow/are_port/eco_size_route.tcl FORCE
 	$(call write_stamp,eco3)
 
 $(ARE_PORT_BUILD)/5_eco3.odb: $(ARE_PORT_BUILD)/5_eco3.stamp
 	$(call run_openroad,5_eco3_edit,flow/are_port/eco_size.tcl)
+	$(ARE_PORT_ENV) PATCH_IN=5_eco3_edit PATCH_OUT=5_eco3_pdn PATCH_WIRES=drop $(OPENROAD) -python -no_init -no_splash -exit \
+	  flow/are_port/grid_patch.py > $(ARE_PORT_BUILD)/logs/5_eco3_pdn.log 2>&1 \
+	  || { tail -30 $(ARE_PORT_BUILD)/logs/5_eco3_pdn.log; exit 1; }
+	@grep -a '^grid_patch:' $(ARE_PORT_BUILD)/logs/5_eco3_pdn.log
 	$(call run_openroad,5_eco3_route,flow/are_port/eco_size_route.tcl)
 
 .PHONY: eco2-are_port eco3-are_port

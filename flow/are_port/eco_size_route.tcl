@@ -3,14 +3,15 @@
 # ============================================================================
 
 # Every signal net loses its wires and keeps the guides of the second
-# round's global route, and the detailed router routes them all again.
+# round's global route, and the detailed router routes them all again,
+# around the supply stacks that grid_patch.py added.
 # Routes that kept the other nets' wires (runs 33 and 34) stood at about
 # 50 M1 and M2 spacing markers that no iteration cleared, the same count
 # as a route of the unchanged database with one net unrouted.
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/are_port/setup.tcl
 
-read_db $build_dir/5_eco3_edit.odb
+read_db $build_dir/5_eco3_pdn.odb
 set block [ord::get_db_block]
 set to_route 0
 foreach net [$block getNets] {

@@ -1,10 +1,10 @@
 ==========================================================================
-Runs 32 to 34: further repair rounds on the partition's route
+Runs 32 to 36: further repair rounds on the partition's route, sign-off
 ==========================================================================
 
 Run 31 (``19_relayout.rst``) left the partition's route at setup
 -35.2 ps at SS on 28 endpoints and slew over the limit on 7 pins. Runs 32
-to 34 are repair rounds on that route. Figures are from the stage logs and
+to 36 are repair rounds on that route and the partition's sign-off runs. Figures are from the stage logs and
 reports of ``build/are_port`` and of a scratch folder, and from scratch
 timing sessions that extract the database and read the SPEF at SS and FF
 in mode func; the flow's extracted figure for run 31 (-35.2 ps, TNS
@@ -65,6 +65,53 @@ M1, and 53 after its second, third and fourth; the session ended before
 the route did, so this round has no routed database, no extracted figure
 and no sign-off run.
 
+Run 35, the size-up round with every net routed again
+=====================================================
+
+Run 34's edit (``build/are_port/5_eco3_edit.odb``, the five resizes) with
+``eco_size_route.tcl`` as of commit ``4b19c2d``: every signal wire dropped,
+the guides of run 32's global route kept, and every net routed again in
+detail (12 threads). Then the final stage, the GDS and the three timing
+views by make (``make final-are_port views-are_port``), and the whole
+sign-off run (``make signoff-are_port``, 6 threads).
+
+.. code-block:: text
+
+   detailed route      markers 18,930, 2,738, 2,020, 81, 4, 3, 0; 55.5 min
+   final stage         96,970 instances with fill
+   sign-off, timing    setup +4.4 ps (func, SS), hold +10.5 ps (SS), +7.5 ps (FF),
+                       shift setup +5.64 ns; no slew, capacitance or clock item over
+   sign-off, whole     28 checks pass; ir fails:
+                         VDD 0.685% (4.31 mV at delaybuf_18_clk, 127.872 61.830)
+                         VSS 1.09%  (6.87 mV at delaybuf_10_clk,  95.364 58.860)
+                       against 0.6%; power 30.01 mW, 44,579 placed cells
+
+The drop is local. The spots over 3.0 mV are nine small clusters, each at
+a BUFx12f of the clock tree (the root buffer ``clkbuf_1_1__f_clk``, the
+delay buffers ``delaybuf_6`` to ``_20_clk`` and the macro clock delay
+cells) standing where the core grid's M5 stripes stop at a register
+file's 2 um halo: beside a macro, where the row's rail ends at the halo
+and the nearest stripe of that supply is 4 to 5 um away, and in the row
+just above a macro's halo, whose rail has no stripe over the macro's
+width (the stripes start at the next M6 strap, 0.4 um higher). The
+18 nm rail then carries those buffers' current for up to 10 um. Run 10's
+layout of the earlier RTL had no such buffer at those spots (0.568% and
+0.587%).
+
+Run 36, supply stacks at the rails' dead ends
+=============================================
+
+``flow/are_port/grid_patch.py`` (commit ``1d6499d``) runs between the
+size-up edit and its route: with every signal wire dropped, it puts the
+core grid's own stack (its block vias from M2 to M5 and the M3 pad) and an
+M5 stub to the nearest M6 strap of the same supply at each of the nine
+spots over 3.0 mV in run 35's IR check, at the nearest place where the
+stack, the stub and their clearance meet no cell shape or supply shape.
+On run 35's routed database, with the signal wires in place, only four
+of the nine found room (the M3 and M4 tracks above the register files are
+full); before the route all nine sit at or within 0.3 um of their spot.
+Every net is then routed again as in run 35.
+
 Noticed
 =======
 
@@ -77,5 +124,9 @@ M2, the count at which run 34's route stands. That points to a route that
 keeps the wires of a database read back, rather than to the round's
 edits. Their places were not read (the probe's marker file was
 not written before the stop). A round that keeps the route needs them
-read and cleared first; the other way is the size-up edit followed by a
-detailed route of every net on the kept guides, with every wire dropped.
+read and cleared first; run 35 took the other way, the size-up edit
+followed by a detailed route of every net on the kept guides, with every
+wire dropped. A check of run 32's clean database by the router's own
+checker (``drt::check_drc``, one thread) stopped with no error in its log
+and no marker file,
+so the places of those markers stay unread.

@@ -45,6 +45,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 32   are_port   10e9ed0     3649ad8      route     -5.4       -8.3     6.1      0      8,173        20_port_rounds.rst
 33   are_port   10e9ed0     0ee1fc4      route     n/a        n/a      n/a      51     8,173        20_port_rounds.rst
 34   are_port   10e9ed0     383337d      eco sess. 5.5        0        6.1      148    8,173        20_port_rounds.rst
+35   are_port   10e9ed0     4b19c2d      signoff   4.4        0        7.5      0      8,173        20_port_rounds.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -168,7 +169,11 @@ counts the router's markers after its last iteration. Runs 32 to 34
 row gives the extracted slack after its route of every net, with hold at
 the worse of SS and FF; run 33's DRC column the router's markers when it
 was stopped; run 34's row the edit session on extracted wires, and its
-DRC column the markers after the first iteration of its route.
+DRC column the markers after the first iteration of its route. Run 35 is
+run 34's edit with every net routed again on the kept guides, its final
+database and its whole sign-off run, which failed only ir; its slack is
+sign-off's (setup at SS, hold at FF, mode func) and its DRC column the
+router's markers after its last iteration.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

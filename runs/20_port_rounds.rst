@@ -110,7 +110,27 @@ stack, the stub and their clearance meet no cell shape or supply shape.
 On run 35's routed database, with the signal wires in place, only four
 of the nine found room (the M3 and M4 tracks above the register files are
 full); before the route all nine sit at or within 0.3 um of their spot.
-Every net is then routed again as in run 35.
+Every net is then routed again as in run 35, and the final stage, the
+GDS, the views and the whole sign-off run follow by make, with the stamp
+of the size-up round written by make from the committed rule and the
+edit's database of run 34 kept.
+
+.. code-block:: text
+
+   detailed route      markers 18,948, 2,790, 2,053, 76, 4, 4, 0; 67.5 min
+                       (12 threads, beside a clean-clone run of the landing checks)
+   sign-off, whole     SIGNOFF PASS, 29 checks (make signoff-are_port, 8 threads, 1,412 s)
+     slack             setup +4.4 ps (func, SS), hold +10.4 ps (SS), +7.2 ps (FF),
+                       shift setup +5.64 ns
+     ir                VDD 0.366% (2.31 mV at place4409, 72.144 27.810)
+                       VSS 0.559% (3.52 mV at delaybuf_7_clk, 95.364 57.780), against 0.6%
+     power             30.01 mW (register files 12.06 mW)
+     routing, drc, lvs pass; 44,579 placed cells, 96,970 instances with fill
+
+The worst VSS spot is now the rail one row below the patched one, beside
+the same register file, within 0.04 points of the limit; the patch
+covers only the spots of run 35, and a floorplan whose M5 stripes reach
+the rails beside and above each halo would need none.
 
 Noticed
 =======

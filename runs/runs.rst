@@ -46,6 +46,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 33   are_port   10e9ed0     0ee1fc4      route     n/a        n/a      n/a      51     8,173        20_port_rounds.rst
 34   are_port   10e9ed0     383337d      eco sess. 5.5        0        6.1      148    8,173        20_port_rounds.rst
 35   are_port   10e9ed0     4b19c2d      signoff   4.4        0        7.5      0      8,173        20_port_rounds.rst
+36   are_port   10e9ed0     1d6499d      signoff   4.4        0        7.2      0      8,173        20_port_rounds.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -173,7 +174,9 @@ DRC column the markers after the first iteration of its route. Run 35 is
 run 34's edit with every net routed again on the kept guides, its final
 database and its whole sign-off run, which failed only ir; its slack is
 sign-off's (setup at SS, hold at FF, mode func) and its DRC column the
-router's markers after its last iteration.
+router's markers after its last iteration. Run 36 is the same with supply stacks
+added at the rails' dead ends before the route; its whole sign-off run
+gave SIGNOFF PASS.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

@@ -10,28 +10,24 @@ top (`are_top`) that holds the crossbar, the collective sequencer, the APB3
 registers, the local stream endpoint and the TAP with memory BIST.
 
 **Status: not signed off.** The RTL at the head of the repository carries
-four repairs made after the last complete layout runs, listed below. The
+four repairs made after the last complete layout, listed below. The
 repaired RTL passes the testbench, coverage and mutants at both levels and
 the protocol models, and its layout is under way from synthesis (runs 28
-to 34, `runs/19_relayout.rst` and `runs/20_port_rounds.rst`). The
-partition's main flow ran to its route (run 28, setup -32.6 ps
-extracted); its routed repair round, which repairs on the extracted wires
-and routes every net again, gave a clean route whose sign-off timing
-checks failed setup by 35.2 ps on 28 endpoints and slew on 7 pins (run
-31), and the same round once more on that route gave a clean route at
-setup -5.4 ps extracted on 2 endpoints, hold +6.1 ps and no slew pin over
-(run 32). A size-up round on it (`make eco3-are_port`, run 34) reads
-+5.5 ps on the extracted wires; its route of the 14 changed nets with
-every other wire kept stands at 53 spacing markers on M1 and M2, as an
-earlier round that kept wires did (run 33), and has not finished; the
-same route of run 32's clean database with no cell changed reads
-53 markers, which points to routes that keep wires rather than to the edits. The
-top's stages were tried through global route on timing views of the
-partition's global route (run 29). No layout of the repaired RTL is
-signed off yet, so every layout figure in the table below is of RTL
-`f642903`. On that RTL the partition (`are_port`) is signed off: its
-whole run on the routed database of run 10 gave SIGNOFF PASS, again under
-the current lock. The top (`are_top`) was routed to GDS with four repair
+to 36, `runs/19_relayout.rst` and `runs/20_port_rounds.rst`). The
+partition (`are_port`) of the repaired RTL is signed off: its whole
+sign-off run on the routed database of run 36 gave SIGNOFF PASS (setup
++4.4 ps at SS, hold +7.2 ps at FF, IR drop 0.366% on VDD and 0.559% on
+VSS). It came there through its main flow (run 28), a routed repair round
+that routes every net again, run twice (runs 31 and 32), and a size-up
+round (`make eco3-are_port`: five cells resized on the extracted wires,
+supply stacks added where the clock tree's buffers stood at the dead ends
+of rails beside the register files, then every net routed again on the
+kept guides). The top (`are_top`) has not been laid out on the new
+partition's views; its stages were tried through global route on views of
+the partition's global route (run 29), and its flow from synthesis on the
+final views was started after run 36. So the partition's rows in the table
+below are of the repaired RTL (run 36), and the top's layout figures are of
+RTL `f642903`. On that RTL the top was routed to GDS with four repair
 rounds; its best routed database is run 23's (`runs/16_top_eco4_route.rst`),
 whose whole sign-off run passes placement (the taps), routing, LVS and IR,
 with shift-mode hold at SS met, and leaves setup -7.4 ps at SS on 4 stream
@@ -62,10 +58,11 @@ to `rtl/` since, each with its reason in its commit message.
 
 ![Routed port partition](runs/are_port_routed.png)
 
-The routed partition of run 10: four register-file macros across the
-middle, link logic toward the north (outer) edge and the crossbar port
-toward the south (inner) edge, with the M6 supply straps as pins along
-both long edges. The placed partition is in `runs/are_port_placed.png`.
+The routed partition of run 36 (the repaired RTL), signal wires over
+cells: four register-file macros across the middle, link logic toward the
+north (outer) edge and the crossbar port toward the south (inner) edge,
+with the M6 supply straps as pins along both long edges (`make
+route-image-are_port`, scaled to 1,000 pixels). The placed partition is in `runs/are_port_placed.png`.
 
 ![Routed top](runs/are_top_routed.png)
 
@@ -77,25 +74,25 @@ between the rows.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout figures are of RTL `f642903`; the repaired RTL's layout is under way (runs 28 to 34) and has no sign-off figure yet.
+Each figure names the commit and the run that gave it (`runs/runs.rst`). The partition's layout figures are of the repaired RTL (`10e9ed0`, run 36); the top's layout figures, and the figures that add both levels, are of RTL `f642903`, since the top has not yet been laid out on the repaired partition.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +0.6 ps (func, SS), hold +3.3 ps (FF), shift +5.66 ns | run 10 (signoff, whole run, SIGNOFF PASS); RTL f642903, flow f2aaf13 | met |
+| Core clock, partition | 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, extracted | setup +4.4 ps (func, SS), hold +7.2 ps (FF), shift +5.64 ns (RTL f642903, run 10: +0.6 ps, +3.3 ps) | run 36 (signoff, whole run, SIGNOFF PASS); RTL 10e9ed0, flow 1d6499d | met |
 | Core clock, top | the same | setup -7.4 ps (func, SS; 4 endpoints from `m_axis_tready`), output setup -27.1 ps (2 link outputs from the core reset synchronizer), hold -14.8 ps (FF; 89 endpoints in func, 124 in shift), shift hold at SS met (run 21: setup -78.5 ps, hold -5.9 ps on 8 endpoints; run 18: hold -41.4 ps at FF, shift hold -155.1 ps at SS) | run 23 (signoff, whole run); RTL f642903, flow d4db9f0 | open |
 | Clock pin slew, top | at most 60 ps at TT at every register | 63.9 ps on 2 of 14,697 registers (`spine_flit[231]` of source 2; run 21: 58.6 ps worst, run 17: 179.7 ps on 3 pins); the fifth round's edit puts a leaf buffer beside each (run 26), not yet routed clean | run 23 (signoff clocks) | open |
 | Slew and link port buffers, top | 320 ps at most; a buffer between every link port and the partition | slew over on 61 pins at SS, 17 at TT, 5 at FF (`u_xbar.entry_tag[280]/SI` 579.5 ps worst; run 21: 209 pins at SS); 3,504 port buffers, none missing, placed in the outer channels (see the channels row) | run 23 (signoff electrical) | slew open, buffers met |
 | Throughput | adds per cycle per lane at least 5.7 | 24.0 adds a cycle at 4 lanes, 6.0 a lane | bench run workload (signoff bench) at `40d341d` | met in RTL simulation |
 | Completing-flit latency | at most 14 cycles | 12 cycles | bench run latency at `40d341d` | met in RTL simulation |
 | Top size | about 18,000 instances | 60,933 cells synthesized (51,042 without buffers and ties, as sign-off counts them); 75,770 placed cells without fill, decaps, taps and the partitions, 354,161 placed instances with them | run 23 (signoff size, final stage) | off the estimate |
-| Partition size | about 23,000 instances (planned cells 46,000) | 40,969 cells synthesized, 44,893 placed | run 10 | off the estimate (runs/01), within the plan's limit |
+| Partition size | about 23,000 instances (planned cells 46,000) | 40,930 cells synthesized, 44,579 placed | run 36 | off the estimate (runs/01), within the plan's limit |
 | Plain channels, top | plain channels of at most 12 um | the channels between partitions are 10 um and plain; the outer channels (10 um, between each row and the north or south die edge) hold cell rows with the 3,504 link port buffers and the 328 link delay cells at the buffers' outputs, with their rails, taps and strap stacks | run 23 (`flow/are_top/port_buffers.tcl`, `flow/are_top/eco4.tcl`; runs/15_top_eco4.rst) | open |
 | Partition shape | 2:1 at 54% starting utilization | 2.0:1 at 54.0% | run 03; flow/check_floorplan.tcl | met |
-| Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.568%, VSS 0.587% at 30.01 mW | run 10 (signoff ir) | met |
+| Static IR drop, partition | 0.6% of 0.63 V at the workload's power | VDD 0.366%, VSS 0.559% at 30.01 mW, with supply stacks at the rails' dead ends beside the register files (`flow/are_port/grid_patch.py`); run 35 without them: VDD 0.685%, VSS 1.09% | run 36 (signoff ir) | met |
 | Static IR drop, top | 1.8% | VDD 1.73%, VSS 1.63% at 213.4 mW, the six partitions' 180.0 mW included | run 21 (signoff ir; run 18 the same); flow 6056756 | met |
-| Static IR drop at 1.25 times peak power | 3% per rail, both levels added | VDD 2.875%, VSS 2.780% (partition 0.568% and 0.587% plus the top's 1.729% and 1.634% with the partitions' current, times 1.25 at the measured peak-to-workload ratio of 1.0012); `make ir-reports` on the final databases of runs 10 and 18 gives 2.880% and 2.783% (runs/11_ir_reports.rst) | scripts/peak_activity.py and scripts/ir_peak.py on the partition's whole run and run 18 | met |
+| Static IR drop at 1.25 times peak power | 3% per rail, both levels added | VDD 2.875%, VSS 2.780% (partition 0.568% and 0.587% plus the top's 1.729% and 1.634% with the partitions' current, times 1.25 at the measured peak-to-workload ratio of 1.0012); `make ir-reports` on the final databases of runs 10 and 18 gives 2.880% and 2.783% (runs/11_ir_reports.rst) | scripts/peak_activity.py and scripts/ir_peak.py on the partition's whole run and run 18 (both RTL f642903); not yet measured with the repaired RTL's layouts, since the top has none | met at RTL f642903 |
 | Peak-to-workload power ratio | every lane and macro busy each cycle | 1.0012 (adder lanes busy 0.9975 at least, macro reads 0.50 and writes 0.48 at the 4-lane ceiling of 0.5 flit a cycle, in sign-off's power window) | scripts/peak_activity.py on the workload run | measured |
-| Macro power | each macro counted at 3.0 mW | 12.07 mW for four (3.0 mW each plus 16 to 18 uW of output switching) | run 10 (signoff power) | met within 0.07 mW |
+| Macro power | each macro counted at 3.0 mW | 12.06 mW for four (3.0 mW each plus their output switching) | run 36 (signoff power) | met within 0.07 mW |
 | SLVT share | at most 32% of instances | 0.00% | scripts/slvt_share.py on both final netlists, run 23 | met |
 | Keep-out bands (R7) | M4 and M6 at most 50%, no overflow | routed tracks at the keep-out's west edge: M4 64.3% and 64.0%, M6 55.8% and 56.9%; at the median cut line across it M4 37.0% and 34.5%, M6 31.0% and 32.6% (run 15's global route, by guides: M4 75.3% and 69.5%, no overflow) | scripts/band_wires.py on run 23's final DEF | open |
 | Strap track shares | partition M5 and M6 at most 15%; top spine M5 and M6 10%, M7 20% | partition within (M5 6.7%, M6 11.4%); top spine M5 6.5%, M6 11.2%, M7 18.2%, M7 over the partitions 36.7% | make ir-reports (scripts/grid_tracks.py) on runs 10 and 18 | open (top M6 and M7) |
@@ -104,7 +101,7 @@ Each figure names the commit and the run that gave it (`runs/runs.rst`). Layout 
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 28 of 30 and 17 of 20; among the survivors, one inverts bit 3 of the kept grant total of step 7 on port `xn` (`u_port_xn.u_link_tx.granted`), which no test can see through the top, since the sequencer gives an X port only steps 0 to 3 | signoff mutants at `40d341d` | met |
 | Memory BIST | passes on the final netlist | passes on the final flat netlist (all 24 macros) | scripts/mbist_netlist.sh, run 23 (RTL f642903) | met at RTL f642903; the repaired RTL has no final netlist yet |
 | Scan shift | every chain of the final netlists | 52 chains pass, longest 3,653 flops | scripts/scan_shift.sh on both final netlists, run 23 (RTL f642903) | met at RTL f642903 |
-| Routing, DRC, LVS | clean | partition clean (0 router markers, drc and lvs pass); top: the router's last iteration has no marker, sign-off's routing and LVS pass, and the DRC's spacing rules too; DRC leaves only the 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit, tried again on this GDS; `scripts/drc_blackbox_pins.py` stands in); run 21 left one router marker, run 18 232 routing markers and 55 LVS shorts | run 10; run 23 (flow d4db9f0) | partition met, top met but for the M4.W.3 tool row |
+| Routing, DRC, LVS | clean | partition clean (0 router markers, routing, drc and lvs pass; run 36); top: the router's last iteration has no marker, sign-off's routing and LVS pass, and the DRC's spacing rules too; DRC leaves only the 332 M4.W.3 markers on the undrawn register files' supply pins (a sign-off limit, tried again on this GDS; `scripts/drc_blackbox_pins.py` stands in); run 21 left one router marker, run 18 232 routing markers and 55 LVS shorts | run 36; run 23 (flow d4db9f0) | partition met, top met but for the M4.W.3 tool row |
 | Four-state reset | no control output unknown after reset (Icarus) | no control output unknown | scripts/four_state.sh on both final netlists, run 23 (RTL f642903) | met at RTL f642903 |
 | Flat timing | both modes, SS and FF, final netlists and SPEF of both levels | func: setup -54.5 ps (SS; the core reset synchronizer to `link_zp_rx_credit`), hold -8.1 ps (SS) and -32.6 ps (FF); shift: hold -11.2 ps (SS) and -32.6 ps (FF); every hold miss at FF and every miss inside a partition is in `u_port_xp`, whose clock pin sees 194.7 ps of slew at SS from its detoured feed (inside: setup -1.9 ps at SS, hold -3.4 ps at FF); the other five partitions meet inside; run 21: setup -78.5 ps, hold -8.9 ps (FF), shift hold -11.3 ps (FF) | scripts/flat_timing.tcl on run 23's files | open |
 
@@ -118,7 +115,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it), and 2,202 s at commit 7ae4274 with the partition's route beside it, and 2,321 s at commit abf4a6e with two partition routes beside it |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it), and 2,202 s at commit 7ae4274 with the partition's route beside it, and 2,321 s at commit abf4a6e with two partition routes beside it, and 2,154 s at commit 9cbad90 with the partition's route beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |

@@ -61,7 +61,7 @@ endef
 
 .PHONY: synth-are_top floorplan-are_top place-are_top ir-are_top \
         congestion-are_top bumps-are_top image-are_top check-are_top early-are_top \
-        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top eco4-are_top eco5-are_top final-are_top gds-are_top signoff-are_top route-image-are_top bands-are_top \
+        cts-are_top route-are_top eco-are_top eco2-are_top eco3-are_top eco4-are_top final-are_top gds-are_top signoff-are_top route-image-are_top bands-are_top \
         timing-are_top
 
 # ----------------------------------------------------------------------------
@@ -390,62 +390,11 @@ $(ARE_TOP_BUILD)/5_eco4.odb: $(ARE_TOP_BUILD)/5_eco4.stamp
 	$(call run_top,flow/are_top/route_all.tcl,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
 	  ROUTE_STAGE_IN=5_eco4_grt ROUTE_STAGE_OUT=5_eco4 ROUTE_END_ITER=$(ARE_TOP_ECO4_END_ITER),5_eco4)
 
-# Fifth round, a small patch on the fourth round's route (eco5.tcl): that
-# route is extracted, the repairs take small margins on its wires, and the
-# changed nets are routed with every other wire held (eco_route_held.py),
-# in two passes. The final stage reads it with ARE_TOP_FINAL_SOURCE=5_eco5b.
-eco5-are_top: $(ARE_TOP_BUILD)/5_eco5b.odb
+# A fifth round on run 23's route (eco5.tcl, eco_feed.tcl and
+# eco_route_held.py, runs 24 to 27) never routed clean. Its scripts stay in
+# the tree, outside this build, and run by the rules of commit edef4b7.
 
-$(ARE_TOP_BUILD)/5_eco4_spef.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_LATE) flow/are_top/eco_extract.tcl FORCE
-	$(call write_stamp,eco4_spef)
-
-$(ARE_TOP_BUILD)/5_eco4.spef: $(ARE_TOP_BUILD)/5_eco4_spef.stamp
-	$(call run_top,flow/are_top/eco_extract.tcl,$(ARE_TOP_LATE_ENV) EXTRACT_DB=$(ARE_TOP_BUILD)/5_eco4.odb EXTRACT_SPEF=$@,5_eco4_spef)
-
-$(ARE_TOP_BUILD)/5_eco5_edit.stamp: $(ARE_TOP_BUILD)/5_eco4.odb $(ARE_TOP_BUILD)/5_eco4.spef $(ARE_TOP_ECO3) \
-    $(ARE_TOP_SDC) flow/are_top/taps.tcl flow/are_top/eco_feed.tcl flow/are_top/eco5.tcl FORCE
-	$(call write_stamp,eco5_edit ECO_SECOND_CORNER=FF)
-
-$(ARE_TOP_BUILD)/5_eco5_edit.odb: $(ARE_TOP_BUILD)/5_eco5_edit.stamp
-	$(call run_top,flow/are_top/eco5.tcl,$(ARE_TOP_ECO3_ENV) ECO_CORNER=SS ECO_SECOND_CORNER=FF,5_eco5_edit)
-
-# The round's nets are routed with every other wire held as special wiring
-# (eco_route_held.py), since run 24's route with the other wires kept as
-# ordinary wiring (eco_route.tcl) ended its first iteration at 37,580
-# markers for 2,164 nets. Run 25's held route of the same nets came to
-# 1,980 markers at its eighth iteration and 950 at its sixteenth, nearly
-# all between a new wire and a held one: the first held route stops at the
-# eighth, and a second frees the held nets that its markers name.
-ARE_TOP_HELD_END_ITER := 8
-# Run 26's first held pass left 1,227 of its 1,610 markers between a new
-# wire and a held one within 0.3 um of the round's own cells: the first
-# pass frees the held nets whose M2 or M3 wires come that close to them.
-ARE_TOP_HELD_FREE_NEAR := 0.3
-
-$(ARE_TOP_BUILD)/5_eco5.stamp: $(ARE_TOP_BUILD)/5_eco5_edit.odb $(ARE_TOP_LATE) flow/are_top/eco_route_held.py FORCE
-	$(call write_stamp,eco5 $(ARE_TOP_HELD_END_ITER) $(ARE_TOP_HELD_FREE_NEAR))
-
-$(ARE_TOP_BUILD)/5_eco5.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
-$(ARE_TOP_BUILD)/5_eco5.odb: $(ARE_TOP_BUILD)/5_eco5.stamp
-	$(call run_top,-python flow/are_top/eco_route_held.py,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
-	  ECO_STAGE=5_eco5 ECO_HELD_FREE_NEAR=$(ARE_TOP_HELD_FREE_NEAR) ROUTE_END_ITER=$(ARE_TOP_HELD_END_ITER),5_eco5)
-
-# A second held route of the fifth round takes the wires off every net that
-# a marker of the first names, held or new, and routes them among the rest
-# on the edit session's guides.
-$(ARE_TOP_BUILD)/5_eco5b.stamp: $(ARE_TOP_BUILD)/5_eco5.odb $(ARE_TOP_BUILD)/5_eco5_edit.odb $(ARE_TOP_LATE) \
-    flow/are_top/eco_route_held.py FORCE
-	$(call write_stamp,eco5b $(ARE_TOP_HELD_END_ITER))
-
-$(ARE_TOP_BUILD)/5_eco5b.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
-$(ARE_TOP_BUILD)/5_eco5b.odb: $(ARE_TOP_BUILD)/5_eco5b.stamp
-	$(call run_top,-python flow/are_top/eco_route_held.py,$(ARE_TOP_LATE_ENV) THREADS=$(ARE_TOP_ROUTE_THREADS) \
-	  ECO_STAGE=5_eco5b ECO_HELD_IN=$(ARE_TOP_BUILD)/5_eco5.odb ECO_HELD_MARKERS=$(ARE_TOP_BUILD)/reports/5_eco5_drc.rpt \
-	  ECO_HELD_GUIDES=$(ARE_TOP_BUILD)/5_eco5_edit.odb ROUTE_END_ITER=$(ARE_TOP_HELD_END_ITER),5_eco5b)
-
-# The final stage reads the fourth round's route (run 23), the best routed
-# database that has passed sign-off's routing; ARE_TOP_FINAL_SOURCE=5_eco5b
-# makes it read the fifth round's held routes instead.
+# The final stage reads the fourth round's route.
 ARE_TOP_FINAL_SOURCE ?= 5_eco4
 
 $(ARE_TOP_BUILD)/6_final.stamp: $(ARE_TOP_BUILD)/$(ARE_TOP_FINAL_SOURCE).odb $(ARE_TOP_LATE) flow/common/scan_trace.tcl \

@@ -74,3 +74,22 @@ stages gave the figures of the start made after run 36 on the same views
                          after setup -81.8 ps (TNS -372.8 ps), hold
                          -23.1 ps, 1,202 hold delay cells, 73,676
                          instances
+   global route          8.7 min, no overflow; before repair setup       18:18
+                         -83.3 ps (TNS -1,746.6 ps), hold -21.5 ps;
+                         after setup -50.8 ps (TNS -94.0 ps), hold
+                         -4.4 ps; routed tracks of the keep-out's bands
+                         M4 87.4% (south) and 79.6% (north), M6 63.1%
+                         and 60.7%; 39.6 min in all
+   route                 iteration 0 only, as the rule bounds it:        18:49
+                         56,022 markers, 29.9 min, 31 GB
+   clock balance         APB branch 31 buffers (registers at 1,032.5 ps  18:51
+                         against the core's 1,024.7 ps), TAP branch 32
+                         (1,030.5 ps), 69 insertions written
+
+The 555 ps bound from ``clk`` to ``pclk`` that the STATUS crossing relies
+on was read once, in a scratch session on the global route's database
+with placement estimates at SS (``report_checks -from clk -to pclk``):
+the first stages of the STATUS code's synchronizers meet it by 399.1 ps
+and more, and the worst path under the bound is a scan hop from a
+crossbar source counter to ``apb_prdata[10]/SI`` at +120.7 ps, through
+six repair buffers. It is not yet timed on routed wires.

@@ -48,6 +48,7 @@ Run  Level      RTL         Flow         Stage     WNS (ps)   TNS (ps) Hold(ps) 
 35   are_port   10e9ed0     4b19c2d      signoff   4.4        0        7.5      0      8,173        20_port_rounds.rst
 36   are_port   10e9ed0     1d6499d      signoff   4.4        0        7.2      0      8,173        20_port_rounds.rst
 37   are_port   10e9ed0     b21dd33      signoff   4.4        0        7.2      0      8,173        21_rebuild.rst
+38   are_top    10e9ed0     b21dd33      global rt -50.8      -94.0    -4.4     n/a    n/a          21_rebuild.rst
 ==== ========== =========== ============ ========= ========== ======== ======== ====== ============ ==========================
 
 Run 05 gives the top's own clk-to-clk paths; its stage report was
@@ -182,7 +183,9 @@ gave SIGNOFF PASS.
 Run 37 (``21_rebuild.rst``) is the partition built again by make from
 synthesis at commit ``b21dd33``, after the build folder was lost; every
 stage repeated the figures of runs 28, 31, 32 and 36 to the digit, and its
-whole sign-off run gave SIGNOFF PASS with run 36's figures.
+whole sign-off run gave SIGNOFF PASS with run 36's figures. Run 38 is the
+top from synthesis on run 37's views; its row gives the global route's
+slack after repair, and it stopped in its first repair round's route.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

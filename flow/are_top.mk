@@ -215,10 +215,13 @@ ARE_TOP_ECO_END_ITER := 0
 $(ARE_TOP_BUILD)/5_eco.odb: ARE_TOP_THREADS = $(ARE_TOP_ROUTE_THREADS)
 # When the router stops at a pin without access point (DRT-1231), the round
 # runs again with that pin's net unrouted as well (STAGE.reroute).
+# Run 38's first round met one to three such pins a round, each round
+# further into the route (3, 7 and 13 minutes), and stopped after four:
+# it may take eight.
 define route_rounds
 	@mkdir -p $(ARE_TOP_BUILD)/logs
 	@rm -f $(ARE_TOP_BUILD)/$(2).reroute
-	@for round in 1 2 3 4; do \
+	@for round in 1 2 3 4 5 6 7 8; do \
 	  echo "$(2): round $$round"; \
 	  $(ARE_TOP_ENV) $(ARE_TOP_LATE_ENV) $(3) THREADS=$(ARE_TOP_ROUTE_THREADS) ROUTE_END_ITER=$(ARE_TOP_ECO_END_ITER) \
 	    $(OPENROAD) -no_init -no_splash -threads $(ARE_TOP_ROUTE_THREADS) -exit $(1) \
@@ -228,7 +231,7 @@ define route_rounds
 	  if [ ! -s $(ARE_TOP_BUILD)/logs/$(2).pins ]; then tail -30 $(ARE_TOP_BUILD)/logs/$(2).log.$$round; exit 1; fi; \
 	  cat $(ARE_TOP_BUILD)/logs/$(2).pins >> $(ARE_TOP_BUILD)/$(2).reroute; \
 	done; \
-	echo "$(2): the router still stops after four rounds"; exit 1
+	echo "$(2): the router still stops after eight rounds"; exit 1
 endef
 
 $(ARE_TOP_BUILD)/5_eco.odb: $(ARE_TOP_BUILD)/5_eco.stamp

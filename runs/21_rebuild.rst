@@ -93,3 +93,13 @@ the first stages of the STATUS code's synchronizers meet it by 399.1 ps
 and more, and the worst path under the bound is a scan hop from a
 crossbar source counter to ``apb_prdata[10]/SI`` at +120.7 ps, through
 six repair buffers. It is not yet timed on routed wires.
+
+The first repair round (``make eco-are_top``) then added 7 slew
+repeaters and repaired setup to -37.4 ps (TNS -135.4 ps) and hold to
+0.0 ps on the main route's extracted wires, and routed 5,002 nets again.
+Its route stopped four times on pins without access point (DRT-1231),
+each time further into its first iteration (at 0, 3, 7 and 13 minutes),
+on 3, 2, 2 and 1 register data or scan pins of untouched nets, which the
+next try unroutes as well; after the fourth the rule gave up (19:49), so
+run 38 has no routed repair round. The rule now allows eight tries
+(``flow/are_top.mk``, ``route_rounds``); it has not been run with them.

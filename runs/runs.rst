@@ -185,7 +185,8 @@ synthesis at commit ``b21dd33``, after the build folder was lost; every
 stage repeated the figures of runs 28, 31, 32 and 36 to the digit, and its
 whole sign-off run gave SIGNOFF PASS with run 36's figures. Run 38 is the
 top from synthesis on run 37's views; its row gives the global route's
-slack after repair, and it stopped in its first repair round's route.
+slack after repair; its first repair round's route stopped on pins
+without access point four times and gave up.
 
 The IR reports of the final databases of runs 10 and 17 at 1.25 times
 peak power, with the drop maps, are in ``11_ir_reports.rst``.

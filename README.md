@@ -18,9 +18,10 @@ synthesis at commit `b21dd33` gives SIGNOFF PASS (run 37, which repeats
 run 36's figures to the digit; setup +4.4 ps at SS, hold +7.2 ps at FF,
 IR drop 0.366% on VDD and 0.559% on VSS; `runs/21_rebuild.rst`). The top
 (`are_top`) of this RTL has no finished layout: its flow from synthesis
-on run 37's views (run 38) stopped with the session in its first repair
-round's route (`make eco-are_top`, after the global route and the main
-route's first iteration), so it has no final database, netlist, GDS or
+on run 37's views (run 38) stopped in its first repair round (`make
+eco-are_top`, after the global route and the main route's first
+iteration), whose route met pins without access point four times and
+gave up, so it has no final database, netlist, GDS or
 sign-off run, and nothing of it is timed on routed wires, the 555 ps
 clk-to-pclk bound of the STATUS crossing included (a reading at its
 global route meets that bound by 120.7 ps).
@@ -47,7 +48,7 @@ The build folder is not kept from one machine to the next. Every stage
 repeats exactly at any pinned thread count, so make rebuilds the same
 databases: the partition from synthesis to views took 2 h 43 min at 12
 threads (run 37), and the top's flow from synthesis to the first repair
-round 1 h 34 min at 8 threads, with routes at 12 (run 38).
+round 1 h 26 min at 8 threads, with routes at 12 (run 38).
 
 The repairs after the last layout are listed below with the tests that
 failed before them and pass after them.
@@ -124,7 +125,7 @@ docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it), and 2,202 s at commit 7ae4274 with the partition's route beside it, and 2,321 s at commit abf4a6e with two partition routes beside it, and 2,154 s at commit 9cbad90 with the partition's route beside it, and 1,408 s at commit b21dd33 on a new machine with the partition's route beside it |
+| `make test` | the landing checks that CI runs (`.ci/run`): documents, the STATUS unit benches, `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the partition through global placement, its floorplan check, and `signoff run --early` at both levels; a run of `.ci/run` on a clean clone with an empty HOME took 16 minutes (966 s, most of it the top's bench, coverage and mutants at 514 s) at commit 10c5e35, and 19 minutes (1,129 s; the top's part 578 s) at commit 5e733ef with the IR and flat timing runs beside it, and 1,171 s at commit 7815b70 with a flat timing run beside it, and 1,107 s at commit 9c5afc2, and 1,197 s at commit 6056756 with the top's sign-off run beside it, and 1,194 s at commit 1518068, and 1,276 s at commit 1f66f83, and 1,625 s at commit cf58e73 with the top's sign-off run beside it, and 1,715 s at commit b39fdbf with a held route of the top beside it, and 1,869 s at commit 4ebe6f0 (8 checks, the STATUS unit benches 36 s of it), and 2,202 s at commit 7ae4274 with the partition's route beside it, and 2,321 s at commit abf4a6e with two partition routes beside it, and 2,154 s at commit 9cbad90 with the partition's route beside it, and 1,408 s at commit b21dd33 on a new machine with the partition's route beside it, and 1,423 s at commit 4c565cf with the top's route beside it |
 | `make place-are_port`, `make place-are_top` | a level through global placement, each stage saved under `build/LEVEL/` |
 | `make cts-are_port` | the partition's clock tree (then routing, GDS and views through `flow/flow.mk`) |
 | `make eco-are_top` | the ECO round on the routed top (shift-mode clock balance, slew and timing repair, then the router again), between route and final |
